@@ -14,7 +14,8 @@ Conventions
 
 Every channel is valid/ready. A transfer happens at a rising edge of the
 channel's clock at which both ``valid`` and ``ready`` are 1. A sender holds its
-payload and ``valid`` until the transfer. Pixels are 8-bit luma samples, and a
+payload and ``valid`` until the transfer. The engine drives every payload
+output to 0 while its ``valid`` is 0. Pixels are 8-bit luma samples, and a
 group of pixels is packed with the leftmost pixel in the lowest bits. Rows and
 columns count from 0 at the top left of the picture. Picture numbers are 8 bits
 and wrap; picture ``a`` comes after ``b`` when ``(a - b) mod 256`` lies in 1 to
