@@ -1,0 +1,844 @@
+Row-synchronization engine: specification
+=========================================
+
+The row-synchronization engine ``rse`` sits between the source decoder and one
+encoder core of the transcoder. It keeps the decoded luma of the picture being
+encoded in a source ring and the part of the previous picture that the encoder
+searches in a reference window. From these it serves the encoder three things:
+16 by 16 source blocks, motion hints for each block, and 32 by 32 reference
+windows on request.
+
+What may be served is decided by tokens. Decoded-row tokens tell the engine
+which source rows exist. The sibling core builds the reference picture while
+we encode, and its reconstructed-row tokens tell the engine which reference
+rows exist. A window is served only when all its rows are present, and while
+the reference lags, the vertical search range shrinks from 40 rows toward a
+floor of 16, below which hints and windows wait.
+
+The engine is one hardened level with the top module ``rse``, implemented
+flat. Both revisions, the base and the final drop, are built from the same
+scripts and judged against the same limits. Every port, record and rule seen
+at the boundary is given in *Row-synchronization engine: interface*, which
+this page refers to as the interface specification. This page describes how
+the engine meets it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 14 42
+
+   * - clock
+     - port
+     - frequency
+     - period
+     - domain
+   * - core clock
+     - ``clk``
+     - 1.41 GHz
+     - 709.2 ps
+     - everything except the decoder intake
+   * - decoder clock
+     - ``dec_clk``
+     - 1.1 GHz
+     - 909.0 ps
+     - luma and record intake, write side of the crossing FIFOs
+
+The two clocks are asynchronous to each other. ``clk`` comes from the encoder
+core's clock spine and enters at the southwest corner. Its insertion delay must
+stay within 380 ps at SS so that it balances with that core, with at most
+60 ps of skew. ``dec_clk`` enters on the west edge beside the decoder streams.
+
+Resets
+~~~~~~
+
+The engine has two active-low reset inputs, ``rst_n`` for the core and
+``dec_rst_n`` for the decoder side. Each input passes through a reset
+synchronizer (``reset_sync``) in every domain that it reaches. The synchronizer
+is two plain flops that sample the inverted input, so assertion and release
+are both synchronized and no register sees a reset change inside its setup
+window. ``rst_n`` reaches both domains, and ``dec_rst_n`` reaches only the
+``dec_clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - synchronized reset
+     - input
+     - domain
+     - clears
+   * - ``core_rst``
+     - ``rst_n``
+     - ``clk``
+     - all core state, including the read side of both crossing FIFOs
+   * - ``core_rst_dec``
+     - ``rst_n``
+     - ``dec_clk``
+     - the decoder intake, its input registers and the write side of both
+       crossing FIFOs
+   * - ``dec_rst``
+     - ``dec_rst_n``
+     - ``dec_clk``
+     - the intake's handshake state only, and holds ``luma_tready`` and
+       ``mv_ready`` at 0
+
+Every functional flop resets synchronously, because the kit has no scan flop
+with an asynchronous reset and every functional flop is a scan flop. Pure data
+registers, such as the output buffer and pipeline data, have no reset. A
+synchronous reset acts only at the next edge, so every valid and ready output
+is also forced to 0 combinationally by its domain's synchronized reset
+(``luma_tready`` and ``mv_ready`` by ``dec_rst`` or ``core_rst_dec``), and
+every clock-gate enable is forced on during reset so that gated registers see
+the reset edge. With ``test_mode`` at 1 the synchronizer output follows the
+input directly, so that scan controls the reset. The synchronizer flops are the
+only flops left out of the scan chains.
+
+Because of the two synchronizer flops, a port can still transfer at the first
+two edges of its clock after its reset input falls, or at the first three when
+the input falls inside the setup window of an edge. It can transfer again from
+the third edge after the input rises, or the fourth in the same case.
+
+A lone decoder reset keeps every luma beat and record that was accepted. The
+input registers and both crossing FIFOs are cleared only by ``core_rst_dec``,
+so nothing that was handed over is lost. After the reset the intake writes one
+abort entry into the luma FIFO before it accepts a new beat. When the source
+ring reads it, the ring drops the words of the row in progress and keeps every
+committed row. The decoder then resumes luma at the start of the first row
+whose last beat it did not see accepted, and records at the first record that
+was not accepted. Counts, the source ring and the vector store are untouched.
+
+A lone core reset clears all core state, the crossing FIFOs and the decoder
+intake, so the engine has lost its place in both decoder streams. It drops
+luma up to the next start of picture and records up to the next configuration
+packet. Both carry a picture number (``luma_tuser[8:1]`` on the start beat,
+and ``pic`` in the packet). The stream that reaches its start first is held
+there until the other has reached its own. When the two picture numbers
+differ, the stream that is behind is dropped up to its next start, and this
+repeats until they agree. This alignment state lives in the core domain, so a
+lone decoder reset during it changes nothing. The sibling and the encoder
+offer their latest tokens again, which carry absolute rows and a picture
+number, so no count is lost. Before any refill the engine sends a flush
+request to the frame store and drops every refill beat until the flush
+acknowledge, as given under Frame store refill below.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset input must stay low for at least 16 cycles of the slower running
+clock. In ``func`` that is 16 cycles of ``dec_clk``, 16 x 909 ps = 14.54 ns,
+which the interface specification rounds up to 14.6 ns. In ``shift`` both
+clocks run at 4.0 ns, so the length is 64 ns.
+
+The length has to cover three things in each domain:
+
+- the synchronizer, which asserts its output two edges after the input falls,
+  or three when the input falls inside an edge's setup window;
+- the synchronous clear of every flop, one edge later;
+- the crossing FIFOs, whose pointer copies must settle while the other side is
+  still in reset.
+
+A Gray-coded pointer changes in several bits at once when it is cleared, so a
+synchronizer can briefly see a false value. The write pointers are cleared only
+by ``core_rst_dec`` and the read pointers by ``core_rst``. Both come from
+``rst_n``, so each side is in reset from two or three of its edges after
+``rst_n`` falls until two or three of its edges after it rises. Each side is
+clear after at most four edges of its own clock, and its pointer copy on the
+other side settles two edges of the other clock later. In the worst case that
+is 4 x 909 ps + 2 x 709.2 ps = 5.1 ns, well inside 14.54 ns. The read side is
+therefore still in reset while the write pointer moves, and the write side sees
+a settled read pointer when it leaves reset. No pipeline in the engine needs
+more than one edge to clear.
+
+Modes
+~~~~~
+
+The constraints and sign-off use two modes. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. In ``shift``, ``scan_en`` is 1
+and both clocks run at 250 MHz (4.0 ns). The scan ports have their own input
+and output delays in ``shift`` only. In both modes the reset inputs are
+asynchronous and bounded by a maximum delay to their synchronizers.
+
+Data flow and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - unit
+     - function
+     - domain
+   * - ``dec_ingress``
+     - takes luma beats and records into input registers, rounds each sample
+       to 8 bits as ``min(255, (s + 2) >> 2)``, writes 64-bit beats and
+       128-bit records into the crossing FIFOs, writes the abort entry after a
+       decoder reset
+     - ``dec_clk``
+   * - ``cdc_fifo``
+     - asynchronous FIFO with Gray-coded pointers and two-flop synchronizers
+       (``sync_cell``), one for luma and one for records
+     - both
+   * - ``src_ring``
+     - aligns the luma stream with the configuration after a core reset,
+       packs four beats into a 32-pixel word, writes the ring of 19 rows,
+       counts committed rows, serves source blocks, frees rows on
+       released-row tokens
+     - ``clk``
+   * - ``cfg_regs``
+     - decodes configuration packets into a queue of two and offers each to
+       the source ring, the hint unit and the window side
+     - ``clk``
+   * - ``mv_store``
+     - writes vector records into the four vector SRAMs, two block rows deep
+     - ``clk``
+   * - ``hint_unit``
+     - forms up to six candidates a block, scales and clamps them, removes
+       duplicates and gives each a window origin that can be served
+     - ``clk``
+   * - ``token_throttle``
+     - takes sibling tokens, gives the rows present and the vertical range R
+       in force
+     - ``clk``
+   * - ``ref_fill``
+     - sends flush and refill requests, writes returned words into the
+       reference banks, keeps the slot table of loaded rows
+     - ``clk``
+   * - ``win_sched``
+     - queues window requests, makes the readiness compare and lane grant,
+       sequences a window's beats, arbitrates the banks between reads and
+       refill writes, follows the encoder's block pair on done tokens
+     - ``clk``
+   * - ``win_lane`` (``LANES`` copies)
+     - selects its row bank through the crossbar and aligns 32 pixels out of
+       64
+     - ``clk``
+   * - ``win_out``
+     - output buffer of window beats in flops, with credits to ``win_sched``
+     - ``clk``
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``sram_256x256``, ``sram_64x256``, ``sram_256x128``,
+``clock_gate``, ``sync_cell`` and ``reset_sync``. The package ``rse_pkg``
+holds ``LANES`` (6, accepted 2 to 6) and the record formats.
+
+To follow one picture through the engine, take a 3840 by 2160 picture. Its
+configuration packet arrives first on the record stream and enters the queue
+in ``cfg_regs``. The decoder sends each row as 480 luma beats. The source ring
+packs them into 120 words and commits the row at its last beat. Once the 16
+rows of block row 0 are committed and the source ring has applied the
+configuration, the ring serves the 240 blocks of that block row, 16 beats
+each. The records of block row 0 fill one half of the vector store. As soon as
+the whole half is stored and R is at least 16, the hint unit emits the
+candidates of each block with their window origins. The encoder requests those
+windows, and ``win_sched`` serves each in six beats from the reference banks,
+which ``ref_fill`` loads from the frame store as the sibling reports rows. The
+encoder releases source rows with ``enc_rel_`` tokens, which makes room for
+further rows in the ring.
+
+The decoder streams are independent, and records of a block row may arrive
+before or after its luma. A configuration packet is applied by each consumer
+when it reaches the picture's first block, not on arrival. The source ring
+applies it when it serves the first source block, the hint unit when it starts
+the first hint, and the window side when the encoder has finished the last
+pair of the previous picture. Each consumer keeps its own applied copy, and a
+queue entry is freed once all three have taken it. The window side passes its
+copy on to ``ref_fill``, ``token_throttle`` and the lanes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 8 46
+
+   * - store
+     - macro
+     - count
+     - use
+   * - source ring
+     - ``fakeram7_256x256``, 256 words of 256 bits
+     - 9
+     - 19 rows of luma, a word holds 32 pixels
+   * - reference window
+     - ``fakeram7_64x256``, 64 words of 256 bits
+     - 12
+     - 96 rows by 8 word columns, six row banks by two column banks
+   * - vector store
+     - ``fakeram_256x128``, 256 words of 128 bits
+     - 4
+     - two block rows of vector records
+
+All three are single-port with one cycle of read latency. They write whole
+words only, because the macros have no write mask.
+
+Source ring
+~~~~~~~~~~~
+
+A row of up to 3840 pixels is 120 words, and the nine macros hold 2,304
+words. Nineteen rows take 19 x 120 = 2,280 of them, which is 16 rows for the
+block row being served and three that the decoder can write ahead. The last
+24 words of the ninth macro are unused. A row goes to slot ``s = n mod 19``,
+where ``n`` counts committed rows from the last core reset and carries on
+across pictures. Word ``w`` of the row has the ring address
+``a = 120 s + w``, which lies in macro ``a / 256`` at address ``a mod 256``.
+The slot counts on across pictures because 2160 is not a multiple of 19
+(2160 = 113 x 19 + 13). With ``row mod 19``, rows 0 to 2 of the next picture
+would overwrite rows 2147 to 2149 while they are still being read. For
+example, row 0 of the second 2160-row picture after a reset has ``n = 2160``
+and ``s = 13``, so its word 5 has ``a = 1,565``, in macro 6 at address 29.
+
+Decoder writes have priority over source-block reads, which take 16 words a
+block. A new row starts only in a slot whose row has been released.
+
+Vector store
+~~~~~~~~~~~~
+
+A block row of a 3840-pixel picture has two vector rows of 240 records, so 480
+records, and two macros hold 512 words. The four macros form two halves, one
+block row each. The upper vector row of a block row goes to the first macro of
+its half and the lower one to the second, both at the record's index within
+its row, so the hint unit reads the top and bottom halves of a block in one
+cycle. The half being written toggles with every completed block row and not
+with block-row parity, because a 2160-row picture has an odd number of block
+rows (135). A half is freed when the hint unit has finished its block row.
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+The window holds 96 rows by 8 word columns, which is 768 words in 12 x 64
+words. Each resident word column has a slot from 0 to 7. For word column ``c``
+held for the band of block row ``b`` in a picture of ``Wc`` word columns, the
+slot is ``s = (b x Wc + c) mod 8``. A pixel row ``y`` of that column lies in
+
+- row bank ``y mod 6``,
+- column bank ``s mod 2``,
+- address ``((y mod 96) / 6) x 4 + s / 2`` inside the macro.
+
+``(y mod 96) / 6`` runs from 0 to 15, so each macro holds 16 rows of four
+slots. The eight columns held at any time have consecutive values of
+``b x Wc + c``, including the columns ahead that are taken from the next block
+row, so they always fall in eight different slots. With ``s = c mod 8`` they
+would collide whenever ``Wc`` is not a multiple of 8. At ``W = 1920``
+(``Wc = 60``) and pair 58, for instance, column 2 of the next block row would
+share a slot with column 58. When ``Wc`` is a multiple of 8 both forms agree.
+
+Six consecutive rows always lie in six different row banks, and the two
+adjacent words that a window row spans lie in the two column banks, so one
+beat of up to six rows never meets itself in a bank. Window reads have
+priority over refill writes. A refill word that has waited 16 cycles takes the
+next cycle of its bank, which delays the window stream by one cycle.
+
+Each slot records its picture column, the block row whose band it holds and
+the end of the rows loaded, so the readiness compare is a few 12-bit compares
+and not a table search.
+
+The window follows the encoder's current pair ``p`` in block row ``b``. It
+holds word columns ``p - 3`` to ``p + 3`` and the column ahead, ``p + 4``, or,
+once ``p + 4`` passes the row's end, column ``p + 4 - Wc`` of the next block
+row. The seven columns from three left to three right let a candidate block
+move 96 pixels either way. Because the column ahead wraps to the next block
+row, the first columns of a block row are already loading during the last
+pairs of the row before, and the row turn does not wait for a whole refill.
+Vertically each column holds the band ``16b - 40`` to ``16b + 55``, cut to the
+picture. A column is refilled top to bottom as the sibling reports rows, and
+rows newly reported for the resident columns are refilled before the column
+ahead.
+
+Window path and pipeline
+------------------------
+
+A window request gives the top-left pixel (x, y) of a 32 by 32 window. Its
+rows are read ``LANES`` at a time, so lane ``i`` of beat ``k`` reads row
+``y + k x LANES + i``, and the window takes ``ceil(32 / LANES)`` beats, six at
+six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - edge
+     - work
+   * - Q
+     - 0
+     - request accepted into the request queue at the east edge
+   * - G
+     - 1
+     - readiness compare against the slot table and this cycle's token counts,
+       lane grant and bank arbitration, in one cycle as the requirements fix
+   * - A
+     - 2
+     - addresses and enables from the grant register, sampled by the SRAMs
+   * - X
+     - 3
+     - SRAM read data through the crossbar (6 to 1 on 512 bits a lane) into
+       the lane register
+   * - P
+     - 4
+     - pixel aligner (32 of 64 pixels at any offset from 0 to 31) into the
+       lane register
+   * - O
+     - 5
+     - output buffer head drives ``enc_win_data``
+
+The latency counts from the edge that accepts the request to the edge after
+which ``enc_win_valid`` carries the first row. That is edge 5, against a limit
+of 7, so two stages are kept in reserve for physical design (a capture
+register at the SRAM outputs, or a repeater stage toward the east edge). A
+token updates its counter at the edge that accepts it, and the G stage reads
+the counter in the next cycle.
+
+The X stage is the longest path of the window. The macro models give a read
+delay of 218 ps at one typical corner only, so the X-stage budget of
+709.2 - 21 - 218 = 470 ps, less the lane register's setup, is an estimate
+until timing with SS views of the macros.
+
+Output buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+``win_out`` holds beats in flops, and a window is granted only when the buffer
+has room for all its beats, counting those in flight, so the lanes never
+stall. A slot is taken at the grant edge and given back when its beat has
+left. For a window granted at edge ``g``, beat ``k`` (from 1) is written at
+edge ``g + 3 + k`` and leaves at edge ``g + 4 + k`` at the earliest. Its
+credit passes through one register, so the slot can be granted again at edge
+``g + 6 + k``. With ``B = ceil(32 / LANES)`` beats a window, the next window
+is granted at edge ``g + B``, when beats ``k > B - 6`` of the window before
+are still held. Those are six beats for any ``B`` of 6 or more, which covers
+every accepted lane count, so the depth is
+
+``B + 6 = ceil(32 / LANES) + 6``, 12 beats at six lanes,
+
+or 12 x 6 x 256 = 18,432 flops. Each reserve stage that is used lengthens the
+loop by one edge and adds one beat. With a 10-beat buffer the next window
+would be granted two edges late, and a window would take 8 cycles instead
+of 6.
+
+``enc_win_ready`` advances the head register through clock gates, so it
+reaches a few gate enables and not 1,536 multiplexer selects.
+
+Token rules
+-----------
+
+The token rules are the engine's main job. The interface specification gives
+them at the ports (sections Released rows, Reference tokens, Frame store
+refill, Reference window, Window requests and Motion hints). Here we give what
+each unit does with them.
+
+Decoded rows
+~~~~~~~~~~~~
+
+The source ring commits a row when it writes the word holding the row's last
+beat. A block row is served once all its 16 rows are committed and its
+picture's configuration is applied. ``luma_tready`` falls when the ring holds
+19 rows that the encoder has not released and the luma FIFO is full.
+
+Released rows
+~~~~~~~~~~~~~
+
+A released-row token frees every ring slot whose row lies below
+``enc_rel_rows`` of ``enc_rel_pic``, and every row of earlier pictures. Tokens
+are absolute and never move back, so a token that is offered again after a
+reset does no harm.
+
+Reference rows and range
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``token_throttle`` keeps the latest sibling token (picture and rows) and a
+flag that is 0 until the first token after reset. From it and the applied
+configuration, each user computes the rows present ``P`` with
+``rse_pkg::rows_present``. The vertical range of block row ``b`` is
+``R = min(40, max(0, P - 16b - 16))``, and ``R = 40`` once ``P`` equals the
+picture height, because rows below the picture count as present once every
+row is. Without that rule the last block row of a 2160-row picture would have
+R = 0 and never be served. Hints and windows of a block row are served only
+while ``R`` is at least 16. A picture whose configuration has ``has_ref`` = 0
+gets zero-vector hints with R = 0 and error beats for every window, without
+waiting for any token.
+
+Refill
+~~~~~~
+
+``ref_fill`` asks the frame store for one word column at a time, rows top to
+bottom, and only for rows that the sibling has reported. Each request carries
+the reference picture number from the applied configuration and a 4-bit tag
+that counts up by one for each request. The frame store answers in request
+order, two beats a row, and a beat is taken only when its tag is that of the
+oldest request still awaiting data.
+
+After every core reset the first request is a flush. ``ref_fill`` drops every
+beat until the acknowledge (``fs_tuser`` = 1) and sends no other request until
+it has arrived, so data still in flight from before the reset can never be
+taken for a new request, even though the tags start again. A beat with
+``fs_tuser`` = 1 is taken only while a flush is awaited and is never written
+into the banks.
+
+Window requests and done tokens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window side moves to the next pair at each ``enc_done`` token, and from
+the last pair of a block row to pair 0 of the next. ``enc_done_ready`` is 1
+only while the request queue is empty and no window is being read, so every
+window in the queue belongs to the current pair. The encoder therefore sends a
+pair's done token after the last beat of its windows and requests no window of
+the next pair until the token has been accepted. After the last pair of the
+last block row the window side applies the next configuration.
+
+Requests are answered in order and judged in the G stage in the order that the
+interface specification gives (section Window requests). A request gets an
+error beat when its picture has no reference, when it lies outside the
+picture, outside the columns ``p - 3`` to ``p + 4`` or outside the band. It
+waits only while ``R`` is below 16 or while one of its rows is not yet loaded
+in its columns. Those rows arrive without any action of the encoder, so no
+request in the queue can deadlock. A request for columns that would only load
+after the encoder leaves the current pair gets an error beat instead of
+waiting.
+
+Motion hints
+~~~~~~~~~~~~
+
+The hint unit starts a block row once all its records are stored and its R is
+at least 16. It uses only the vectors of the block's own block row, because
+the decoder may send a block row's records after its luma, and a hint that
+waited for the next block row could deadlock against a full source ring. Each
+candidate is clamped to plus or minus 96 pixels and plus or minus R rows, and
+its 32 by 32 window is placed around the candidate block and moved inward
+until it lies inside the columns and rows that the window side holds for that
+block and inside the picture. At R = 16, for instance, the window of a +16
+candidate starts at row ``Y`` and ends at ``Y + 31``, the last row present.
+Every hinted window can therefore be served.
+
+Protocol models
+---------------
+
+The token rules are model-checked in Murphi before ``token_throttle``,
+``ref_fill`` and ``win_sched`` are written. One model covers the messages
+between the engine, the decoder, the sibling, the frame store and the
+encoder, and one covers the G stage and the refill update cycle by cycle.
+``make model`` runs both. What they check, what they leave out and the tests
+made from their counterexamples are described below.
+
+.. include:: protocol.rst
+
+Ports and budgets
+-----------------
+
+The interface specification lists every port. Their placement and budgets
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 28 12 14
+
+   * - edge
+     - clock
+     - prefixes
+     - budget
+     - left inside
+   * - west
+     - ``dec_clk``
+     - ``luma_``, ``mv_``
+     - 410 ps
+     - 478.0 ps
+   * - north
+     - ``clk``
+     - ``fs_``, ``sib_``
+     - 390 ps
+     - 298.2 ps
+   * - east
+     - ``clk``
+     - ``enc_req_``, ``enc_win_``, ``enc_done_``, ``enc_src_``,
+       ``enc_hint_``, ``enc_rel_``
+     - 285 ps
+     - 403.2 ps
+   * - south
+     - 
+     - ``clk``, ``rst_n``, ``dec_rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - scan ports in ``shift`` only
+     - 
+
+Budgets are input and output delays against the mean clock arrival at the
+registers, in ``func``. What is left inside is the period less 21 ps of setup
+uncertainty and the budget:
+
+- encoder ports: 709.2 - 21 - 285 = 403.2 ps;
+- frame store and sibling ports: 709.2 - 21 - 390 = 298.2 ps;
+- decoder ports: 909.0 - 21 - 410 = 478.0 ps.
+
+So every port has a register within a few microns of its pin, whose clock
+arrives within 30 ps of the mean, and the sibling counters sit at the north
+edge. ``clk`` is placed within 10 um of the southwest corner.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 tall to 1 wide, sized at RTL freeze so that the
+base netlist sits at 59% utilization.
+
+::
+
+    north:  sib_ pins    fs_ pins over the reference array
+    +-------------------------------------------------------------+
+    | source ring 3 x 3   |        | refill, tokens              |
+    | flush west, pins    |        +------+-----------+------+    |
+    | in two channels     |        | ref  | crossbar  | ref  | out|
+    |                     |        | col  | channel   | col  | buf|
+    +---------------------+        | bank | >= 60 um  | bank | and|
+    | ingress, crossings, config,  | 0    | lanes X,P | 1    | east
+    | hint unit      luma_ mv_ pins| pins E           |pins W| regs
+    +--------------+               +------+-----------+------+ enc_
+    | vector store |  scheduler, request queue, source out   | pins
+    | 4, in pairs  |                                         |    |
+    | clk *        |                                         |    |
+    +-------------------------------------------------------------+
+    south:  clk at the southwest corner, resets, scan ports
+
+The reference array is placed east, because its read data is the widest flow
+in the block and leaves on the east edge. Its two columns of six macros face a
+crossbar channel of at least 60 um that holds the lanes' X and P stages.
+Column bank 0 is placed in MY with its pins east, and column bank 1 in R0 with
+its pins west. The aligned rows cross column bank 1 eastward on M6, the one
+horizontal signal layer free above the SRAMs, to the output buffer and the
+east registers in a strip of about 40 um along the east edge. The refill logic
+and the token counters sit above the array at the north edge, beside their
+pins. The scheduler, which drives the addresses of all twelve macros, sits
+below it.
+
+The source ring is placed northwest, flush with the west edge, and the vector
+store southwest, because both are written from the west and read at low
+bandwidth. The decoder pins, the intake, the crossing FIFOs, the configuration
+and the hint unit sit in the band between them. A few rows at the southwest
+corner are kept free for the clock entry. SRAM pins all lie on one vertical
+edge, so macros are placed in R0 or MY only, in back-to-back pairs, with
+channels only at pin edges and rows of at least 14 um wherever cells need taps.
+The scripts find macros by query and compute their places from the core size,
+so the outline can change at RTL freeze without editing coordinates.
+
+Crossbar channel
+~~~~~~~~~~~~~~~~
+
+Every one of the 3,072 read bits of the twelve macros reaches all six lanes,
+and the lanes are spread along the channel, so every read bus runs the length
+of the channel. Any horizontal cut of the channel is crossed by
+
+- 3,072 read bits,
+- 256 bits of refill write data from the north,
+- about 100 address, enable and write wires from the scheduler below
+  (twelve macros with six address bits, an enable and a write each),
+
+about 3,400 wires in all. The vertical layers give, in 60 um at the kit's
+pitches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks in 60 um
+   * - M3
+     - 36 nm
+     - 1,666
+   * - M5
+     - 48 nm
+     - 1,250
+   * - M7
+     - 64 nm
+     - 937
+   * - total
+     - 
+     - 3,853
+
+That leaves about 430 tracks (11%) for the lanes' own wiring and the power
+straps, so the crossbar may also spread over both bank columns on M5 and M7,
+which the SRAMs leave free (they block M1 to M4). Over a 33.25 um macro column
+that adds 692 + 519 = 1,211 tracks. The power straps over the reference array
+are kept to the macro edges for this reason. The 1,536 aligned bits that cross
+column bank 1 on M6 have 280.8 um / 64 nm = 4,387 horizontal tracks.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted on the netlist after synthesis and scan replacement,
+before placement, as standard-cell area plus macro area over the core area.
+The macro area is
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 9
+     - 25,137.00
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 12
+     - 18,673.20
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 5,617.92
+   * - total
+     - 
+     - 25
+     - 49,428.12
+
+With about 15,000 um2 of cells (the output buffer alone is 18,432 scan flops
+of 0.3645 um2, about 6,700 um2), the core at 59% is
+(15,000 + 49,428) / 0.59 = 109,200 um2. At 1.4 to 1 that is 279.3 um wide
+and 391.0 um tall, about 280 by 392 um (109,760 um2), where the base reads
+58.7%. The outline is fixed at RTL freeze from the synthesized cell area. In
+that outline the final drop, with about 8% more logic, reads
+(16,200 + 49,428) / 109,760 = 59.8%, and the limit of 64% allows up to
+20,818 um2 of cells. Both revisions also report the routed figure, which the
+clock tree, repair and taps raise by a few points. These figures are
+estimates until the first synthesis.
+
+Across the block, where the source ring and the reference array lie side by
+side, the ring (3 x 33.25 = 99.75 um), the array with its channel
+(2 x 33.25 + 60 = 126.5 um) and the east strip (40 um) take 266.25 um of
+the 280. That leaves about 14 um for the source ring's pin channels and the
+gap to column bank 0, which is the tightest dimension of the floorplan. The
+two overlap over at least 252 + 280.8 - 392 = 140.8 um of height, however
+they are placed. Vertically, the array (6 x 46.8 = 280.8 um) leaves 111 um
+for the refill logic above and the scheduler below, and on the west the ring
+and the vector store (252 + 84 = 336 um) leave 56 um for the band between
+them.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M7 vertical straps and M6 and M8
+horizontal straps, with the block's supply pins on M8. Each SRAM has M4
+supply stripes across its whole width, which are reached from M5 straps at
+the macro's edges. Signals are routed on M1 to M7 only.
+
+Static drop is judged at SS and must stay within 3% of 0.63 V (19 mV) on each
+rail. The macros are taken at 6 mW for each 256x256, 4 mW for each 256x128
+and 3 mW for each 64x256, which is 9 x 6 + 4 x 4 + 12 x 3 = 106 mW for the
+25 macros, and the cells at the power of the testbench's sustained workload.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the southwest pin with a buffered trunk on M6 and
+M7 with double spacing, runs to a tap at or just southwest of the core centre
+and is balanced from there as an H-tree over the register mass. The longest
+path runs from the southwest pin through the centre (140, 196) to the
+northeast corner, 336 + 336 = 672 um in Manhattan distance and about 700 um
+with the tree's detours. At about 0.5 ps per um with BUFx12f-class buffers in
+LVT at SS, that is about 350 ps against the limit of 380 ps. A tap near the
+east edge would have sent the northwest source-ring registers about 790 um of
+clock wire, 420 to 470 ps. The delay per micron is an estimate until the first
+clock tree run.
+
+SRAM clock pins are connected to the register tree after the tree is built.
+Registers on port paths must arrive within 30 ps of the mean. No more than 35%
+of instances may be SLVT, clock buffers included.
+
+Scan
+----
+
+Scan replaces every functional flop with a scan flop after the floorplan.
+Chains are stitched by location after a first global placement, 32 chains,
+each within one clock domain, about 950 flops long (30,500 / 32 = 953). Clock
+gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind ``clock_gate``, with
+their test enable on ``scan_en``. The reset synchronizers' flops stay out of
+the chains. Shift paths are timed and repaired in ``shift``. ``scan_out`` is
+tied to 0 in the RTL until scan is inserted.
+
+Estimated size
+--------------
+
+The figures below are the planned estimate, not a synthesis result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - flops
+     - cells
+   * - window lanes, crossbar and aligners (6 lanes)
+     - 4,600
+     - 22,000
+   * - output buffer, 12 beats of 1,536 bits
+     - 18,400
+     - 27,000
+   * - reference refill, scheduler, tokens
+     - 2,000
+     - 6,000
+   * - source ring and intake
+     - 2,000
+     - 6,000
+   * - crossing FIFOs and synchronizers
+     - 1,500
+     - 3,000
+   * - vector store, hint unit, configuration
+     - 2,000
+     - 9,000
+   * - synthesis buffers and kept registers
+     - 
+     - 8,000
+   * - total
+     - 30,500
+     - 81,000
+
+Cells are counted at the first synthesis, and ``LANES`` is then set within 2
+to 6 to come nearest to the planned 82,000. If six lanes still fall short,
+the planned size is corrected and nothing is padded. The sign-off command
+fits about 110,000 synthesized cells in one level on this machine, which
+leaves room for the final drop.
+
+Final RTL drop
+--------------
+
+The final drop adds the second-list vector of bi-predicted and
+backward-predicted blocks, negated and scaled by its reference distance, as
+up to two more candidates a block, and uses the second-list scale and
+distance of the configuration, for about 8% more logic. The base already
+carries both lists in every vector record, reserves those fields in the
+configuration packet and gives each hint a 3-bit candidate index, so the drop
+changes no port. Its RTL is a patch in ``eco/`` that make applies to a copy
+of the base RTL. Its layout starts from the base's floorplan database and
+keeps the outline, pins, macro places and power grid. A project script
+compares its pins and macros with the base's.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command judges both revisions, the base with
+``signoff/rse.toml`` and the final drop with ``signoff/rse_final.toml``,
+which adds a ``[frozen]`` table against the base layout. Both include the
+specification's limits in ``signoff/rse.limits.toml``. The project's own
+scripts cover only what the command does not measure:
+
+- utilization on the synthesized and scanned netlist;
+- the SLVT share;
+- insertion delay and skew of ``clk``;
+- the final revision's pins and macros against the base's;
+- a scan shift simulation through every chain;
+- a short four-state simulation in which no control output is unknown after
+  reset;
+- a CI check of the placed design against the floorplan and scan targets.
+
+The testbench prints ``FIGURE first_row_cycles``, ``FIGURE window_cycles``
+and ``FIGURE lanes`` from its sustained workload run. ``window_cycles`` is the
+mean cycles per window over at least 64 back-to-back windows without
+contention. The goals are a first row within 7 cycles and
+``window_cycles x lanes`` of at most 36.
+
+Status
+------
+
+RTL freeze is not yet declared, so the outline and every size on this page
+are provisional. No synthesis, placement or timing run has been made for this
+page. Its figures are arithmetic on the planned sizes and the kit's views,
+and those that rest on the typical-only SRAM models or on an assumed wire
+delay are marked as estimates.
