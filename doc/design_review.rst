@@ -1,0 +1,239 @@
+Row-synchronization engine: design review
+=========================================
+
+Before design work began, the architecture plan was worked through case by
+case against the requirements and the kit's views. The cases covered ordinary
+operation, limits and mode changes, and the area, pin, timing, clock and power
+budgets. Each row below is a case that fails under the plan as first written,
+with the fix that the specification now carries and the test or run that
+covers it. A serious case loses or corrupts data, deadlocks or misses a target
+of the requirements. A minor one would have cost a layout iteration or some
+throughput.
+
+Testbench runs are described here by what they do. Their run names are given
+with the testbench.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Block row 134 of a 2160-row picture has no rows below it, so
+       R = min(40, rows below) = 0, under the floor of 16. Its hints and
+       windows never issue, its rows are never released and the next picture
+       never enters. A picture without reference and without sibling tokens
+       stalls at block row 0 in the same way.
+     - serious
+     - Rows below the picture count as present once the sibling has reported
+       the last row, so R stays 40. A configuration flag marks a picture
+       without reference, which gets zero-vector hints and error beats
+       without waiting.
+     - testbench run over the last block rows of a full-height picture,
+       and a testbench run of a picture without reference
+   * - R2
+     - With the ring slot at row mod 19, rows 0 to 2 of the next picture
+       overwrite rows 2147 to 2149 while they are read, because
+       2160 mod 19 = 13. A vector store half chosen by block-row parity puts
+       block row 134 and block row 0 of the next picture in the same half.
+     - serious
+     - The slot comes from a row count that carries on across pictures, and
+       the vector store half toggles with every block row written.
+     - testbench run of two consecutive 2160-row pictures, and the message
+       model
+   * - R3
+     - A 32 by 32 window is 16 rows taller than its block. At R = 40 the
+       centred window of a +40 candidate needs rows to B + 63, and the band
+       ends at B + 55. At R = 16 a +16 candidate needs rows to B + 39 with
+       only B + 31 present. Extreme hints only ever get error beats or stall.
+     - serious
+     - The hint unit clamps each candidate to plus or minus R rows and 96
+       pixels and moves its window inward until it lies inside the rows and
+       columns present and inside the picture.
+     - testbench runs with candidates at the range edges, at R = 40 and at
+       R = 16
+   * - R4
+     - A request that needs columns c + 5 and c + 6 (mvx = +160 on the right
+       block of pair c) waits in the in-order queue for columns that load
+       only after the encoder leaves pair c, which it cannot do while the
+       request waits.
+     - serious
+     - A request waits only for rows that the sibling has yet to report
+       inside the band and for the column being refilled. Any other request
+       outside the rows and columns held gets an error beat.
+     - message model (deadlock), and a testbench run of out-of-band requests
+   * - R5
+     - With a 10-beat output buffer, window 1 still holds five beats at
+       edge 7, so window 2 is granted at edge 8 and a window takes 7 cycles,
+       or 8 with a registered credit.
+     - serious
+     - The depth covers the whole credit loop, ceil(32 / LANES) + 6 beats,
+       12 at six lanes, plus one for each reserve stage used.
+     - workload run printing ``window_cycles``, and its goal
+   * - R6
+     - After a lone core reset in mid-refill, the frame store sends the rest
+       of the old response, which the new refill logic takes for its first
+       request. The decoder resumes mid-row and the packer is one beat off.
+       The in-band configuration and the sibling count are lost.
+     - serious
+     - After a core reset the engine drops luma up to a start of picture and
+       records up to a configuration packet. Refill requests carry a tag that
+       returns with the data. Sibling and released-row tokens carry absolute
+       rows and a picture number.
+     - testbench runs of a lone core reset in mid-refill and in mid-row
+   * - R7
+     - A synchronous reset acts only at the next edge, so for one cycle after
+       the reset asserts a ready output is still 1, and an ``enc_rel_`` token
+       or a refill beat is accepted and lost. A head register behind a clock
+       gate that ``enc_win_ready`` holds off never sees a reset edge and
+       offers a stale beat.
+     - serious
+     - Every valid and ready output is forced to 0 combinationally by the
+       synchronized reset, and every clock-gate enable is forced on during
+       reset.
+     - testbench runs asserting each reset between edges with transfers
+       pending, and the four-state reset simulation
+   * - R8
+     - Configuration packets were applied on arrival. The vector store takes
+       the last block row of picture n while the hint unit still works on the
+       one before, so up to 360 blocks are scaled with the next picture's
+       distances.
+     - serious
+     - Each unit applies a packet when it reaches the first block of its
+       picture.
+     - testbench run of two pictures with different reference distances
+   * - R9
+     - With the clock trunk tapped near the east edge at (230, 190), the
+       northwest source-ring registers are about 790 um of clock wire from
+       the southwest pin, 420 to 470 ps at SS in LVT against 380 ps.
+     - serious
+     - The trunk runs on M6 and M7 to a tap at or southwest of the core
+       centre, with an H-tree from there. The longest path is about 700 um,
+       about 350 ps.
+     - clock tree run with the project's insertion and skew script at SS
+   * - R10
+     - Every one of the 3,072 SRAM read bits reaches all six lanes, so about
+       3,400 vertical wires cross any cut of the crossbar channel. A 35 um
+       channel has 2,248 vertical tracks, and the outline left less than
+       9 um more.
+     - serious
+     - The macros are rearranged (source ring flush west, logic above and
+       below the reference array) for a channel of at least 60 um, and the
+       crossbar may also spread over both bank columns on M5 and M7, with the
+       straps kept to the macro edges.
+     - first placement and global route, with the congestion map in the run
+       record
+   * - R11
+     - The window wires were to cross column bank 1 on M5 to M7, but M5 and
+       M7 are vertical in this kit.
+     - minor
+     - They cross on M6, the one horizontal signal layer free above the
+       SRAMs.
+     - global route of the first placement
+   * - R12
+     - In ``shift`` the scan ports had no delays, and the reset pins had no
+       constraint in either mode, which leaves endpoints unconstrained.
+     - minor
+     - The scan ports get input and output delays in ``shift``. The reset
+       pins are asynchronous inputs with a maximum delay to their
+       synchronizers.
+     - ``signoff run --early`` in both modes
+   * - R13
+     - At each block-row turn all eight slots hold the last columns of the
+       old row, so pair 0 of the next row waits for about 768 refill beats,
+       135 times a picture.
+     - minor
+     - During the last pairs of a block row the column ahead wraps to the
+       first columns of the next block row's band.
+     - workload run across a block-row turn
+   * - R14
+     - Utilization was to be judged at 59% on the placed design, where the
+       clock tree, repair and taps add several points, so the base would
+       read about 62% and the final drop about 64%.
+     - minor
+     - Utilization is counted on the netlist after synthesis and scan, before
+       placement, and the routed figure is reported beside it.
+     - the project's utilization script in CI
+
+Second reading
+--------------
+
+A second reading of the plan, with the port list of the interface
+specification, found six more cases. The fixes are in the interface
+specification and in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - S1
+     - A window that waits for sibling rows gets an error beat, or hangs,
+       once those rows are reported, because the resident columns are not
+       refilled with rows reported after they were loaded.
+     - serious
+     - Fixed. Newly reported rows are refilled into the resident columns
+       before the column ahead, and a request waits while any of its rows in
+       the band is not yet loaded (interface specification, Window requests,
+       rule 6).
+     - testbench run: the sibling reports rows after the request
+   * - S2
+     - Nothing tells the engine when the encoder has finished a block pair,
+       so the window moves on and overwrites columns that are still in use.
+     - serious
+     - Fixed. The ``enc_done`` token advances the window. It is accepted only
+       while no window is queued or being read.
+     - testbench run: the encoder takes the next pair's hints early
+   * - S3
+     - After a lone core reset, luma and records restart on different
+       pictures.
+     - serious
+     - Fixed. The start-of-picture beat and the configuration packet carry
+       the picture number, and the packet also carries the reference picture
+       number, which goes out on refill requests. After a core reset the
+       stream that is behind is dropped until the numbers agree.
+     - testbench run: core reset between a picture's first luma beat and its
+       configuration packet
+   * - S4
+     - After a lone decoder reset the decoder cannot know which row was
+       dropped, so it cannot resume at the right row.
+     - serious
+     - Fixed without a resume port. A lone decoder reset keeps the crossing
+       FIFOs and every accepted beat and record, and drops only the partial
+       row, through an abort entry in the luma FIFO. The decoder resumes at
+       the first row whose last beat it did not see accepted.
+     - testbench run: decoder reset with the last beats of a row in the
+       crossing
+   * - S5
+     - Refill tags restart after a core reset, so data in flight from before
+       the reset can be accepted as the answer to a new request.
+     - serious
+     - Fixed. After every core reset a flush request and its acknowledge
+       come before the first refill, and every beat before the acknowledge
+       is dropped.
+     - testbench run: refill outstanding across a core reset, with its data
+       arriving after it
+   * - S6
+     - A reset asserted asynchronously can change state that a lone reset
+       must keep, such as a crossing pointer or a beat at its commit edge,
+       inside its setup window.
+     - serious, because it silently corrupts data that the specification
+       promises to keep, although only for a reset near an edge
+     - Fixed. Both resets are synchronized on assertion and on release in
+       every domain they reach, and ``dec_rst_n`` reaches only the
+       ``dec_clk`` domain. The FIFO write pointers are cleared only by the
+       core reset's ``dec_clk`` copy, whose minimum length keeps the read
+       side in reset throughout.
+     - testbench run: each reset asserted just before a commit edge, and
+       the crossings check of sign-off
