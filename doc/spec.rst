@@ -308,21 +308,25 @@ Reference window
 ~~~~~~~~~~~~~~~~
 
 The window holds 96 rows by 8 word columns, which is 768 words in 12 x 64
-words. Each resident word column has a slot from 0 to 7. For word column ``c``
-held for the band of block row ``b`` in a picture of ``Wc`` word columns, the
-slot is ``s = (b x Wc + c) mod 8``. A pixel row ``y`` of that column lies in
+words. Word column ``c`` (pixels ``x = 32c`` to ``32c + 31``) lives in slot
+``c mod 8``, and its pixel row ``y`` lies in
 
 - row bank ``y mod 6``,
-- column bank ``s mod 2``,
-- address ``((y mod 96) / 6) x 4 + s / 2`` inside the macro.
+- column bank ``(x / 32) mod 2``,
+- address ``((y mod 96) / 6) x 4 + (x / 64) mod 4`` inside the macro.
 
 ``(y mod 96) / 6`` runs from 0 to 15, so each macro holds 16 rows of four
-slots. The eight columns held at any time have consecutive values of
-``b x Wc + c``, including the columns ahead that are taken from the next block
-row, so they always fall in eight different slots. With ``s = c mod 8`` they
-would collide whenever ``Wc`` is not a multiple of 8. At ``W = 1920``
-(``Wc = 60``) and pair 58, for instance, column 2 of the next block row would
-share a slot with column 58. When ``Wc`` is a multiple of 8 both forms agree.
+slots. The band of a block row is 96 consecutive rows, so its rows have
+different values of ``y mod 96``, and the eight columns ``p - 3`` to ``p + 4``
+of one block row fall in eight different slots.
+
+A column of the next block row is loaded ahead only into a slot that no column
+of the current block row holds. When ``Wc`` is a multiple of 8, the first four
+columns of the next block row find their slots free during the last four
+pairs of the row. Otherwise some or all of them share a slot with a column
+still in use, and they load at the row turn. At ``W = 1920`` (``Wc = 60``),
+for instance, columns 0 to 3 share slots with columns 56 to 59, so no column
+is loaded ahead and pair 0 of the next block row waits for its refill.
 
 Six consecutive rows always lie in six different row banks, and the two
 adjacent words that a window row spans lie in the two column banks, so one
@@ -339,8 +343,8 @@ holds word columns ``p - 3`` to ``p + 3`` and the column ahead, ``p + 4``, or,
 once ``p + 4`` passes the row's end, column ``p + 4 - Wc`` of the next block
 row. The seven columns from three left to three right let a candidate block
 move 96 pixels either way. Because the column ahead wraps to the next block
-row, the first columns of a block row are already loading during the last
-pairs of the row before, and the row turn does not wait for a whole refill.
+row, the first columns of a block row can load during the last pairs of the
+row before, so the row turn need not wait for a whole refill.
 Vertically each column holds the band ``16b - 40`` to ``16b + 55``, cut to the
 picture. A column is refilled top to bottom as the sibling reports rows, and
 rows newly reported for the resident columns are refilled before the column
