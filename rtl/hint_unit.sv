@@ -44,6 +44,12 @@ module hint_unit (
   output logic        enc_hint_last
 );
 
+  localparam int BLOCK1 = rse_pkg::MV8_BITS;
+  localparam logic [5:0] RANGE_MAX = 6'(rse_pkg::BAND_BELOW);
+  localparam logic [5:0] RANGE_FLOOR = 6'(rse_pkg::RANGE_FLOOR);
+  localparam logic [11:0] BAND_ABOVE = 12'(rse_pkg::BAND_ABOVE);
+  localparam logic signed [16:0] REACH_X = 17'(rse_pkg::REACH_X);
+
   typedef enum logic [2:0] {
     IDLE,
     BROW_WAIT,
@@ -192,7 +198,7 @@ module hint_unit (
               range <= '0;
               step <= '0;
               state <= READ;
-            end else if (range_now >= 6'd16) begin
+            end else if (range_now >= RANGE_FLOOR) begin
               range <= range_now;
               step <= '0;
               state <= READ;
@@ -252,11 +258,11 @@ module hint_unit (
 
   always_ff @(posedge clk) begin
     if (present == height_rows) begin
-      range_now <= 6'd40;
+      range_now <= RANGE_MAX;
     end else if (rows_below[12]) begin
       range_now <= 6'd0;
-    end else if (rows_below > 13'd40) begin
-      range_now <= 6'd40;
+    end else if (rows_below > {7'd0, RANGE_MAX}) begin
+      range_now <= RANGE_MAX;
     end else begin
       range_now <= rows_below[5:0];
     end
@@ -274,7 +280,7 @@ module hint_unit (
     end else begin
       low_x <= (pair >= 7'd3) ? {1'b0, pair - 7'd3, 5'd0} : 13'd0;
       high_x <= ({1'b0, pair} + 8'd4 <= {1'b0, width_words}) ? {1'b0, pair + 7'd3, 5'd0} : {1'b0, width_words - 7'd1, 5'd0};
-      low_y <= (block_y >= 12'd40) ? {1'b0, block_y - 12'd40} : 13'd0;
+      low_y <= (block_y >= BAND_ABOVE) ? {1'b0, block_y - BAND_ABOVE} : 13'd0;
       high_y <= ((band_end < {1'b0, height_rows}) ? band_end : {1'b0, height_rows}) - 13'd32;
     end
   end
@@ -308,20 +314,20 @@ module hint_unit (
       source_ok[0] <= read_top_data[0] && has_ref;
       source_x[0] <= read_top_data[15:2];
       source_y[0] <= read_top_data[29:16];
-      source_ok[1] <= read_top_data[58] && has_ref;
-      source_x[1] <= read_top_data[73:60];
-      source_y[1] <= read_top_data[87:74];
+      source_ok[1] <= read_top_data[BLOCK1] && has_ref;
+      source_x[1] <= read_top_data[BLOCK1 + 15:BLOCK1 + 2];
+      source_y[1] <= read_top_data[BLOCK1 + 29:BLOCK1 + 16];
       source_ok[2] <= read_bottom_data[0] && has_ref;
       source_x[2] <= read_bottom_data[15:2];
       source_y[2] <= read_bottom_data[29:16];
-      source_ok[3] <= read_bottom_data[58] && has_ref;
-      source_x[3] <= read_bottom_data[73:60];
-      source_y[3] <= read_bottom_data[87:74];
+      source_ok[3] <= read_bottom_data[BLOCK1] && has_ref;
+      source_x[3] <= read_bottom_data[BLOCK1 + 15:BLOCK1 + 2];
+      source_y[3] <= read_bottom_data[BLOCK1 + 29:BLOCK1 + 16];
     end
     if (return_tag == 2'd2) begin
-      source_ok[4] <= read_top_data[58] && has_ref && (block != 8'd0);
-      source_x[4] <= read_top_data[73:60];
-      source_y[4] <= read_top_data[87:74];
+      source_ok[4] <= read_top_data[BLOCK1] && has_ref && (block != 8'd0);
+      source_x[4] <= read_top_data[BLOCK1 + 15:BLOCK1 + 2];
+      source_y[4] <= read_top_data[BLOCK1 + 29:BLOCK1 + 16];
     end
     if (return_tag == 2'd3) begin
       source_ok[5] <= read_top_data[0] && has_ref && !last_block;
@@ -381,10 +387,10 @@ module hint_unit (
 
   always_ff @(posedge clk) begin
     s2_ok <= s1_ok;
-    if (whole_x > 17'sd96) begin
-      s2_x <= 8'sd96;
-    end else if (whole_x < -17'sd96) begin
-      s2_x <= -8'sd96;
+    if (whole_x > REACH_X) begin
+      s2_x <= REACH_X[7:0];
+    end else if (whole_x < -REACH_X) begin
+      s2_x <= -REACH_X[7:0];
     end else begin
       s2_x <= whole_x[7:0];
     end

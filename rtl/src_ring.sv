@@ -37,9 +37,9 @@ module src_ring (
 );
 
   localparam int MACROS = 9;
-  localparam logic [11:0] ROW_WORDS = 12'd120;
-  localparam logic [11:0] LAST_ROW_BASE = 12'd2160;
-  localparam logic [15:0] RING_ROWS = 16'd19;
+  localparam logic [11:0] ROW_WORDS = 12'(rse_pkg::WORDS_PER_ROW);
+  localparam logic [11:0] LAST_ROW_BASE = 12'((rse_pkg::RING_ROWS - 1) * rse_pkg::WORDS_PER_ROW);
+  localparam logic [15:0] RING_ROWS = 16'(rse_pkg::RING_ROWS);
   localparam int QUEUE_DEPTH = 6;
 
   // Beat register in front of the packer
