@@ -350,7 +350,9 @@ one for each request and wrap.
 
 After every core reset the first request is a flush (``fs_req_flush`` = 1,
 other fields 0, its own tag). The frame store answers it with one beat that has
-``fs_tuser`` = 1 and ``fs_tlast`` = 1, after all data of earlier requests. The
+``fs_tuser`` = 1, ``fs_tlast`` = 1 and the flush request's tag on ``fs_tid``,
+after all data of earlier requests. A beat with ``fs_tuser`` = 1 is never taken
+as data. Tags start at 0 after reset, with the flush. The
 engine drops every beat until that acknowledge, so data in flight from before
 the reset is never taken for a new request, and issues no other request until
 it has arrived.
@@ -365,7 +367,8 @@ the last pair of a block row to pair 0 of the next. After the last pair of the
 last block row it applies the next configuration. ``enc_done_ready`` is 1 only
 while the request queue is empty and no window is being read, so the encoder
 must send a pair's done token after the last beat of every window that it
-requested for that pair.
+requested for that pair, and send no request for the next pair until the done
+token has been accepted.
 
 The window holds, for the current pair, word columns ``p - 3`` to ``p + 3``
 (those inside the picture) and the column ahead, ``p + 4``, or once ``p + 4``
@@ -469,8 +472,9 @@ accepted (with ``luma_tuser`` if that row is row 0), and records at the first
 record not accepted.
 
 After a core reset the engine has lost its place in both streams. It drops
-luma up to a start of picture and records up to a configuration packet. Then,
-while the picture numbers of the two differ, it drops the stream that is behind
-up to its next start of picture or configuration packet. The sibling and the
+luma up to a start of picture and records up to a configuration packet. The stream that
+reaches its start first is held there until the other's picture number is
+known. Then, while the picture numbers of the two differ, it drops the stream
+that is behind up to its next start of picture or configuration packet. The sibling and the
 encoder offer their latest tokens again once the engine is out of reset, and
 the engine sends its flush request before any refill.
