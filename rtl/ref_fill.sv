@@ -1,5 +1,14 @@
 // Reference refill from the frame store
 //
+// Word column c lives in slot c mod 8, which also fixes its column bank
+// and the low address bits inside the banks. Each slot records its column,
+// block row and the rows requested and loaded, contiguous from the top of
+// its band. Requests are chosen in three steps (compute the needs of every
+// slot, pick one, send it), residents first, then the column ahead or, near
+// the row's end, the next block row's first columns. Responses are taken in
+// request order, two beats to a word, and written through a one-word buffer
+// that win_sched lets into a free bank.
+//
 // Ports
 //   cfg, cfg_valid  window side's applied configuration (from win_sched)
 //   pic_start      one-cycle pulse when win_sched applies a configuration
@@ -54,5 +63,473 @@ module ref_fill (
   output logic fill_urgent,
   input  logic fill_done
 );
+
+  import rse_pkg::*;
+
+  localparam int PENDING = 8;
+  localparam int PENDING_BITS = $clog2(PENDING);
+
+  // Remainder modulo 3 of a word-row count (4 = 1 mod 3)
+  function automatic logic [1:0] mod3(input logic [6:0] value);
+    logic [3:0] digits;
+    digits = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]} + {3'b000, value[6]};
+    return 2'(digits % 4'd3);
+  endfunction
+
+  function automatic logic [ROWW-1:0] min_rows(input logic [ROWW-1:0] a, input logic [ROWW-1:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  typedef enum logic [1:0] {
+    FLUSH_SEND,
+    FLUSH_WAIT,
+    RUN
+  } mode_t;
+
+  typedef enum logic [1:0] {
+    STEP_COMPUTE,
+    STEP_PICK,
+    STEP_SEND
+  } step_t;
+
+  typedef struct packed {
+    logic [2:0] slot;
+    logic [ROWW-1:0] row;
+    logic [6:0] count;
+    logic [TAGW-1:0] tag;
+    logic live;
+    logic [2:0] phase;
+    logic [3:0] group;
+  } pending_t;
+
+  mode_t mode;
+  step_t step;
+  logic draining;
+  logic [TAGW-1:0] tag;
+
+  // Slot table
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0][COLW-1:0] slot_column;
+  logic [SLOTS-1:0][7:0] slot_brow;
+  logic [SLOTS-1:0][ROWW-1:0] slot_loaded;
+  logic [SLOTS-1:0][ROWW-1:0] slot_requested;
+
+  assign slot_col = slot_column;
+  assign slot_loaded_end = slot_loaded;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_current[s] = slot_valid[s] && (slot_brow[s] == brow);
+    end
+  end
+
+  // Bands of the current and the next block row
+  logic [ROWW-1:0] height;
+  logic [ROWW-1:0] row_base;
+  logic [ROWW-1:0] top_current;
+  logic [ROWW-1:0] top_next;
+  logic [ROWW-1:0] limit_current;
+  logic [ROWW-1:0] limit_next;
+  logic has_next;
+
+  assign height = {cfg.height_brows, 4'b0000};
+  assign row_base = {brow, 4'b0000};
+  assign top_current = (row_base < 12'd40) ? '0 : row_base - 12'd40;
+  assign top_next = (row_base < 12'd24) ? '0 : row_base - 12'd24;
+  assign limit_current = min_rows(rows_present, min_rows(height, row_base + 12'd56));
+  assign limit_next = min_rows(rows_present, min_rows(height, row_base + 12'd72));
+  assign has_next = (brow + 8'd1) < cfg.height_brows;
+
+  // Step 1: needs of every slot
+  logic [SLOTS-1:0] need_resident;
+  logic [SLOTS-1:0] need_other;
+  logic [SLOTS-1:0][COLW-1:0] need_col;
+  logic [SLOTS-1:0][7:0] need_brow;
+  logic [SLOTS-1:0][ROWW-1:0] need_first;
+  logic [SLOTS-1:0][6:0] need_count;
+  logic [SLOTS-1:0] need_reassign;
+
+  logic [SLOTS-1:0] want_resident;
+  logic [SLOTS-1:0] want_other;
+  logic [SLOTS-1:0][COLW-1:0] want_col;
+  logic [SLOTS-1:0][7:0] want_brow;
+  logic [SLOTS-1:0][ROWW-1:0] want_first;
+  logic [SLOTS-1:0][ROWW-1:0] want_limit;
+  logic [SLOTS-1:0] want_match;
+  logic [SLOTS-1:0] want_ok;
+  logic [SLOTS-1:0] want_convert;
+  logic [SLOTS-1:0][ROWW-1:0] want_top;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [2:0] distance;
+      logic [8:0] column;
+      logic in_row;
+      logic ahead;
+      logic [8:0] wrap_limit;
+      logic wrap;
+      logic next_row;
+      logic idle;
+      logic convert;
+      logic [ROWW-1:0] top;
+
+      distance = 3'(s) + 3'd3 - pair[2:0];
+      column = {2'b00, pair} - 9'd3 + {6'b000000, distance};
+      in_row = !column[8] && (column[7:0] < {1'b0, cfg.width_words});
+      ahead = (distance == 3'd7) && in_row;
+      wrap_limit = {2'b00, pair} + 9'd4 - {2'b00, cfg.width_words};
+      wrap = !wrap_limit[8] && (9'(s) <= wrap_limit);
+      next_row = !in_row && (s < 4) && (7'(s) < cfg.width_words) && wrap && has_next;
+
+      want_resident[s] = in_row && (distance != 3'd7);
+      want_other[s] = ahead || next_row;
+      want_col[s] = next_row ? 7'(s) : column[6:0];
+      want_brow[s] = next_row ? brow + 8'd1 : brow;
+      top = next_row ? top_next : top_current;
+      want_top[s] = top;
+      want_limit[s] = next_row ? limit_next : limit_current;
+
+      idle = slot_requested[s] == slot_loaded[s];
+      want_match[s] = slot_valid[s] && (slot_column[s] == want_col[s]) && (slot_brow[s] == want_brow[s]);
+      convert = slot_valid[s] && (slot_column[s] == want_col[s]) && ((slot_brow[s] + 8'd1) == want_brow[s]);
+      if (want_match[s]) begin
+        want_first[s] = slot_requested[s];
+      end
+      else if (convert && (slot_requested[s] > top)) begin
+        want_first[s] = slot_requested[s];
+      end
+      else begin
+        want_first[s] = top;
+      end
+      want_ok[s] = (want_match[s] || idle) && (want_limit[s] > want_first[s]);
+      want_convert[s] = (want_resident[s] || want_other[s]) && convert && idle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      need_resident <= '0;
+      need_other <= '0;
+    end
+    else begin
+      need_resident <= want_resident & want_ok;
+      need_other <= want_other & want_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      need_col[s] <= want_col[s];
+      need_brow[s] <= want_brow[s];
+      need_first[s] <= want_first[s];
+      need_count[s] <= 7'(want_limit[s] - want_first[s]);
+      need_reassign[s] <= !want_match[s];
+    end
+  end
+
+  // Step 2: pick, residents first, lowest slot first
+  logic pick_found;
+  logic [2:0] pick_index;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_index = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (need_other[s]) begin
+        pick_found = 1'b1;
+        pick_index = 3'(s);
+      end
+    end
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (need_resident[s]) begin
+        pick_found = 1'b1;
+        pick_index = 3'(s);
+      end
+    end
+  end
+
+  logic [2:0] pick_slot;
+  logic [COLW-1:0] pick_col;
+  logic [7:0] pick_brow;
+  logic [ROWW-1:0] pick_row;
+  logic [6:0] pick_count;
+  logic pick_reassign;
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_PICK) begin
+      pick_slot <= pick_index;
+      pick_col <= need_col[pick_index];
+      pick_brow <= need_brow[pick_index];
+      pick_row <= need_first[pick_index];
+      pick_count <= need_count[pick_index];
+      pick_reassign <= need_reassign[pick_index];
+    end
+  end
+
+  // Bank phase and group of the first row
+  logic [1:0] pick_third;
+  logic [6:0] pick_row96;
+  logic [11:0] pick_scaled;
+  logic [3:0] pick_group;
+  logic [2:0] pick_phase;
+
+  assign pick_third = mod3(pick_row[11:5]);
+  assign pick_row96 = {pick_third, pick_row[4:0]};
+  // floor(q / 6) for q below 96
+  assign pick_scaled = 12'(pick_row96) * 12'd43;
+  assign pick_group = pick_scaled[11:8];
+  assign pick_phase = 3'(pick_row96 - 7'(pick_group) * 7'd6);
+
+  // Outstanding requests
+  pending_t [PENDING-1:0] pending;
+  logic [PENDING_BITS-1:0] pending_write;
+  logic [PENDING_BITS-1:0] pending_read;
+  logic [PENDING_BITS:0] pending_count;
+  logic pending_push;
+  logic pending_pop;
+  pending_t head;
+  pending_t pushed;
+
+  assign head = pending[pending_read];
+
+  // Step 3 and the request port
+  logic run_enable;
+  logic send_valid;
+  logic request_accept;
+
+  assign run_enable = (mode == RUN) && cfg_valid && cfg.has_ref && !draining && !pic_start;
+  assign send_valid = (mode == FLUSH_SEND) || ((mode == RUN) && (step == STEP_SEND));
+  assign fs_req_valid = send_valid && !rst;
+  assign request_accept = fs_req_valid && fs_req_ready;
+  assign pending_push = request_accept && (mode == RUN);
+
+  assign fs_req_flush = fs_req_valid && (mode == FLUSH_SEND);
+  assign fs_req_pic = (fs_req_valid && (mode == RUN)) ? cfg.ref_pic : '0;
+  assign fs_req_col = (fs_req_valid && (mode == RUN)) ? pick_col : '0;
+  assign fs_req_row = (fs_req_valid && (mode == RUN)) ? pick_row : '0;
+  assign fs_req_count = (fs_req_valid && (mode == RUN)) ? pick_count : '0;
+  assign fs_req_tag = fs_req_valid ? tag : '0;
+
+  always_comb begin
+    pushed.slot = pick_slot;
+    pushed.row = pick_row;
+    pushed.count = pick_count;
+    pushed.tag = tag;
+    pushed.live = !draining && !pic_start;
+    pushed.phase = pick_phase;
+    pushed.group = pick_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= STEP_COMPUTE;
+    end
+    else begin
+      case (step)
+        STEP_COMPUTE: begin
+          if (run_enable) begin
+            step <= STEP_PICK;
+          end
+        end
+        STEP_PICK: begin
+          if (run_enable && pick_found && (pending_count != (PENDING_BITS + 1)'(PENDING))) begin
+            step <= STEP_SEND;
+          end
+          else begin
+            step <= STEP_COMPUTE;
+          end
+        end
+        default: begin
+          if (request_accept) begin
+            step <= STEP_COMPUTE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Response beats
+  logic half;
+  logic [127:0] low_half;
+  logic word_full;
+  logic word_live;
+  logic [2:0] word_slot;
+  logic [ROWW-1:0] word_row;
+  logic [4:0] wait_count;
+  logic beat_take;
+  logic beat_match;
+  logic word_load;
+  logic head_done;
+
+  assign fs_tready = !rst && ((mode != RUN) || !half || !word_full);
+  assign beat_take = fs_tvalid && fs_tready;
+  assign beat_match = beat_take && (mode == RUN) && !fs_tuser && (pending_count != '0) && (fs_tid == head.tag);
+  assign word_load = beat_match && half;
+  assign head_done = word_load && (head.count == 7'd1);
+  assign pending_pop = head_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= FLUSH_SEND;
+      tag <= '0;
+      half <= 1'b0;
+      word_full <= 1'b0;
+      word_live <= 1'b0;
+      wait_count <= '0;
+      pending_write <= '0;
+      pending_read <= '0;
+      pending_count <= '0;
+      draining <= 1'b0;
+    end
+    else begin
+      if (request_accept) begin
+        tag <= tag + 1'b1;
+      end
+      if ((mode == FLUSH_SEND) && request_accept) begin
+        mode <= FLUSH_WAIT;
+      end
+      if ((mode == FLUSH_WAIT) && beat_take && fs_tuser) begin
+        mode <= RUN;
+      end
+
+      if (beat_match) begin
+        half <= !half;
+      end
+
+      if (word_load) begin
+        word_full <= 1'b1;
+        word_live <= head.live && !pic_start;
+        wait_count <= '0;
+      end
+      else begin
+        if (fill_done) begin
+          word_full <= 1'b0;
+        end
+        else if (word_full && !wait_count[4]) begin
+          wait_count <= wait_count + 5'd1;
+        end
+        if (pic_start) begin
+          word_live <= 1'b0;
+        end
+      end
+
+      if (pending_push) begin
+        pending_write <= pending_write + 1'b1;
+      end
+      if (pending_pop) begin
+        pending_read <= pending_read + 1'b1;
+      end
+      pending_count <= pending_count + (PENDING_BITS + 1)'(pending_push) - (PENDING_BITS + 1)'(pending_pop);
+
+      if (pic_start) begin
+        draining <= 1'b1;
+      end
+      else if ((pending_count == '0) && !word_full && (step != STEP_SEND)) begin
+        draining <= 1'b0;
+      end
+    end
+  end
+
+  // Pending entries: the head advances one row per word
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PENDING; i++) begin
+      if (pending_push && (pending_write == PENDING_BITS'(i))) begin
+        pending[i] <= pushed;
+      end
+      else begin
+        if (word_load && (pending_read == PENDING_BITS'(i))) begin
+          pending[i].row <= pending[i].row + 12'd1;
+          pending[i].count <= pending[i].count - 7'd1;
+          if (pending[i].phase == 3'd5) begin
+            pending[i].phase <= '0;
+            pending[i].group <= pending[i].group + 4'd1;
+          end
+          else begin
+            pending[i].phase <= pending[i].phase + 3'd1;
+          end
+        end
+        if (pic_start) begin
+          pending[i].live <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Word buffer
+  always_ff @(posedge clk) begin
+    if (!half && beat_match) begin
+      low_half <= fs_tdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      fill_data <= {fs_tdata, low_half};
+      fill_row_bank <= head.phase;
+      fill_col_bank <= head.slot[0];
+      fill_addr <= {head.group, head.slot[2:1]};
+      word_slot <= head.slot;
+      word_row <= head.row;
+    end
+  end
+
+  assign fill_valid = word_full;
+  assign fill_urgent = wait_count[4];
+
+  // Slot table updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end
+    else if (pic_start) begin
+      slot_valid <= '0;
+    end
+    else if (pending_push && pushed.live) begin
+      slot_valid[pick_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_column <= '0;
+      slot_brow <= '0;
+      slot_loaded <= '0;
+      slot_requested <= '0;
+    end
+    else if (pic_start) begin
+      // responses still due are drained before the next request
+      slot_requested <= slot_loaded;
+    end
+    else begin
+      // A column that stays moves to the next block row with its rows
+      if (run_enable) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (want_convert[s]) begin
+            slot_brow[s] <= want_brow[s];
+            if (slot_loaded[s] < want_top[s]) begin
+              slot_loaded[s] <= want_top[s];
+              slot_requested[s] <= want_top[s];
+            end
+          end
+        end
+      end
+      if (pending_push && pushed.live) begin
+        slot_column[pick_slot] <= pick_col;
+        slot_brow[pick_slot] <= pick_brow;
+        slot_requested[pick_slot] <= pick_row + 12'(pick_count);
+        if (pick_reassign) begin
+          slot_loaded[pick_slot] <= pick_row;
+        end
+      end
+      if (fill_done && word_live) begin
+        slot_loaded[word_slot] <= word_row + 12'd1;
+      end
+    end
+  end
+
+  // Invariants
+  last_beat_agrees: assert property (@(posedge clk) disable iff (rst) word_load |-> (fs_tlast == (head.count == 7'd1)));
+  pending_bound: assert property (@(posedge clk) disable iff (rst) pending_count <= (PENDING_BITS + 1)'(PENDING));
+  no_reassign_busy: assert property (@(posedge clk) disable iff (rst) pending_push && pushed.live && pick_reassign |-> slot_requested[pick_slot] == slot_loaded[pick_slot]);
 
 endmodule

@@ -30,4 +30,64 @@ module token_throttle (
   output logic win_range_ok
 );
 
+  import rse_pkg::*;
+
+  // Latest token
+  assign sib_ready = !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_pic <= '0;
+      token_rows <= '0;
+      token_seen <= 1'b0;
+    end
+    else if (sib_valid) begin
+      token_pic <= sib_pic;
+      token_rows <= sib_rows;
+      token_seen <= 1'b1;
+    end
+  end
+
+  // Rows present for the window side's reference
+  logic [ROWW-1:0] height;
+  logic reference_known;
+  logic [ROWW-1:0] present;
+
+  assign height = {win_cfg.height_brows, 4'b0000};
+  assign reference_known = token_seen && win_cfg_valid && win_cfg.has_ref;
+  assign present = reference_known ? rows_present(token_pic, token_rows, win_cfg.ref_pic, height) : '0;
+  assign win_rows_present = present;
+
+  // Range R of the block row
+  logic [ROWW:0] below;
+
+  assign below = {1'b0, present} - {1'b0, win_brow, 4'b0000} - 13'd16;
+
+  always_comb begin
+    if (present == height) begin
+      win_range = 6'd40;
+    end
+    else if (below[ROWW]) begin
+      win_range = '0;
+    end
+    else if (below > 13'd40) begin
+      win_range = 6'd40;
+    end
+    else begin
+      win_range = below[5:0];
+    end
+  end
+
+  // R >= 16, without the subtraction: all rows, or rows to 16b + 31
+  logic [ROWW:0] threshold;
+  logic same_picture;
+  logic later_picture;
+
+  assign threshold = {1'b0, win_brow + 8'd2, 4'b0000};
+  assign same_picture = token_pic == win_cfg.ref_pic;
+  assign later_picture = pic_after(token_pic, win_cfg.ref_pic);
+  assign win_range_ok = reference_known && (later_picture || (same_picture && ((token_rows >= height) || ({1'b0, token_rows} >= threshold))));
+
+  range_agrees: assert property (@(posedge clk) disable iff (rst) win_range_ok == (reference_known && (win_range >= 6'd16)));
+
 endmodule

@@ -1,10 +1,19 @@
 // Window scheduler and reference bank array
 //
+// Requests wait in a short queue and the head is judged in one cycle (G)
+// against the configuration, the current block pair, the range from
+// token_throttle and the slot table from ref_fill. A granted window is
+// read one beat a cycle from the twelve banks (A), with refill writes
+// taking any bank that the beat leaves free; a write that has waited 16
+// cycles holds the beat back one cycle instead. The beat controls go to
+// the lanes and the beat sideband follows the lanes' X and P stages to
+// win_out, which returns one credit for every beat that leaves.
+//
 // Ports
 //   enc_req_*, enc_done_*  encoder ports
 //   win_cfg_*      configuration offered by cfg_regs
 //   applied_*, pic_start, pair, brow  window side state (to ref_fill,
-//                  token_throttle)
+//                  token_throttle); pic_start is the cycle of win_cfg_take
 //   win_range_ok   R >= 16 for the current block row (token_throttle)
 //   slot_*         slot table (ref_fill)
 //   fill_*         refill word for the banks (ref_fill)
@@ -73,5 +82,383 @@ module win_sched (
   // output buffer credits
   input  logic credit_return
 );
+
+  import rse_pkg::*;
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int CAPACITY = WIN_BEATS + 6;
+  localparam int CREDIT_BITS = $clog2(CAPACITY + 1);
+  localparam int BEAT_BITS = $clog2(WIN_BEATS + 1);
+
+  // Remainder modulo 3 of a word-row count (4 = 1 mod 3)
+  function automatic logic [1:0] mod3(input logic [6:0] value);
+    logic [3:0] digits;
+    digits = {2'b00, value[1:0]} + {2'b00, value[3:2]} + {2'b00, value[5:4]} + {3'b000, value[6]};
+    return 2'(digits % 4'd3);
+  endfunction
+
+  // Request queue
+  logic [QUEUE_DEPTH-1:0][XW-1:0] queue_x;
+  logic [QUEUE_DEPTH-1:0][XW-1:0] queue_y;
+  logic [2:0] queue_count;
+  logic queue_push;
+  logic queue_pop;
+
+  assign enc_req_ready = (queue_count != 3'(QUEUE_DEPTH)) && !rst;
+  assign queue_push = enc_req_valid && enc_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end
+    else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop) begin
+        if (queue_push && (3'(i) == queue_count - 3'd1)) begin
+          queue_x[i] <= enc_req_x;
+          queue_y[i] <= enc_req_y;
+        end
+        else if (i < QUEUE_DEPTH - 1) begin
+          queue_x[i] <= queue_x[i+1];
+          queue_y[i] <= queue_y[i+1];
+        end
+      end
+      else if (queue_push && (3'(i) == queue_count)) begin
+        queue_x[i] <= enc_req_x;
+        queue_y[i] <= enc_req_y;
+      end
+    end
+  end
+
+  // Picture, block row and pair
+  cfg_t cfg_q;
+  logic cfg_valid_q;
+  logic [6:0] pair_q;
+  logic [7:0] brow_q;
+  logic [XW-1:0] x_limit;
+  logic [XW-1:0] y_limit;
+  logic [COLW-1:0] col_first;
+  logic [COLW:0] col_last;
+  logic [ROWW-1:0] row_first;
+  logic [ROWW-1:0] row_last;
+
+  cfg_t cfg_d;
+  logic cfg_valid_d;
+  logic [6:0] pair_d;
+  logic [7:0] brow_d;
+  logic done_accept;
+  logic seq_active;
+  logic [ROWW:0] band_top_d;
+
+  assign win_cfg_take = !cfg_valid_q && win_cfg_valid && !rst;
+  assign pic_start = win_cfg_take;
+  assign enc_done_ready = cfg_valid_q && (queue_count == '0) && !seq_active && !rst;
+  assign done_accept = enc_done_valid && enc_done_ready;
+
+  always_comb begin
+    cfg_d = cfg_q;
+    cfg_valid_d = cfg_valid_q;
+    pair_d = pair_q;
+    brow_d = brow_q;
+    if (win_cfg_take) begin
+      cfg_d = win_cfg;
+      cfg_valid_d = 1'b1;
+      pair_d = '0;
+      brow_d = '0;
+    end
+    else if (done_accept) begin
+      if (pair_q == cfg_q.width_words - 7'd1) begin
+        pair_d = '0;
+        if (brow_q == cfg_q.height_brows - 8'd1) begin
+          cfg_valid_d = 1'b0;
+          brow_d = '0;
+        end
+        else begin
+          brow_d = brow_q + 8'd1;
+        end
+      end
+      else begin
+        pair_d = pair_q + 7'd1;
+      end
+    end
+  end
+
+  assign band_top_d = {1'b0, brow_d, 4'b0000} - 13'd40;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_q <= '0;
+      cfg_valid_q <= 1'b0;
+      pair_q <= '0;
+      brow_q <= '0;
+      x_limit <= '0;
+      y_limit <= '0;
+      col_first <= '0;
+      col_last <= '0;
+      row_first <= '0;
+      row_last <= '0;
+    end
+    else begin
+      cfg_q <= cfg_d;
+      cfg_valid_q <= cfg_valid_d;
+      pair_q <= pair_d;
+      brow_q <= brow_d;
+      x_limit <= {cfg_d.width_words - 7'd1, 5'b00000};
+      y_limit <= {cfg_d.height_brows - 8'd2, 4'b0000};
+      col_first <= (pair_d < 7'd3) ? '0 : pair_d - 7'd3;
+      col_last <= {1'b0, pair_d} + 8'd4;
+      row_first <= band_top_d[ROWW] ? '0 : band_top_d[ROWW-1:0];
+      row_last <= {brow_d, 4'b0000} + 12'd24;
+    end
+  end
+
+  assign applied_cfg = cfg_q;
+  assign applied_valid = cfg_valid_q;
+  assign pair = pair_q;
+  assign brow = brow_q;
+
+  // G stage: judgement of the queue head
+  logic [XW-1:0] head_x;
+  logic [XW-1:0] head_y;
+  logic head_valid;
+  logic [COLW-1:0] col0;
+  logic [COLW-1:0] col1;
+  logic unaligned;
+  logic [ROWW:0] row_end;
+  logic request_error;
+  logic [SLOTS-1:0] slot_ready0;
+  logic [SLOTS-1:0] slot_ready1;
+  logic rows_ready;
+  logic [CREDIT_BITS-1:0] credits;
+  logic credits_window;
+  logic credits_error;
+  logic seq_free;
+  logic grant;
+  logic grant_error;
+
+  assign head_x = queue_x[0];
+  assign head_y = queue_y[0];
+  assign head_valid = queue_count != '0;
+  assign col0 = head_x[XW-1:5];
+  assign unaligned = head_x[4:0] != 5'd0;
+  assign col1 = col0 + COLW'(unaligned);
+  assign row_end = {1'b0, head_y} + 13'd32;
+
+  always_comb begin
+    request_error = 1'b0;
+    if (!cfg_q.has_ref) begin
+      request_error = 1'b1;
+    end
+    if ((head_x > x_limit) || (head_y > y_limit)) begin
+      request_error = 1'b1;
+    end
+    if ((col0 < col_first) || ({1'b0, col0} > col_last) || (unaligned && ({1'b0, col0} == col_last))) begin
+      request_error = 1'b1;
+    end
+    if ((head_y < row_first) || (head_y > row_last)) begin
+      request_error = 1'b1;
+    end
+  end
+
+  // rows loaded in both columns
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_ready0[s] = slot_current[s] && (slot_col[s] == col0) && ({1'b0, slot_loaded_end[s]} >= row_end);
+      slot_ready1[s] = slot_current[s] && (slot_col[s] == col1) && ({1'b0, slot_loaded_end[s]} >= row_end);
+    end
+  end
+
+  assign rows_ready = slot_ready0[col0[2:0]] && slot_ready1[col1[2:0]];
+
+  assign credits_window = credits >= CREDIT_BITS'(WIN_BEATS);
+  assign credits_error = credits != '0;
+
+  // grant
+  logic judge;
+  logic issue_last;
+
+  assign judge = head_valid && cfg_valid_q && seq_free;
+  assign grant_error = judge && request_error && credits_error;
+  assign grant = grant_error || (judge && !request_error && win_range_ok && rows_ready && credits_window);
+  assign queue_pop = grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= CREDIT_BITS'(CAPACITY);
+    end
+    else begin
+      credits <= credits + CREDIT_BITS'(credit_return) - (grant_error ? CREDIT_BITS'(1) : (grant ? CREDIT_BITS'(WIN_BEATS) : '0));
+    end
+  end
+
+  // Start of a granted window: row phase and group of its first row
+  logic [1:0] start_third;
+  logic [6:0] start_row96;
+  logic [11:0] start_scaled;
+  logic [3:0] start_group;
+  logic [2:0] start_phase;
+  logic [1:0][1:0] start_addr_low;
+  logic [1:0] start_col_enable;
+
+  assign start_third = mod3(head_y[11:5]);
+  assign start_row96 = {start_third, head_y[4:0]};
+  // floor(q / 6) for q below 96
+  assign start_scaled = 12'(start_row96) * 12'd43;
+  assign start_group = start_scaled[11:8];
+  assign start_phase = 3'(start_row96 - 7'(start_group) * 7'd6);
+
+  always_comb begin
+    start_addr_low = '0;
+    start_col_enable = '0;
+    start_addr_low[col0[0]] = col0[2:1];
+    start_col_enable[col0[0]] = 1'b1;
+    if (unaligned) begin
+      start_addr_low[col1[0]] = col1[2:1];
+      start_col_enable[col1[0]] = 1'b1;
+    end
+  end
+
+  // A stage: beat sequencer
+  logic seq_error;
+  logic [BEAT_BITS-1:0] seq_beats;
+  logic [5:0] seq_rows;
+  logic [2:0] seq_phase;
+  logic [3:0] seq_group;
+  logic [4:0] seq_offset;
+  logic seq_swap;
+  logic [1:0][1:0] seq_addr_low;
+  logic [1:0] seq_col_enable;
+  logic [2:0] rows_beat;
+  logic [5:0] read_row;
+  logic [5:0][3:0] read_group;
+  logic [5:0][1:0] read_want;
+  logic conflict;
+  logic stall;
+  logic issue;
+  logic [3:0] phase_sum;
+
+  assign rows_beat = (seq_rows >= 6'(LANES)) ? 3'(LANES) : seq_rows[2:0];
+
+  always_comb begin
+    for (int bank = 0; bank < 6; bank++) begin
+      logic [2:0] offset;
+      offset = (3'(bank) >= seq_phase) ? 3'(bank) - seq_phase : 3'(bank) + 3'd6 - seq_phase;
+      read_row[bank] = seq_active && !seq_error && (offset < rows_beat);
+      read_group[bank] = (3'(bank) >= seq_phase) ? seq_group : seq_group + 4'd1;
+      for (int column = 0; column < 2; column++) begin
+        read_want[bank][column] = read_row[bank] && seq_col_enable[column];
+      end
+    end
+  end
+
+  assign conflict = read_want[fill_row_bank][fill_col_bank];
+  assign stall = fill_valid && fill_urgent && conflict;
+  assign issue = seq_active && !stall;
+  assign issue_last = issue && (seq_beats == BEAT_BITS'(1));
+  assign seq_free = !seq_active || issue_last;
+  assign fill_done = fill_valid && !(conflict && issue);
+  assign phase_sum = {1'b0, seq_phase} + 4'(LANES);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_active <= 1'b0;
+    end
+    else if (grant) begin
+      seq_active <= 1'b1;
+    end
+    else if (issue_last) begin
+      seq_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      seq_error <= grant_error;
+      seq_beats <= grant_error ? BEAT_BITS'(1) : BEAT_BITS'(WIN_BEATS);
+      seq_rows <= 6'd32;
+      seq_phase <= start_phase;
+      seq_group <= start_group;
+      seq_offset <= head_x[4:0];
+      seq_swap <= col0[0];
+      seq_addr_low <= start_addr_low;
+      seq_col_enable <= start_col_enable;
+    end
+    else if (issue) begin
+      seq_beats <= seq_beats - BEAT_BITS'(1);
+      seq_rows <= seq_rows - 6'(rows_beat);
+      if (phase_sum >= 4'd6) begin
+        seq_phase <= 3'(phase_sum - 4'd6);
+        seq_group <= seq_group + 4'd1;
+      end
+      else begin
+        seq_phase <= phase_sum[2:0];
+      end
+    end
+  end
+
+  assign beat_valid_a = issue;
+  assign beat_phase_a = seq_phase;
+  assign beat_rows_a = rows_beat;
+  assign beat_zero_a = seq_error;
+  assign beat_offset_a = seq_offset;
+  assign beat_swap_a = seq_swap;
+
+  // Beat sideband through the X and P stages
+  logic [2:0] side_valid;
+  logic [2:0][2:0] side_rows;
+  logic [2:0] side_last;
+  logic [2:0] side_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_valid <= '0;
+    end
+    else begin
+      side_valid <= {side_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_rows <= {side_rows[1:0], (seq_error ? 3'd0 : rows_beat)};
+    side_last <= {side_last[1:0], (seq_beats == BEAT_BITS'(1))};
+    side_error <= {side_error[1:0], seq_error};
+  end
+
+  assign beat_valid_p = side_valid[2];
+  assign beat_rows_p = side_rows[2];
+  assign beat_last_p = side_last[2];
+  assign beat_error_p = side_error[2];
+
+  // Reference banks: row bank y mod 6, column bank (x / 32) mod 2
+  for (genvar bank = 0; bank < 6; bank++) begin : g_row_bank
+    for (genvar column = 0; column < 2; column++) begin : g_col_bank
+      logic write_here;
+      logic read_here;
+      logic [5:0] address;
+
+      assign write_here = fill_done && (fill_row_bank == 3'(bank)) && (fill_col_bank == 1'(column));
+      assign read_here = issue && read_want[bank][column];
+      assign address = write_here ? fill_addr : {read_group[bank], seq_addr_low[column]};
+
+      sram_64x256 u_bank (
+        .clk(clk),
+        .ce(read_here || write_here),
+        .we(write_here),
+        .addr(address),
+        .wdata(fill_data),
+        .rdata(bank_rdata[bank][column])
+      );
+    end
+  end
+
+  // Invariants
+  credit_bound: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(CAPACITY));
+  queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
+  window_room: assert property (@(posedge clk) disable iff (rst) grant && !grant_error |-> credits >= CREDIT_BITS'(WIN_BEATS));
 
 endmodule
