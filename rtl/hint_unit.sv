@@ -133,6 +133,11 @@ module hint_unit (
   logic [2:0]  list_count;
   logic [2:0]  emit_index;
 
+  logic [7:0]  next_mvx;
+  logic [6:0]  next_mvy;
+  logic [11:0] next_x;
+  logic [11:0] next_y;
+
   logic out_load;
   logic out_valid;
   logic [7:0]  out_mvx;
@@ -150,6 +155,7 @@ module hint_unit (
   assign pair = block[7:1];
 
   // Control
+  assign brow_done = (state == EMIT) && out_load && (emit_index == list_count - 3'd1) && last_block;
   assign hint_cfg_take = (state == IDLE) && hint_cfg_valid && !rst;
 
   always_ff @(posedge clk) begin
@@ -160,7 +166,6 @@ module hint_unit (
       step <= '0;
       settle <= '0;
       range <= '0;
-      brow_done <= 1'b0;
       ref_pic <= '0;
       has_ref <= 1'b0;
       width_words <= '0;
@@ -168,7 +173,6 @@ module hint_unit (
       height_rows <= '0;
       scale <= '0;
     end else begin
-      brow_done <= 1'b0;
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
       end
@@ -226,7 +230,6 @@ module hint_unit (
               state <= BLOCK_START;
             end else begin
               block <= '0;
-              brow_done <= 1'b1;
               settle <= 2'd3;
               if (last_brow) begin
                 brow <= '0;
@@ -472,12 +475,27 @@ module hint_unit (
     end
   end
 
+  always_comb begin
+    next_mvx = list_mvx[0];
+    next_mvy = list_mvy[0];
+    next_x = list_x[0];
+    next_y = list_y[0];
+    for (int i = 1; i < 6; i++) begin
+      if (emit_index == 3'(i)) begin
+        next_mvx = list_mvx[i];
+        next_mvy = list_mvy[i];
+        next_x = list_x[i];
+        next_y = list_y[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_mvx <= list_mvx[emit_index];
-      out_mvy <= list_mvy[emit_index];
-      out_x <= list_x[emit_index];
-      out_y <= list_y[emit_index];
+      out_mvx <= next_mvx;
+      out_mvy <= next_mvy;
+      out_x <= next_x;
+      out_y <= next_y;
       out_index <= emit_index;
       out_range <= range;
       out_last <= (emit_index == list_count - 3'd1);

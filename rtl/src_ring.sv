@@ -136,6 +136,8 @@ module src_ring (
   logic [2:0]   queue_read;
   logic [2:0]   queue_count;
   logic         pop;
+  logic [127:0] head_data;
+  logic         head_last;
 
   // Beat register
   assign luma_read = !luma_empty && (!beat_valid || beat_consume);
@@ -494,9 +496,20 @@ module src_ring (
     end
   end
 
+  always_comb begin
+    head_data = queue_data[0];
+    head_last = queue_last[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_read == 3'(i)) begin
+        head_data = queue_data[i];
+        head_last = queue_last[i];
+      end
+    end
+  end
+
   assign enc_src_valid = !rst && (queue_count != 3'd0);
-  assign enc_src_data = enc_src_valid ? queue_data[queue_read] : 128'd0;
-  assign enc_src_last = enc_src_valid && queue_last[queue_read];
+  assign enc_src_data = enc_src_valid ? head_data : 128'd0;
+  assign enc_src_last = enc_src_valid && head_last;
 
   // Ring occupancy and queue bounds
   assert property (@(posedge clk) disable iff (rst) (write_seq - freed_seq) <= RING_ROWS);
