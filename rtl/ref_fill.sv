@@ -388,7 +388,8 @@ module ref_fill (
       if ((mode == FLUSH_SEND) && request_accept) begin
         mode <= FLUSH_WAIT;
       end
-      if ((mode == FLUSH_WAIT) && beat_take && fs_tuser) begin
+      // the flush took tag 0
+      if ((mode == FLUSH_WAIT) && beat_take && fs_tuser && (fs_tid == '0)) begin
         mode <= RUN;
       end
 
