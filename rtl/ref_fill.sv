@@ -76,6 +76,11 @@ module ref_fill (
     return 2'(digits % 4'd3);
   endfunction
 
+  // Group of six rows, floor(q / 6) for q below 96
+  function automatic logic [3:0] group_of(input logic [6:0] row96);
+    return 4'((12'(row96) * 12'd43) >> 8);
+  endfunction
+
   function automatic logic [ROWW-1:0] min_rows(input logic [ROWW-1:0] a, input logic [ROWW-1:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -269,15 +274,12 @@ module ref_fill (
   // Bank phase and group of the first row
   logic [1:0] pick_third;
   logic [6:0] pick_row96;
-  logic [11:0] pick_scaled;
   logic [3:0] pick_group;
   logic [2:0] pick_phase;
 
   assign pick_third = mod3(pick_row[11:5]);
   assign pick_row96 = {pick_third, pick_row[4:0]};
-  // floor(q / 6) for q below 96
-  assign pick_scaled = 12'(pick_row96) * 12'd43;
-  assign pick_group = pick_scaled[11:8];
+  assign pick_group = group_of(pick_row96);
   assign pick_phase = 3'(pick_row96 - 7'(pick_group) * 7'd6);
 
   // Outstanding requests

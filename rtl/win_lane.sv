@@ -119,11 +119,11 @@ module win_lane #(
 
   // Aligner: the left word is the one of the window's first column
   logic [511:0] pixels;
-  logic [511:0] shifted;
+  logic [255:0] shifted;
   logic clk_p;
 
   assign pixels = swap_p ? {words[255:0], words[511:256]} : words;
-  assign shifted = pixels >> {offset_p, 3'b000};
+  assign shifted = 256'(pixels >> {offset_p, 3'b000});
 
   clock_gate u_gate_p (
     .clk(clk),
@@ -133,7 +133,7 @@ module win_lane #(
   );
 
   always_ff @(posedge clk_p) begin
-    row_data <= lane_valid_p ? shifted[255:0] : '0;
+    row_data <= lane_valid_p ? shifted : '0;
   end
 
 endmodule

@@ -107,9 +107,13 @@ module win_out (
       .gated_clk(entry_clk)
     );
 
+    beat_t entry_beat;
+
     always_ff @(posedge entry_clk) begin
-      ring[entry] <= in_beat;
+      entry_beat <= in_beat;
     end
+
+    assign ring[entry] = entry_beat;
   end
 
   // Head register

@@ -97,6 +97,11 @@ module win_sched (
     return 2'(digits % 4'd3);
   endfunction
 
+  // Group of six rows, floor(q / 6) for q below 96
+  function automatic logic [3:0] group_of(input logic [6:0] row96);
+    return 4'((12'(row96) * 12'd43) >> 8);
+  endfunction
+
   // Request queue
   logic [QUEUE_DEPTH-1:0][XW-1:0] queue_x;
   logic [QUEUE_DEPTH-1:0][XW-1:0] queue_y;
@@ -299,7 +304,6 @@ module win_sched (
   // Start of a granted window: row phase and group of its first row
   logic [1:0] start_third;
   logic [6:0] start_row96;
-  logic [11:0] start_scaled;
   logic [3:0] start_group;
   logic [2:0] start_phase;
   logic [1:0][1:0] start_addr_low;
@@ -307,9 +311,7 @@ module win_sched (
 
   assign start_third = mod3(head_y[11:5]);
   assign start_row96 = {start_third, head_y[4:0]};
-  // floor(q / 6) for q below 96
-  assign start_scaled = 12'(start_row96) * 12'd43;
-  assign start_group = start_scaled[11:8];
+  assign start_group = group_of(start_row96);
   assign start_phase = 3'(start_row96 - 7'(start_group) * 7'd6);
 
   always_comb begin
