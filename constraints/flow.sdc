@@ -1,0 +1,16 @@
+# Flow constraints: functional clocks with scan_en left free, so that placement
+# and repair also see the scan shift paths (hold is the same at any period)
+source /opt/signoff/sdc.tcl
+source constraints/clocks_func.sdc
+
+# test_mode is static in every mode. With it at 1 the reset pins reach every
+# register and port through the synchronizer bypass, paths that only the shift
+# period times, so the flow holds it at 0.
+set_case_analysis 0 [get_ports test_mode]
+source constraints/electrical.sdc
+source constraints/ports_enc.sdc
+source constraints/ports_north.sdc
+source constraints/ports_decoder.sdc
+source constraints/ports_test.sdc
+source constraints/resets.sdc
+source constraints/crossings.sdc
