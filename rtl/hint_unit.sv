@@ -109,8 +109,14 @@ module hint_unit (
   logic signed [13:0] s0_y;
   logic               s1_valid;
   logic               s1_ok;
-  logic signed [26:0] s1_x;
-  logic signed [26:0] s1_y;
+  logic signed [20:0] s1_x_low;
+  logic signed [20:0] s1_y_low;
+  logic signed [20:0] s1_x_high;
+  logic signed [20:0] s1_y_high;
+  logic               sum_valid;
+  logic               sum_ok;
+  logic signed [26:0] sum_x;
+  logic signed [26:0] sum_y;
   logic signed [16:0] whole_x;
   logic signed [16:0] whole_y;
   logic signed [16:0] range_signed;
@@ -218,7 +224,7 @@ module hint_unit (
         end
         SCAN: begin
           step <= step + 4'd1;
-          if (step == 4'd9) begin
+          if (step == 4'd10) begin
             step <= '0;
             state <= EMIT;
           end
@@ -360,36 +366,47 @@ module hint_unit (
     end
   end
 
-  // S1: scale
+  // S1: scale, as two partial products
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
+      sum_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_ok <= s0_ok;
-    s1_x <= s0_x * $signed({1'b0, scale});
-    s1_y <= s0_y * $signed({1'b0, scale});
+    s1_x_low <= s0_x * $signed({1'b0, scale[5:0]});
+    s1_y_low <= s0_y * $signed({1'b0, scale[5:0]});
+    s1_x_high <= s0_x * $signed({1'b0, scale[11:6]});
+    s1_y_high <= s0_y * $signed({1'b0, scale[11:6]});
   end
 
-  // S2: round to whole pixels and clamp
-  assign whole_x = 17'((s1_x + 27'sd512) >>> 10);
-  assign whole_y = 17'((s1_y + 27'sd512) >>> 10);
+  // Product with the rounding constant
+  always_ff @(posedge clk) begin
+    sum_ok <= s1_ok;
+    sum_x <= (27'(s1_x_high) <<< 6) + 27'(s1_x_low) + 27'sd512;
+    sum_y <= (27'(s1_y_high) <<< 6) + 27'(s1_y_low) + 27'sd512;
+  end
+
+  // S2: whole pixels, clamped
+  assign whole_x = 17'(sum_x >>> 10);
+  assign whole_y = 17'(sum_y >>> 10);
   assign range_signed = $signed({11'd0, range});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_ok <= s1_ok;
+    s2_ok <= sum_ok;
     if (whole_x > REACH_X) begin
       s2_x <= REACH_X[7:0];
     end else if (whole_x < -REACH_X) begin

@@ -106,6 +106,9 @@ module src_ring (
   logic [11:0] row_addr;
   logic [11:0] row_addr_next;
   logic [11:0] read_addr;
+  logic [11:0] read_addr_next;
+  logic        row_wraps;
+  logic [11:0] next_column;
   logic        brow_ready;
   logic [15:0] brow_filled;
   logic        read_now;
@@ -364,8 +367,10 @@ module src_ring (
   assign last_beat = (read_beat == 4'd15);
   assign last_block = (read_block == {read_width_words - 7'd1, 1'b1});
   assign read_now = read_active && brow_ready && !write_now && (credit_used < 3'(QUEUE_DEPTH));
-  assign read_addr = row_addr + {5'd0, read_block[7:1]};
-  assign row_addr_next = (row_addr >= LAST_ROW_BASE) ? row_addr - LAST_ROW_BASE : row_addr + ROW_WORDS;
+  assign row_wraps = (row_addr >= LAST_ROW_BASE);
+  assign row_addr_next = row_wraps ? row_addr - LAST_ROW_BASE : row_addr + ROW_WORDS;
+  assign read_addr_next = row_wraps ? read_addr - LAST_ROW_BASE : read_addr + ROW_WORDS;
+  assign next_column = {5'd0, read_block[7:1]} + {11'd0, read_block[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,6 +381,7 @@ module src_ring (
       brow_seq <= '0;
       brow_addr <= '0;
       row_addr <= '0;
+      read_addr <= '0;
     end else if (src_cfg_take) begin
       read_active <= 1'b1;
       read_brow <= '0;
@@ -385,16 +391,19 @@ module src_ring (
       if (!last_beat) begin
         read_beat <= read_beat + 4'd1;
         row_addr <= row_addr_next;
+        read_addr <= read_addr_next;
       end else if (!last_block) begin
         read_beat <= '0;
         read_block <= read_block + 8'd1;
         row_addr <= brow_addr;
+        read_addr <= brow_addr + next_column;
       end else begin
         read_beat <= '0;
         read_block <= '0;
         brow_seq <= brow_seq + 16'd16;
         brow_addr <= row_addr_next;
         row_addr <= row_addr_next;
+        read_addr <= row_addr_next;
         if (read_brow == read_height_brows - 8'd1) begin
           read_active <= 1'b0;
           read_brow <= '0;
