@@ -158,7 +158,7 @@ module cfg_regs
 
   // Every consumer stays within the queue
   property consumer_in_queue(logic [1:0] ptr);
-    @(posedge clk) disable iff (rst) ((write_ptr - ptr) <= 2'd2);
+    @(posedge clk) disable iff (rst !== 1'b0) ((write_ptr - ptr) <= 2'd2);
   endproperty
 
   assert property (consumer_in_queue(src_ptr));

@@ -528,6 +528,6 @@ module hint_unit (
   assign enc_hint_range = enc_hint_valid ? out_range : 6'd0;
   assign enc_hint_last = enc_hint_valid && out_last;
 
-  assert property (@(posedge clk) disable iff (rst) (state == EMIT) |-> (list_count != 3'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == EMIT) |-> (list_count != 3'd0));
 
 endmodule

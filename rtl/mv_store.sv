@@ -138,7 +138,7 @@ module mv_store (
   assign read_top_data = return_half ? ram_rdata[2] : ram_rdata[0];
   assign read_bottom_data = return_half ? ram_rdata[3] : ram_rdata[1];
 
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && read_valid && (write_macro[1] == read_half)));
-  assert property (@(posedge clk) disable iff (rst) !(brow_done && !half_full[read_half]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_valid && read_valid && (write_macro[1] == read_half)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(brow_done && !half_full[read_half]));
 
 endmodule

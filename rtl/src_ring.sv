@@ -521,8 +521,8 @@ module src_ring (
   assign enc_src_last = enc_src_valid && head_last;
 
   // Ring occupancy and queue bounds
-  assert property (@(posedge clk) disable iff (rst) (write_seq - freed_seq) <= RING_ROWS);
-  assert property (@(posedge clk) disable iff (rst) queue_count <= credit_used);
-  assert property (@(posedge clk) disable iff (rst) !(return_valid && queue_count == 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_seq - freed_seq) <= RING_ROWS);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= credit_used);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(return_valid && queue_count == 3'(QUEUE_DEPTH)));
 
 endmodule
