@@ -81,6 +81,10 @@ if {[llength $gates] > 0} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Port budgets count from the registers' mean clock arrival, not from the clock
+# pin, so the tree's depth must not be charged to port paths.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $stages_dir
 
 file mkdir $reports_dir
