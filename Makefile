@@ -1,0 +1,124 @@
+# rse: synthesis, layout and checks
+# Every stage keeps its database under build/flow and runs again only when the
+# content of its inputs changes: each stage has a stamp that holds the hash of
+# those inputs, rewritten only when the hash moves.
+
+PROJECT_ROOT := $(CURDIR)
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+RESULTS := $(BUILD)/orfs/results/asap7/rse/base
+LOGS := $(BUILD)/logs
+
+RTL_FILE_LIST ?= rtl/files.f
+SYNTH_NETLIST := $(BUILD)/synth.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final def early check-layout place-report model bench ci clean FORCE
+all: place
+
+# Inputs of each stage
+rtl_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILE_LIST) 2>/dev/null)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS = $(RTL_FILE_LIST) $(rtl_files) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+FLOW_COMMON = flow/config.mk flow/set_rc.tcl tools/tools.mk $(CONSTRAINTS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(wildcard flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON)
+FINAL_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON)
+
+# $(call stamp,FILES): the hash of the names and contents of FILES and of the
+# command lines, into the target only if it differs
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(1)'; echo '$(SYNTH_CMD)'; echo "$(ORFS)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(LOGS)
+	rm -rf $(BUILD)/synth_stages
+	$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E 'FLOW-040' $(LOGS)/synth.log
+
+# Floorplan: macros, pins, taps, grid and the scan swap
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+# Global and detailed placement with setup repair
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# Layouts as DEF, for OpenROAD and sign-off
+STAGE ?= 3_place
+def: $(BUILD)/$(STAGE).def
+$(BUILD)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
+	@mkdir -p $(LOGS)
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(call LAYOUT_SCRIPT,flow/write_def.tcl,$(LOGS)/def_$*.log)
+
+# Timing at SS of a saved stage
+place-report: $(BUILD)/reports/timing_$(STAGE).txt
+$(BUILD)/reports/timing_%.txt: $(RESULTS)/%.odb flow/report_timing.tcl
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	LAYOUT_ODB=$< LAYOUT_SDC=$(RESULTS)/$*.sdc REPORT=$@ PROJECT_ROOT=$(PROJECT_ROOT) \
+	  $(call LAYOUT_SCRIPT,flow/report_timing.tcl,$(LOGS)/timing_$*.log)
+	@grep -E '^(wns|tns)' $@
+
+# Constraints and taps of the placed design, in both modes
+early: $(BUILD)/$(STAGE).def
+	signoff run signoff/rse.toml --early $< --out $(BUILD)/signoff_early
+
+check-layout: $(BUILD)/3_place.def
+	LAYOUT_DEF=$< PROJECT_ROOT=$(PROJECT_ROOT) \
+	  $(call LAYOUT_SCRIPT,flow/check_layout.tcl,$(LOGS)/check_layout.log) || { tail -20 $(LOGS)/check_layout.log; exit 1; }
+
+model:
+	$(MAKE) -C model
+
+bench:
+	@test -x tests/run_bench.sh || { echo "tests/run_bench.sh is missing"; exit 1; }
+	tests/run_bench.sh
+
+ci:
+	signoff run signoff/rse.toml --only lock,design,bench
+	$(MAKE) route
+	$(MAKE) early
+	$(MAKE) check-layout
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

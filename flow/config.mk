@@ -1,0 +1,77 @@
+# rse on ASAP7, full size, flat
+
+export DESIGN_NAME = rse
+export DESIGN_NICKNAME = rse
+export PLATFORM = asap7
+
+# Synthesis comes from the project's own step; the root Makefile passes the
+# netlist as SYNTH_NETLIST_FILES.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries
+# LVT first, so flops, clock buffers, taps and ties are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+MACRO_NAMES = fakeram7_256x256 fakeram7_64x256 fakeram_256x128
+MACRO_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# Corners
+# The memories have one typical view, which serves at both corners under the
+# constraints' 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Outline
+# Core 280.0 um by 393.7 um (5,186 sites by 1,458 rows) with a margin of 38 sites
+# and 8 rows, so the die is 1.4 tall to 1 wide.
+export DIE_AREA = 0 0 284.148 397.98
+export CORE_AREA = 2.052 2.16 282.096 395.82
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
+
+# Floorplan scripts
+# Until a script is in place, the flow's own step stands in for it.
+ifneq ($(wildcard $(PROJECT_ROOT)/flow/pins.tcl),)
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+endif
+ifneq ($(wildcard $(PROJECT_ROOT)/flow/floorplan.tcl),)
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+endif
+ifneq ($(wildcard $(PROJECT_ROOT)/flow/pdn.tcl),)
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+endif
+ifneq ($(wildcard $(PROJECT_ROOT)/flow/scan_swap.tcl),)
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+endif
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
+
+# Repair
+# Hold margin in ps: the memories' inputs need about 50 ps of hold, and flat
+# timing at the top reads hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so the tree step's own repair is skipped
+# and the hook re-reads the constraints first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+
+# Run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1
+export EQUIVALENCE_CHECK = 0

@@ -1,0 +1,9 @@
+# After the clock tree: constraints again, then repair
+# Port delays count from the registers' mean clock arrival, which only exists
+# once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
