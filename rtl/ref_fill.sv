@@ -154,6 +154,13 @@ module ref_fill (
   logic [SLOTS-1:0][6:0] need_count;
   logic [SLOTS-1:0] need_reassign;
 
+  logic [SLOTS-1:0] target_resident;
+  logic [SLOTS-1:0] target_other;
+  logic [SLOTS-1:0][COLW-1:0] target_col;
+  logic [SLOTS-1:0][7:0] target_brow;
+  logic [SLOTS-1:0][ROWW-1:0] target_top;
+  logic [SLOTS-1:0][ROWW-1:0] target_limit;
+
   logic [SLOTS-1:0] want_resident;
   logic [SLOTS-1:0] want_other;
   logic [SLOTS-1:0][COLW-1:0] want_col;
@@ -165,6 +172,7 @@ module ref_fill (
   logic [SLOTS-1:0] want_convert;
   logic [SLOTS-1:0][ROWW-1:0] want_top;
 
+  // Column and block row each slot should hold, one cycle behind the pair
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic [2:0] distance;
@@ -174,9 +182,6 @@ module ref_fill (
       logic [8:0] wrap_limit;
       logic wrap;
       logic next_row;
-      logic idle;
-      logic convert;
-      logic [ROWW-1:0] top;
 
       distance = 3'(s) + 3'd3 - pair[2:0];
       column = {2'b00, pair} - 9'd3 + {6'b000000, distance};
@@ -186,13 +191,38 @@ module ref_fill (
       wrap = !wrap_limit[8] && (9'(s) <= wrap_limit);
       next_row = !in_row && (s < 4) && (7'(s) < cfg.width_words) && wrap && has_next;
 
-      want_resident[s] = in_row && (distance != 3'd7);
-      want_other[s] = ahead || next_row;
-      want_col[s] = next_row ? 7'(s) : column[6:0];
-      want_brow[s] = next_row ? brow + 8'd1 : brow;
-      top = next_row ? top_next : top_current;
-      want_top[s] = top;
-      want_limit[s] = next_row ? limit_next : limit_current;
+      target_resident[s] = in_row && (distance != 3'd7);
+      target_other[s] = ahead || next_row;
+      target_col[s] = next_row ? 7'(s) : column[6:0];
+      target_brow[s] = next_row ? brow + 8'd1 : brow;
+      target_top[s] = next_row ? top_next : top_current;
+      target_limit[s] = next_row ? limit_next : limit_current;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      want_resident <= '0;
+      want_other <= '0;
+    end
+    else begin
+      want_resident <= target_resident;
+      want_other <= target_other;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    want_col <= target_col;
+    want_brow <= target_brow;
+    want_top <= target_top;
+    want_limit <= target_limit;
+  end
+
+  // Rows each slot still needs
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic idle;
+      logic convert;
 
       idle = slot_requested[s] == slot_loaded[s];
       want_match[s] = slot_valid[s] && (slot_column[s] == want_col[s]) && (slot_brow[s] == want_brow[s]);
@@ -200,11 +230,11 @@ module ref_fill (
       if (want_match[s]) begin
         want_first[s] = slot_requested[s];
       end
-      else if (convert && (slot_requested[s] > top)) begin
+      else if (convert && (slot_requested[s] > want_top[s])) begin
         want_first[s] = slot_requested[s];
       end
       else begin
-        want_first[s] = top;
+        want_first[s] = want_top[s];
       end
       want_ok[s] = (want_match[s] || idle) && (want_limit[s] > want_first[s]);
       want_convert[s] = (want_resident[s] || want_other[s]) && convert && idle;
@@ -260,14 +290,49 @@ module ref_fill (
   logic [6:0] pick_count;
   logic pick_reassign;
 
+  logic pick_send;
+  logic request_valid;
+  logic request_flush;
+  logic [PICW-1:0] request_pic;
+  logic [TAGW-1:0] request_tag;
+
+  assign pick_send = (step == STEP_PICK) && run_enable && pick_found && (pending_count != (PENDING_BITS + 1)'(PENDING));
+
   always_ff @(posedge clk) begin
-    if (step == STEP_PICK) begin
+    if (pick_send) begin
       pick_slot <= pick_index;
-      pick_col <= need_col[pick_index];
       pick_brow <= need_brow[pick_index];
+      pick_reassign <= need_reassign[pick_index];
+    end
+  end
+
+  // Request port registers, 0 while no request is offered
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b1;
+      request_flush <= 1'b1;
+      request_pic <= '0;
+      request_tag <= '0;
+      pick_col <= '0;
+      pick_row <= '0;
+      pick_count <= '0;
+    end
+    else if (request_accept) begin
+      request_valid <= 1'b0;
+      request_flush <= 1'b0;
+      request_pic <= '0;
+      request_tag <= '0;
+      pick_col <= '0;
+      pick_row <= '0;
+      pick_count <= '0;
+    end
+    else if (pick_send) begin
+      request_valid <= 1'b1;
+      request_pic <= cfg.ref_pic;
+      request_tag <= tag;
+      pick_col <= need_col[pick_index];
       pick_row <= need_first[pick_index];
       pick_count <= need_count[pick_index];
-      pick_reassign <= need_reassign[pick_index];
     end
   end
 
@@ -296,21 +361,19 @@ module ref_fill (
 
   // Step 3 and the request port
   logic run_enable;
-  logic send_valid;
   logic request_accept;
 
   assign run_enable = (mode == RUN) && cfg_valid && cfg.has_ref && !draining && !pic_start;
-  assign send_valid = (mode == FLUSH_SEND) || ((mode == RUN) && (step == STEP_SEND));
-  assign fs_req_valid = send_valid && !rst;
+  assign fs_req_valid = request_valid && !rst;
   assign request_accept = fs_req_valid && fs_req_ready;
   assign pending_push = request_accept && (mode == RUN);
 
-  assign fs_req_flush = fs_req_valid && (mode == FLUSH_SEND);
-  assign fs_req_pic = (fs_req_valid && (mode == RUN)) ? cfg.ref_pic : '0;
-  assign fs_req_col = (fs_req_valid && (mode == RUN)) ? pick_col : '0;
-  assign fs_req_row = (fs_req_valid && (mode == RUN)) ? pick_row : '0;
-  assign fs_req_count = (fs_req_valid && (mode == RUN)) ? pick_count : '0;
-  assign fs_req_tag = fs_req_valid ? tag : '0;
+  assign fs_req_flush = request_flush && !rst;
+  assign fs_req_pic = request_pic;
+  assign fs_req_col = pick_col;
+  assign fs_req_row = pick_row;
+  assign fs_req_count = pick_count;
+  assign fs_req_tag = request_tag;
 
   always_comb begin
     pushed.slot = pick_slot;
@@ -334,7 +397,7 @@ module ref_fill (
           end
         end
         STEP_PICK: begin
-          if (run_enable && pick_found && (pending_count != (PENDING_BITS + 1)'(PENDING))) begin
+          if (pick_send) begin
             step <= STEP_SEND;
           end
           else begin
@@ -360,15 +423,41 @@ module ref_fill (
   logic [4:0] wait_count;
   logic beat_take;
   logic beat_match;
+  mode_t mode_next;
+  logic half_next;
+  logic word_full_next;
   logic word_load;
   logic head_done;
 
-  assign fs_tready = !rst && ((mode != RUN) || !half || !word_full);
+  logic take_room;
+
+  assign fs_tready = take_room && !rst;
   assign beat_take = fs_tvalid && fs_tready;
   assign beat_match = beat_take && (mode == RUN) && !fs_tuser && (pending_count != '0) && (fs_tid == head.tag);
   assign word_load = beat_match && half;
   assign head_done = word_load && (head.count == 7'd1);
   assign pending_pop = head_done;
+
+  always_comb begin
+    mode_next = mode;
+    if ((mode == FLUSH_SEND) && request_accept) begin
+      mode_next = FLUSH_WAIT;
+    end
+    // the flush took tag 0
+    if ((mode == FLUSH_WAIT) && beat_take && fs_tuser && (fs_tid == '0)) begin
+      mode_next = RUN;
+    end
+    half_next = beat_match ? !half : half;
+    if (word_load) begin
+      word_full_next = 1'b1;
+    end
+    else if (fill_done) begin
+      word_full_next = 1'b0;
+    end
+    else begin
+      word_full_next = word_full;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,6 +465,7 @@ module ref_fill (
       tag <= '0;
       half <= 1'b0;
       word_full <= 1'b0;
+      take_room <= 1'b1;
       word_live <= 1'b0;
       wait_count <= '0;
       pending_write <= '0;
@@ -387,28 +477,17 @@ module ref_fill (
       if (request_accept) begin
         tag <= tag + 1'b1;
       end
-      if ((mode == FLUSH_SEND) && request_accept) begin
-        mode <= FLUSH_WAIT;
-      end
-      // the flush took tag 0
-      if ((mode == FLUSH_WAIT) && beat_take && fs_tuser && (fs_tid == '0)) begin
-        mode <= RUN;
-      end
-
-      if (beat_match) begin
-        half <= !half;
-      end
+      mode <= mode_next;
+      half <= half_next;
+      word_full <= word_full_next;
+      take_room <= (mode_next != RUN) || !half_next || !word_full_next;
 
       if (word_load) begin
-        word_full <= 1'b1;
         word_live <= head.live && !pic_start;
         wait_count <= '0;
       end
       else begin
-        if (fill_done) begin
-          word_full <= 1'b0;
-        end
-        else if (word_full && !wait_count[4]) begin
+        if (!fill_done && word_full && !wait_count[4]) begin
           wait_count <= wait_count + 5'd1;
         end
         if (pic_start) begin

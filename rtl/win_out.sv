@@ -1,10 +1,10 @@
 // Window output buffer
 //
 // The port is driven from a head register, and the other beats wait in a
-// ring of entries that are written at the write pointer and read at the
-// read pointer. enc_win_ready only reaches clock gate enables and pointers:
-// the head loads the oldest entry when the ring holds one and the incoming
-// beat otherwise, a choice made from registers. win_sched grants a window
+// ring of entries that are written and read at one-hot pointers.
+// enc_win_ready only reaches clock gate enables and pointers: the head
+// loads the oldest entry when the ring holds one and the incoming beat
+// otherwise, a choice made from registers. win_sched grants a window
 // only when all its beats fit, so an incoming beat is never refused.
 //
 // Ports
@@ -40,7 +40,6 @@ module win_out (
 
   localparam int CAPACITY = WIN_BEATS + 6;
   localparam int ENTRIES = CAPACITY - 1;
-  localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int BEAT_WIDTH = LANES * 256 + 5;
 
@@ -50,8 +49,8 @@ module win_out (
   beat_t head_beat;
   beat_t [ENTRIES-1:0] ring;
   logic head_valid;
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [ENTRIES-1:0] write_select;
+  logic [ENTRIES-1:0] read_select;
   logic [COUNT_BITS-1:0] ring_count;
   logic ring_filled;
 
@@ -74,8 +73,8 @@ module win_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= ENTRIES'(1);
+      read_select <= ENTRIES'(1);
       ring_count <= '0;
       ring_filled <= 1'b0;
       credit_return <= 1'b0;
@@ -85,10 +84,10 @@ module win_out (
         head_valid <= ring_filled || in_valid;
       end
       if (in_to_ring) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
       end
       if (head_from_ring) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
       end
       ring_count <= ring_count + COUNT_BITS'(in_to_ring) - COUNT_BITS'(head_from_ring);
       ring_filled <= (ring_count + COUNT_BITS'(in_to_ring) - COUNT_BITS'(head_from_ring)) != '0;
@@ -102,7 +101,7 @@ module win_out (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((in_to_ring && (write_pointer == POINTER_BITS'(entry))) || rst),
+      .enable((in_to_ring && write_select[entry]) || rst),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -126,8 +125,17 @@ module win_out (
     .gated_clk(head_clk)
   );
 
+  beat_t oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      oldest = oldest | ({BEAT_WIDTH{read_select[entry]}} & ring[entry]);
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    head_beat <= ring_filled ? ring[read_pointer] : in_beat;
+    head_beat <= ring_filled ? oldest : in_beat;
   end
 
   // Payload is 0 while the port offers nothing

@@ -109,15 +109,21 @@ module win_sched (
   logic queue_push;
   logic queue_pop;
 
-  assign enc_req_ready = (queue_count != 3'(QUEUE_DEPTH)) && !rst;
+  logic [2:0] queue_count_next;
+  logic queue_room;
+
+  assign enc_req_ready = queue_room && !rst;
   assign queue_push = enc_req_valid && enc_req_ready;
+  assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
+      queue_room <= 1'b1;
     end
     else begin
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+      queue_count <= queue_count_next;
+      queue_room <= queue_count_next != 3'(QUEUE_DEPTH);
     end
   end
 
@@ -162,7 +168,10 @@ module win_sched (
 
   assign win_cfg_take = !cfg_valid_q && win_cfg_valid && !rst;
   assign pic_start = win_cfg_take;
-  assign enc_done_ready = cfg_valid_q && (queue_count == '0) && !seq_active && !rst;
+  logic seq_active_next;
+  logic done_room;
+
+  assign enc_done_ready = done_room && !rst;
   assign done_accept = enc_done_valid && enc_done_ready;
 
   always_comb begin
@@ -194,6 +203,16 @@ module win_sched (
   end
 
   assign band_top_d = {1'b0, brow_d, 4'b0000} - 13'd40;
+
+  // done is taken while nothing is queued or read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_room <= 1'b0;
+    end
+    else begin
+      done_room <= cfg_valid_d && (queue_count_next == '0) && !seq_active_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,7 +377,14 @@ module win_sched (
     end
   end
 
-  assign conflict = read_want[fill_row_bank][fill_col_bank];
+  always_comb begin
+    conflict = 1'b0;
+    for (int bank = 0; bank < 6; bank++) begin
+      if (fill_row_bank == 3'(bank)) begin
+        conflict = read_want[bank][fill_col_bank];
+      end
+    end
+  end
   assign stall = fill_valid && fill_urgent && conflict;
   assign issue = seq_active && !stall;
   assign issue_last = issue && (seq_beats == BEAT_BITS'(1));
@@ -366,15 +392,14 @@ module win_sched (
   assign fill_done = fill_valid && !(conflict && issue);
   assign phase_sum = {1'b0, seq_phase} + 4'(LANES);
 
+  assign seq_active_next = grant || (seq_active && !issue_last);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_active <= 1'b0;
     end
-    else if (grant) begin
-      seq_active <= 1'b1;
-    end
-    else if (issue_last) begin
-      seq_active <= 1'b0;
+    else begin
+      seq_active <= seq_active_next;
     end
   end
 
@@ -460,6 +485,7 @@ module win_sched (
 
   // Invariants
   credit_bound: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(CAPACITY));
+  done_agrees: assert property (@(posedge clk) disable iff (rst) done_room == (cfg_valid_q && (queue_count == '0) && !seq_active));
   queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
   window_room: assert property (@(posedge clk) disable iff (rst) grant && !grant_error |-> credits >= CREDIT_BITS'(WIN_BEATS));
 
