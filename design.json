@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rse.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

@@ -396,7 +396,8 @@ module rse_tb;
   int burst_windows = 0;
   real window_cycles = 0.0;
   bit window_ready_override = 0;
-  bit request_rate_override = 0;
+  longint last_request_cycle = -10;
+  longint fs_beats_after_reset = 0;
 
   // Rows present for a reference picture, as far as the engine can know
   function automatic int present_rows(input int ref_pic, input int height);
@@ -801,6 +802,8 @@ module rse_tb;
         fs_stale_beat = 0;
       end
       else begin
+        if (fs_queue[0].epoch != fs_epoch)
+          fs_beats_after_reset++;
         fs_beat++;
         if (fs_queue[0].flush || (fs_beat == 2 * fs_queue[0].count)) begin
           if (fs_queue[0].flush && (fs_queue[0].epoch == fs_epoch))
@@ -873,6 +876,9 @@ module rse_tb;
       end
       else begin
         p = pics[src_seq];
+        if ((src_block == 0) && (src_beat == 0) && !luma_finished &&
+            ((luma_seq < src_seq) || ((luma_seq == src_seq) && (luma_row < 16 * src_row + 16))))
+          fail($sformatf("source block row %0d of picture %0d served before its 16 rows were taken", src_row, p.pic));
         expected = source_beat(p.pic, src_block, src_row, src_beat);
         if ((enc_src_data != expected) || (enc_src_last != (src_beat == 15)))
           fail($sformatf("source beat picture %0d block row %0d block %0d beat %0d: data %h last %0b, expected %h last %0b",
@@ -947,6 +953,9 @@ module rse_tb;
       end
       else begin
         p = pics[hint_seq];
+        if ((hint_block == 0) && (hint_beat == 0) && !mv_finished &&
+            ((mv_seq < hint_seq) || ((mv_seq == hint_seq) && (mv_index <= (2 * hint_row + 2) * (p.width / 16)))))
+          fail($sformatf("hints of block row %0d of picture %0d before its records were taken", hint_row, p.pic));
         if (hint_beat == 0) begin
           hint_range = enc_hint_range;
           present = p.has_ref ? present_rows(p.ref_pic, p.height) : 0;
@@ -1217,6 +1226,10 @@ module rse_tb;
     end
 
     // done tokens
+    if (enc_done_ready && rst_n && checks_on && (cycle == last_request_cycle + 1))
+      fail("enc_done_ready is 1 in the cycle after a request was taken");
+    if (transfer)
+      last_request_cycle = cycle;
     if (enc_done_valid && enc_done_ready) begin
       pairs_done++;
       last_progress = cycle;
@@ -1277,7 +1290,6 @@ module rse_tb;
                 r.burst = 1;
                 request_queue.push_front(r);
               end
-              request_rate_override = 1;
               pair_state = PAIR_MEASURE_BURST;
             end
             else begin
@@ -1292,7 +1304,6 @@ module rse_tb;
           if (burst_windows == 64) begin
             window_cycles = real'(burst_last - burst_first + 1) / 64.0;
             window_ready_override = 0;
-            request_rate_override = 0;
             sib_full = 0;
             pair_state = PAIR_WINDOWS;
           end
@@ -1476,7 +1487,7 @@ module rse_tb;
         add_pictures(6, 128, 64);
       end
       "both_reset": begin
-        add_pictures(20, 64, 32);
+        add_pictures(40, 64, 32);
         directed_per_pair = 1;
       end
       "reset_pending": begin
@@ -1741,7 +1752,8 @@ module rse_tb;
     $display("luma beats %0d, records %0d, source blocks %0d, hint beats %0d, pairs %0d, windows served %0d, error %0d, late %0d, refills %0d, stale beats %0d, core resets %0d, decoder resets %0d",
              luma_beats, mv_records, src_blocks, hint_beats, pairs_done, windows_served, windows_error,
              windows_late, fs_requests, fs_stale_sent, core_resets, dec_resets);
-    $display("hints at R = 16: %0d, at R = 40: %0d, at the range edge: %0d", hints_at_floor, hints_at_full, hints_at_edge);
+    $display("hints at R = 16: %0d, at R = 40: %0d, at the range edge: %0d; refill beats from before a reset: %0d",
+             hints_at_floor, hints_at_full, hints_at_edge, fs_beats_after_reset);
     if (measure_seq >= 0) begin
       if (!measured || (burst_windows < 64) || (first_row_max < 0)) begin
         fail("workload measurement did not run");
@@ -1750,6 +1762,10 @@ module rse_tb;
         $display("FIGURE first_row_cycles %0d", first_row_max);
         $display("FIGURE window_cycles %0.3f", window_cycles);
         $display("FIGURE lanes %0d", LANES);
+        if (first_row_max > 7)
+          fail($sformatf("first row after %0d cycles, limit 7", first_row_max));
+        if (window_cycles > real'(WIN_BEATS))
+          fail($sformatf("%0.3f cycles a window back to back, expected %0d", window_cycles, WIN_BEATS));
       end
     end
     if ((errors == 0) && require_range_cover) begin
@@ -1769,40 +1785,44 @@ module rse_tb;
   endtask
 
   // Run
+  bit run_started = 0;
+
+  // The design's assertions judge state only once reset has acted
   initial begin
+    $assertoff;
     configure();
     if (!$test$plusargs("reset_at_zero"))
       #((3 + random_below(5)) * 1ns);
-    fork
-      begin
-        assert_both(RESET_MIN_NS, 0.0);
+    rst_n = 0;
+    dec_rst_n = 0;
+    core_resets++;
+    dec_resets++;
+    #(RESET_MIN_NS / 2.0);
+    models_on = 1;
+    checks_on = 1;
+    last_progress = cycle;
+    $asserton;
+    #(RESET_MIN_NS / 2.0);
+    rst_n = 1;
+    dec_rst_n = 1;
+    run_started = 1;
+    case (test_name)
+      "core_reset": core_reset_run();
+      "dec_reset": dec_reset_run();
+      "both_reset": both_reset_run();
+      "reset_pending": reset_pending_run();
+      "range": range_run();
+      default: begin
       end
-      begin
-        #(RESET_MIN_NS / 2.0);
-        models_on = 1;
-        checks_on = 1;
-        last_progress = cycle;
-      end
-    join
-    fork
-      begin
-        case (test_name)
-          "core_reset": core_reset_run();
-          "dec_reset": dec_reset_run();
-          "both_reset": both_reset_run();
-          "reset_pending": reset_pending_run();
-          "range": range_run();
-          default: begin
-          end
-        endcase
-        scenario_done = 1;
-      end
-      begin
-        while (!finished() && (errors < MAX_ERRORS))
-          @(posedge clk);
-        finish_run();
-      end
-    join
+    endcase
+    scenario_done = 1;
+  end
+
+  initial begin
+    wait (run_started);
+    while (!finished() && (errors < MAX_ERRORS))
+      @(posedge clk);
+    finish_run();
   end
 
 endmodule
