@@ -370,6 +370,8 @@ module rse_tb;
   block_hints_t hint_queue[$];
   int hint_row_present = -1;
   int hint_prev_row_present = -1;
+  int hint_present_history[$];
+  longint hint_range_exact = 0;
   longint hint_beats = 0;
   longint hints_at_floor = 0;
   longint hints_at_full = 0;
@@ -421,6 +423,7 @@ module rse_tb;
     hint_beat = 0;
     hint_row_present = -1;
     hint_prev_row_present = -1;
+    hint_present_history.delete();
     pair_seq = sync_seq;
     pair_row = 0;
     pair_index = 0;
@@ -890,6 +893,11 @@ module rse_tb;
             src_block = 0;
             token.pic = p.pic;
             token.rows = 16 * (src_row + 1);
+            // a later picture's token releases the whole picture
+            if ((src_row == p.height / 16 - 1) && chance(50)) begin
+              token.pic = (p.pic + 1) & 255;
+              token.rows = 0;
+            end
             release_queue.push_back(token);
             if (src_row == p.height / 16 - 1) begin
               src_row = 0;
@@ -965,6 +973,17 @@ module rse_tb;
           end
           if (p.has_ref) begin
             range_now = vertical_range(present, p.height, hint_row);
+            // rows present eight blocks earlier bound the range from below
+            hint_present_history.push_back(present);
+            if (hint_present_history.size() > 9)
+              void'(hint_present_history.pop_front());
+            if ((hint_present_history.size() == 9) &&
+                (hint_range < vertical_range(hint_present_history[0], p.height, hint_row)))
+              fail($sformatf("hint range %0d for picture %0d block row %0d, rows present eight blocks earlier %0d give %0d",
+                             hint_range, p.pic, hint_row, hint_present_history[0],
+                             vertical_range(hint_present_history[0], p.height, hint_row)));
+            if ((hint_present_history.size() == 9) && (hint_present_history[0] == present))
+              hint_range_exact++;
             if ((hint_range < RANGE_FLOOR) || (hint_range > range_now))
               fail($sformatf("hint range %0d for picture %0d block row %0d, rows present %0d allow %0d",
                              hint_range, p.pic, hint_row, present, range_now));
@@ -1019,6 +1038,7 @@ module rse_tb;
               hint_seq++;
               hint_row_present = -1;
               hint_prev_row_present = -1;
+              hint_present_history.delete();
             end
             else begin
               hint_row++;
@@ -1752,8 +1772,8 @@ module rse_tb;
     $display("luma beats %0d, records %0d, source blocks %0d, hint beats %0d, pairs %0d, windows served %0d, error %0d, late %0d, refills %0d, stale beats %0d, core resets %0d, decoder resets %0d",
              luma_beats, mv_records, src_blocks, hint_beats, pairs_done, windows_served, windows_error,
              windows_late, fs_requests, fs_stale_sent, core_resets, dec_resets);
-    $display("hints at R = 16: %0d, at R = 40: %0d, at the range edge: %0d; refill beats from before a reset: %0d",
-             hints_at_floor, hints_at_full, hints_at_edge, fs_beats_after_reset);
+    $display("hints at R = 16: %0d, at R = 40: %0d, at the range edge: %0d; ranges fixed exactly: %0d; refill beats from before a reset: %0d",
+             hints_at_floor, hints_at_full, hints_at_edge, hint_range_exact, fs_beats_after_reset);
     if (measure_seq >= 0) begin
       if (!measured || (burst_windows < 64) || (first_row_max < 0)) begin
         fail("workload measurement did not run");
