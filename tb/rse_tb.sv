@@ -217,6 +217,7 @@ module rse_tb;
   int hint_request_rate = 100;
   int directed_per_pair = 2;
   int directed_edges = 0;
+  int band_bottom_rate = 0;
   bit luma_hold = 0;
   int mv_hold_seq = -1;
   int measure_seq = -1;
@@ -1101,6 +1102,8 @@ module rse_tb;
     y = r.y;
     Y = 16 * pair_row;
     kind = random_below(directed_edges ? 14 : 10);
+    if (chance(band_bottom_rate))
+      kind = 7;
     case (kind)
       0: x = 32 * (pair_index - 3) - 1 - random_below(8);
       1: x = 32 * (pair_index + 4) + 1 + random_below(31);
@@ -1486,6 +1489,7 @@ module rse_tb;
         add_pictures(4, 128, 128);
         sib_step = 4;
         directed_per_pair = 3;
+        band_bottom_rate = 40;
         win_ready_rate = 95;
         hint_ready_rate = 90;
         require_range_cover = 1;
@@ -1507,7 +1511,7 @@ module rse_tb;
         add_pictures(6, 128, 64);
       end
       "both_reset": begin
-        add_pictures(40, 64, 32);
+        add_pictures(60, 64, 32);
         directed_per_pair = 1;
       end
       "reset_pending": begin
@@ -1697,15 +1701,15 @@ module rse_tb;
 
   // Both resets at the minimum length, stepped through a luma beat's crossing
   task automatic both_reset_run();
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 12; step++) begin
       wait_recovered(6);
       forever begin
         @(posedge dec_clk);
         if (luma_tvalid && luma_tready)
           break;
       end
-      #((5 + step * 460) * 1ps);
-      $display("both resets %0d ps after a luma beat was taken, at %0.3f ns", 5 + step * 460, $realtime);
+      #((5 + step * 380) * 1ps);
+      $display("both resets %0d ps after a luma beat was taken, at %0.3f ns", 5 + step * 380, $realtime);
       assert_both(RESET_MIN_NS, 0.0);
     end
     wait_recovered(6);
@@ -1743,8 +1747,10 @@ module rse_tb;
     end
   endtask
 
-  // Reference lagging to the floor and back
+  // Reference lagging to the floor and back: R = 40 short of the last row,
+  // R = 16, then a sibling that reports each block row's band late
   task automatic range_run();
+    int row;
     sib_margin = 56;
     while (!((hint_seq == 1) && synced))
       @(posedge clk);
@@ -1752,16 +1758,21 @@ module rse_tb;
     sib_margin = 32;
     while (!(hint_seq == 2))
       @(posedge clk);
-    $display("reference lagging below the floor from %0.3f ns", $realtime);
+    $display("reference lagging behind the encoder from %0.3f ns", $realtime);
     sib_follow_pair = 1;
     sib_margin = 48;
-    while (!(pair_seq == 2))
+    while (pair_seq < 2)
       @(posedge clk);
-    wait_clk(3000);
-    sib_margin = 64;
-    wait_clk(2000);
-    sib_follow_pair = 0;
+    while (pair_seq == 2) begin
+      row = pair_row;
+      sib_margin = 48;
+      wait_clk(400);
+      sib_margin = 56;
+      while ((pair_seq == 2) && (pair_row == row))
+        @(posedge clk);
+    end
     $display("reference back at full range from %0.3f ns", $realtime);
+    sib_follow_pair = 0;
     sib_margin = 96;
   endtask
 
