@@ -883,6 +883,9 @@ module rse_tb;
         if ((src_block == 0) && (src_beat == 0) && !luma_finished &&
             ((luma_seq < src_seq) || ((luma_seq == src_seq) && (luma_row < 16 * src_row + 16))))
           fail($sformatf("source block row %0d of picture %0d served before its 16 rows were taken", src_row, p.pic));
+        if ((src_block == 0) && (src_beat == 0) && (src_row == 0) &&
+            ((mv_seq < src_seq) || ((mv_seq == src_seq) && (mv_index == 0) && !mv_finished)))
+          fail($sformatf("source blocks of picture %0d before its configuration was taken", p.pic));
         expected = source_beat(p.pic, src_block, src_row, src_beat);
         if ((enc_src_data != expected) || (enc_src_last != (src_beat == 15)))
           fail($sformatf("source beat picture %0d block row %0d block %0d beat %0d: data %h last %0b, expected %h last %0b",
