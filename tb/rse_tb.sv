@@ -289,7 +289,6 @@ module rse_tb;
 
   // Cycle counts and reset tracking
   longint cycle = 0;
-  longint dec_cycle = 0;
   longint last_progress = 0;
   bit models_on = 0;
   bit checks_on = 0;
@@ -319,7 +318,6 @@ module rse_tb;
   int luma_beat_index = 0;
   bit luma_finished = 0;
   longint luma_beats = 0;
-  longint luma_rows_done = 0;
 
   // Decoder records
   int mv_seq = 0;
@@ -349,7 +347,6 @@ module rse_tb;
   longint fs_idle_since = 0;
   longint fs_requests = 0;
   longint fs_stale_sent = 0;
-  longint fs_flushes = 0;
 
   // Encoder: source blocks
   int src_seq = 0;
@@ -568,7 +565,6 @@ module rse_tb;
         $display("%0.3f ns: luma start of picture %0d (sequence %0d)", $realtime, p.pic, luma_seq);
       if (luma_beat_index == p.width / 8 - 1) begin
         luma_beat_index = 0;
-        luma_rows_done++;
         if (luma_row == p.height - 1) begin
           luma_row = 0;
           if (luma_seq == last_seq)
@@ -831,8 +827,6 @@ module rse_tb;
       // a beat with a tag that no awaited request has
       tag = (fs_queue.size() != 0) ? fs_queue[0].tag : fs_next_tag;
       tag = (tag + 1 + random_below(14)) & 15;
-      if ((fs_queue.size() == 0) && (tag == ((fs_next_tag + 15) & 15)))
-        tag = (tag + 1) & 15;
       fs_stale_beat = 1;
       fs_stale_sent++;
       fs_tvalid <= 1;
@@ -1409,7 +1403,6 @@ module rse_tb;
   end
 
   always @(posedge dec_clk) begin
-    dec_cycle++;
     dec_monitor();
     luma_step();
     mv_step();
