@@ -1,6 +1,6 @@
 #!/bin/sh
-# Builds the testbench in Verilator and runs every run of design.json's bench.
-# Usage: tests/run_bench.sh [run-name-filter]
+# Build the testbench in Verilator and run each run that design.json lists
+# (tests/run_bench.sh [part of a run name])
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/tb
