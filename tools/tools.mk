@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(LAYPNR) \
        SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_NETLIST) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-       NUM_CORES=$(TOOL_THREADS)
+       NUM_CORES=$(TOOL_THREADS) $(ORFS_ARGS)
 
 # A script on a saved layout, in the router's session
 # $(call LAYOUT_SCRIPT,SCRIPT,LOG) with its inputs in the environment
