@@ -22,32 +22,32 @@ rtl_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILE_LIST) 2>/dev/
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILE_LIST) $(rtl_files) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 FLOW_COMMON = flow/config.mk flow/set_rc.tcl tools/tools.mk $(CONSTRAINTS)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(wildcard flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(filter-out flow/place.tcl flow/cts.tcl flow/report_timing.tcl flow/write_def.tcl flow/check_layout.tcl,$(wildcard flow/*.tcl))
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON)
 FINAL_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON)
 
-# $(call stamp,FILES): the hash of the names and contents of FILES and of the
-# command lines, into the target only if it differs
+# $(call stamp,FILES,COMMAND): the hash of the names and contents of FILES and
+# of the stage's command line, into the target only if it differs
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo '$(1)'; echo '$(SYNTH_CMD)'; echo "$(ORFS)"; cat $(1); } | sha256sum > $@.new
+	@{ echo '$(1)'; echo "$(2)"; cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
 endef
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
-	$(call stamp,$(SYNTH_INPUTS))
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_CMD))
 $(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS))
+	$(call stamp,$(FLOORPLAN_INPUTS),$(ORFS))
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS))
+	$(call stamp,$(PLACE_INPUTS),$(ORFS))
 $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS))
+	$(call stamp,$(CTS_INPUTS),$(ORFS))
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS))
+	$(call stamp,$(ROUTE_INPUTS),$(ORFS))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
-	$(call stamp,$(FINAL_INPUTS))
+	$(call stamp,$(FINAL_INPUTS),$(ORFS))
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -82,28 +82,34 @@ final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# Layouts as DEF, for OpenROAD and sign-off
+# Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
+# These read a stage as it stands and never start the flow.
 STAGE ?= 3_place
-def: $(BUILD)/$(STAGE).def
-$(BUILD)/%.def: $(RESULTS)/%.odb flow/write_def.tcl
+def:
+	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(LOGS)
-	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(call LAYOUT_SCRIPT,flow/write_def.tcl,$(LOGS)/def_$*.log)
+	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$(STAGE).def \
+	  $(call LAYOUT_SCRIPT,flow/write_def.tcl,$(LOGS)/def_$(STAGE).log)
 
-# Timing at SS of a saved stage
-place-report: $(BUILD)/reports/timing_$(STAGE).txt
-$(BUILD)/reports/timing_%.txt: $(RESULTS)/%.odb flow/report_timing.tcl
+place-report:
+	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(BUILD)/reports $(LOGS)
-	LAYOUT_ODB=$< LAYOUT_SDC=$(RESULTS)/$*.sdc REPORT=$@ PROJECT_ROOT=$(PROJECT_ROOT) \
-	  $(call LAYOUT_SCRIPT,flow/report_timing.tcl,$(LOGS)/timing_$*.log)
-	@grep -E '^(wns|tns)' $@
+	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_SDC=$(RESULTS)/$(STAGE).sdc \
+	  REPORT=$(BUILD)/reports/timing_$(STAGE).txt PROJECT_ROOT=$(PROJECT_ROOT) \
+	  $(call LAYOUT_SCRIPT,flow/report_timing.tcl,$(LOGS)/timing_$(STAGE).log)
+	@grep -E '^(wns|tns|whs|ths|cells)' $(BUILD)/reports/timing_$(STAGE).txt
 
 # Constraints and taps of the placed design, in both modes
-early: $(BUILD)/$(STAGE).def
-	signoff run signoff/rse.toml --early $< --out $(BUILD)/signoff_early
+early: def
+	signoff run signoff/rse.toml --early $(BUILD)/$(STAGE).def --out $(BUILD)/signoff_early
 
-check-layout: $(BUILD)/3_place.def
-	LAYOUT_DEF=$< PROJECT_ROOT=$(PROJECT_ROOT) \
-	  $(call LAYOUT_SCRIPT,flow/check_layout.tcl,$(LOGS)/check_layout.log) || { tail -20 $(LOGS)/check_layout.log; exit 1; }
+# Floorplan and scan targets of the placed design
+check-layout:
+	$(MAKE) def STAGE=2_floorplan
+	$(MAKE) def STAGE=3_place
+	LAYOUT_DEF=$(BUILD)/3_place.def UTIL_DEF=$(BUILD)/2_floorplan.def MAX_ROUTING_LAYER=M7 \
+	  openroad -no_init -exit flow/check_layout.tcl > $(LOGS)/check_layout.log 2>&1 || { grep FAIL $(LOGS)/check_layout.log; exit 1; }
+	@grep -c 'check_layout: ok' $(LOGS)/check_layout.log
 
 model:
 	$(MAKE) -C model

@@ -1,0 +1,3 @@
+run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
+001,1a53bc0,synthesis,87884,63757,,,,,,first full-size synthesis; 30067 registers; estimate misses clk by 108 ps
+002,69b2f80,placement,89687,67651,-192.9,-220475,44.0,0.098,,SS ideal clocks after setup repair; 154180 placed instances; 10.4% SLVT
