@@ -6,8 +6,8 @@ decoder writes decoded luma and motion-vector records on the west edge in the
 ``dec_clk`` domain. Everything else runs on ``clk``: the frame store and the
 sibling core on the north edge, the encoder core on the east edge. This page
 gives every port, transfer, record and rule that the testbench checks. Sizes
-that the RTL package sets are named in capitals (``LANES`` is 6 unless stated
-otherwise).
+that the RTL package sets are named in capitals (``LANES`` is 5, chosen from
+the cell count at the first synthesis).
 
 Conventions
 -----------
@@ -396,8 +396,8 @@ the window's block row, a request is judged in this order:
 
 A served window is ``ceil(32 / LANES)`` beats. Lane ``i`` of beat ``k``
 carries row ``y + k x LANES + i`` when that row is part of the window, else 0,
-and ``enc_win_rows`` gives the rows of the beat (2 on the last of six beats at
-six lanes). Without contention the first beat is valid on the port after the
+and ``enc_win_rows`` gives the rows of the beat (2 on the last of seven beats at
+five lanes). Without contention the first beat is valid on the port after the
 fifth edge from the edge that accepted the request (7 at most), and windows
 follow one another with no idle cycle. A refill word that has waited 16 cycles
 for its bank takes the next cycle of that bank, which delays the window stream

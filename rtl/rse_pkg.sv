@@ -2,7 +2,7 @@
 package rse_pkg;
 
   // Window lanes (accepted 2 to 6)
-  parameter int LANES = 6;
+  parameter int LANES = 5;
   parameter int WIN_BEATS = (32 + LANES - 1) / LANES;
 
   // Picture limits
