@@ -70,7 +70,8 @@
       "+test=core_reset +seed=7",
       "+test=dec_reset +seed=8",
       "+test=both_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_pending +seed=10"
+      "+test=reset_pending +seed=10",
+      "+test=stress +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1514,6 +1514,25 @@ module rse_tb;
         add_pictures(12, 128, 64);
         directed_per_pair = 1;
       end
+      "stress": begin
+        for (int i = 0; i < 8; i++)
+          pics.push_back(make_picture(i, 64 * (1 + random_below(4)), 64, (i % 3) != 2, 1 + random_below(3),
+                                      64 + random_below(700)));
+        luma_rate = 40;
+        mv_rate = 30;
+        src_ready_rate = 35;
+        hint_ready_rate = 30;
+        win_ready_rate = 40;
+        req_rate = 40;
+        fs_req_ready_rate = 30;
+        fs_data_rate = 40;
+        fs_latency_max = 90;
+        fs_stale_rate = 10;
+        sib_step = 2;
+        sib_interval = 9;
+        directed_per_pair = 4;
+        directed_edges = 1;
+      end
       default: begin
         $display("unknown test %s", test_name);
         fail("unknown test");
