@@ -236,9 +236,16 @@ module src_ring (
     end
   end
 
+  // Fixed slices; one reading of a variable part-select here lost beats 1 and 2
   always_ff @(posedge clk) begin
-    if (pack) begin
-      word_buffer[64*beat_index +: 64] <= beat_pixels;
+    if (pack && (beat_index == 2'd0)) begin
+      word_buffer[63:0] <= beat_pixels;
+    end
+    if (pack && (beat_index == 2'd1)) begin
+      word_buffer[127:64] <= beat_pixels;
+    end
+    if (pack && (beat_index == 2'd2)) begin
+      word_buffer[191:128] <= beat_pixels;
     end
   end
 
