@@ -3,12 +3,15 @@ source [file join [file dirname [info script]] floorplan_geometry.tcl]
 
 # Macros are found by master and told apart by the indices of their
 # hierarchical names, taken in order from the bracketed numbers:
-#   source ring   fakeram7_256x256  one index, ring position 0 to 8 (g_ring[m])
-#   reference     fakeram7_64x256   row bank then column bank (gen_row[r].gen_col[c]),
-#                                   or "row" and "col" words with their numbers, or one
-#                                   index k with row bank k % 6 and column bank k / 6
-#   vector store  fakeram_256x128   block-row half then macro of the pair, or one
-#                                   index k with half k / 2 and macro k % 2
+#   source ring   fakeram7_256x256  the last index, ring position 0 to 8
+#                                   (u_src_ring.g_ring[m].u_ring.u_macro)
+#   reference     fakeram7_64x256   the numbers after "row" and "col", else the last two
+#                                   indices as row bank and column bank, else one index k
+#                                   as row bank k % 6 and column bank k / 6
+#                                   (u_win_sched.g_row_bank[r].g_col_bank[c].u_bank.u_macro)
+#   vector store  fakeram_256x128   the last two indices as block-row half and macro of
+#                                   the pair, else one index k as half k / 2 and macro k % 2
+#                                   (u_mv_store.g_store[k].u_store.u_macro)
 namespace eval floorplan {
   proc indices {inst} {
     set name [string map {\\ {}} [$inst getName]]
@@ -59,8 +62,7 @@ namespace eval floorplan {
     set position [lindex [indices $inst] end]
     set column [expr {$position / 3}]
     set row [expr {$position % 3}]
-    set y [expr {$ring_y1 - ($row + 1) * $ring_h}]
-    place $inst [lindex $ring_col_x $column] $y [lindex $ring_col_orient $column]
+    place $inst [lindex $ring_col_x $column] [lindex $ring_rows_y $row] [lindex $ring_col_orient $column]
   }
 
   # Reference array: row bank 0 at the top of each column
@@ -76,8 +78,7 @@ namespace eval floorplan {
         set column_bank [expr {[lindex $numbers end] / 6}]
       }
     }
-    set y [expr {$ref_y1 - ($row_bank + 1) * $ref_h}]
-    place $inst [lindex $ref_col_x $column_bank] $y [lindex $ref_col_orient $column_bank]
+    place $inst [lindex $ref_col_x $column_bank] [lindex $ref_rows_y $row_bank] [lindex $ref_col_orient $column_bank]
   }
 
   # Vector store: one pair per block-row half, facing its channel

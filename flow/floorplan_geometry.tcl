@@ -139,11 +139,23 @@ namespace eval floorplan {
   variable crossbar [expr {[lindex $ref_col_x 1] - $ref_x0 - $ref_w}]
   variable east_strip [expr {$core_x1 - $ref_x1}]
 
+  # Stack macros upward from a base, each on its own snapped row, so that the
+  # gaps between them stay under one track period. Returns the bottom edges.
+  proc stack {base count height master_name} {
+    set edges [list $base]
+    for {set i 1} {$i < $count} {incr i} {
+      lappend edges [snap_y [expr {[lindex $edges end] + $height}] up $master_name]
+    }
+    return $edges
+  }
+
   # Refill and tokens above the array take a third of the height left over,
   # the scheduler, request queue and source output below it the rest
   set ref_height [expr {6 * $ref_h}]
-  variable ref_y0 [snap_y [expr {$core_y0 + 2 * ($core_h - $ref_height) / 3}] down $ref_master]
-  variable ref_y1 [expr {$ref_y0 + $ref_height}]
+  set base [snap_y [expr {$core_y0 + 2 * ($core_h - $ref_height) / 3}] down $ref_master]
+  variable ref_rows_y [lreverse [stack $base 6 $ref_h $ref_master]]
+  variable ref_y0 $base
+  variable ref_y1 [expr {[lindex $ref_rows_y 0] + $ref_h}]
 
   # Source ring, flush with the west and north edges
   variable ring_col_x [list $core_x0]
@@ -151,11 +163,13 @@ namespace eval floorplan {
   lappend ring_col_x [snap_x [expr {[lindex $ring_col_x 1] + $ring_w}] up]
   variable ring_col_orient {MY R0 MY}
   variable ring_x1 [expr {[lindex $ring_col_x 2] + $ring_w}]
-  variable ring_y0 [snap_y [expr {$core_y1 - 3 * $ring_h}] down $ring_master]
-  if {$ring_y0 + 3 * $ring_h > $core_y1} {
-    set ring_y0 [snap_y [expr {$ring_y0 - $row_h}] down $ring_master]
+  set base [snap_y [expr {$core_y1 - 3 * $ring_h}] down $ring_master]
+  while {[lindex [stack $base 3 $ring_h $ring_master] end] + $ring_h > $core_y1} {
+    set base [snap_y [expr {$base - $row_h}] down $ring_master]
   }
-  variable ring_y1 [expr {$ring_y0 + 3 * $ring_h}]
+  variable ring_rows_y [lreverse [stack $base 3 $ring_h $ring_master]]
+  variable ring_y0 $base
+  variable ring_y1 [expr {[lindex $ring_rows_y 0] + $ring_h}]
   variable gap_channel [expr {$ref_x0 - $ring_x1}]
 
   # Vector store, flush with the south edge, east of the clock corner:
@@ -187,10 +201,16 @@ namespace eval floorplan {
     variable tap_row_min
     variable mouth
     variable halo
+    variable core_y0
+    variable core_y1
     if {$x1 - $x0 < $tap_row_min} {
       lappend blockages [list $x0 $y0 $x1 $y1 channel]
-      lappend blockages [list [expr {$x0 - $halo}] [expr {$y0 - $mouth}] [expr {$x1 + $halo}] $y0 soft]
-      lappend blockages [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $mouth}] soft]
+      if {$y0 - $mouth >= $core_y0} {
+        lappend blockages [list [expr {$x0 - $halo}] [expr {$y0 - $mouth}] [expr {$x1 + $halo}] $y0 soft]
+      }
+      if {$y1 + $mouth <= $core_y1} {
+        lappend blockages [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $mouth}] soft]
+      }
     }
   }
   add_channel [expr {$core_x0 + $ring_w}] $ring_y0 [lindex $ring_col_x 1] $ring_y1
