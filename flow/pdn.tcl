@@ -1,4 +1,4 @@
-# Power grid (PDN_TCL); needs no variables, and M8 resistance set for the drop analysis (see below)
+# Power grid (PDN_TCL); the flow's drop analysis needs set_layer_rc -layer M8 -resistance 8.4e-3 in PRE_FINAL_REPORT_TCL (PSM-0021)
 # Supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -47,6 +47,3 @@ add_pdn_stripe -grid reference -layer M7 -width 0.544 -spacing 0.128 \
 add_pdn_connect -grid reference -layers {M4 M5}
 add_pdn_connect -grid reference -layers {M5 M6}
 add_pdn_connect -grid reference -layers {M6 M7} -cut_pitch {0.078 0.078}
-
-# The kit gives M8 no resistance, which stops the drop analysis
-set_layer_rc -layer M8 -resistance 8.4e-3

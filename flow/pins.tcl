@@ -1,4 +1,4 @@
-# Pin placement (IO_CONSTRAINTS), sourced after the floorplan; needs no variables
+# Pin placement (FOOTPRINT_TCL or IO_CONSTRAINTS), once rows and tracks exist; needs no variables
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 
 namespace eval pins {

@@ -1,8 +1,9 @@
 Floorplan scripts and the layout check, first run on the netlist
 ================================================================
 
-The synthesized netlist in the build folder at commit f876a4a (LANES = 5) was
-taken through the floorplan scripts in a plain OpenROAD session: the outline
+The synthesized netlist that the flow had left in its build folder (LANES = 5)
+was taken through the floorplan scripts of commit f876a4a in a plain OpenROAD
+session: the outline
 of the flow configuration, the scan swap, pins, macro placement, taps, power
 grid, then global placement at a density of 0.66 without timing and detailed
 placement. The layout check then read the placed DEF, with the DEF after the
