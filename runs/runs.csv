@@ -3,3 +3,9 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 002,69b2f80,placement,89687,67651,-192.9,-220475,44.0,0.098,,SS ideal clocks after setup repair; 154180 placed instances; 10.4% SLVT
 003,7e1c9d9,synthesis,81464,62567,,,,,,LANES 5 against 89687 cells at LANES 6 on the same RTL; LANES set to 5
 003,5866607,placement,81464,66033,-84.6,-18897,40.3,0.100,,LANES 5; SS ideal clocks after setup repair; 138923 placed instances; 9.9% SLVT
+004,5866607,placement,81464,,-84.6,-23180,38.5,0.099,,as 003 with PLACE_DENSITY 0.75 in place of 0.66; TNS worse; 0.66 kept
+005,5866607,clock tree,81464,,-214.8,-307538,21.7,,,propagated clocks after the tree and post-tree repair; clk insertion 380-398 ps; hold repaired
+006,63463e9+,placement,86759,67317,-164.6,-161628,32.1,0.099,,committed floorplan (macros stacked on the grid); RTL working tree after 63463e9; 8.5% SLVT
+007,63463e9+,placement,,,-181.5,-162978,21.9,,,as 006 with port registers (through buffers) moved to their pins after global placement; 1329 moved; dropped
+008,63463e9+,placement,,,-451.2,-233302,18.6,,,as 007 also through one gate; shared valid registers pulled to pin means; dropped
+009,0c44e55+,placement,88256,67624,-201.4,-205380,32.0,0.099,,committed floorplan and flow; RTL working tree after 0c44e55; 146212 placed; 7.3% SLVT; refill port paths 400-460 um
