@@ -1,6 +1,11 @@
 // Sibling tokens and the window side's vertical range
 //
+// The sibling port lands in plain capture registers at the north pins, and
+// the token registers load from them one cycle later, so the readers see a
+// token two edges after the one that accepted it.
+//
 // Ports
+//   port_rst       reset copy for the port's ready only
 //   sib_*          sibling port; sib_ready is 1 outside reset
 //   token_*        latest accepted token, registered (to hint_unit)
 //   win_cfg_*      window side's applied configuration and block row
@@ -9,6 +14,7 @@
 module token_throttle (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
 
   // sibling port
   input  logic sib_valid,
@@ -32,18 +38,40 @@ module token_throttle (
 
   import rse_pkg::*;
 
-  // Latest token
-  assign sib_ready = !rst;
+  // Capture at the port
+  logic capture_valid;
+  logic capture_ready;
+  logic [PICW-1:0] capture_pic;
+  logic [ROWW-1:0] capture_rows;
 
+  assign sib_ready = !port_rst;
+
+  always_ff @(posedge clk) begin
+    capture_valid <= sib_valid;
+    capture_pic <= sib_pic;
+    capture_rows <= sib_rows;
+  end
+
+  // The valid capture has no reset, so the accepted bit is kept beside it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_ready <= 1'b0;
+    end
+    else begin
+      capture_ready <= sib_ready;
+    end
+  end
+
+  // Latest token
   always_ff @(posedge clk) begin
     if (rst) begin
       token_pic <= '0;
       token_rows <= '0;
       token_seen <= 1'b0;
     end
-    else if (sib_valid) begin
-      token_pic <= sib_pic;
-      token_rows <= sib_rows;
+    else if (capture_valid && capture_ready) begin
+      token_pic <= capture_pic;
+      token_rows <= capture_rows;
       token_seen <= 1'b1;
     end
   end

@@ -1,16 +1,11 @@
 // Window lane: row bank select and pixel aligner
 //
 // The lane samples its beat controls at the A edge, takes the two words of
-// its row bank at the X edge (6:1 on 512 bits) and shifts the 64 pixels to
+// its row bank at the X edge (6:1 on 512 bits) and rotates the 64 pixels to
 // the window's offset at the P edge. A lane that carries no row of a valid
-// beat holds 0 in its P register.
-//
-// Ports
-//   bank_rdata     read data of all banks, [row bank][column bank]
-//   beat_*_a       beat controls of the A stage (combinational from
-//                  win_sched's registers, sampled here at the A edge)
-//   row_data       P register, one aligned row of 32 pixels; 0 when the
-//                  lane carries no row of a valid beat
+// beat holds 0 in its P register, and so does every lane between beats.
+// The bank select and the rotate amount are kept in one register copy for
+// every 64 bits that they steer, to keep their fan-out local.
 module win_lane #(
   parameter int INDEX = 0
 ) (
@@ -33,6 +28,8 @@ module win_lane #(
   output logic [255:0] row_data
 );
 
+  localparam int COPIES = 8;
+
   // Row bank of this lane, one-hot
   logic [3:0] bank_sum;
   logic [2:0] bank_index;
@@ -51,9 +48,8 @@ module win_lane #(
   // X stage controls
   logic beat_valid_x;
   logic lane_valid_x;
-  logic [5:0] bank_select_x;
-  logic [4:0] offset_x;
-  logic swap_x;
+  logic [COPIES-1:0][5:0] bank_select_x;
+  logic [5:0] amount_x;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,10 +62,12 @@ module win_lane #(
     end
   end
 
+  // rotate amount in pixels: the swap is a rotate by 32
   always_ff @(posedge clk) begin
-    bank_select_x <= bank_select_a;
-    offset_x <= beat_offset_a;
-    swap_x <= beat_swap_a;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      bank_select_x[copy] <= bank_select_a;
+    end
+    amount_x <= {beat_swap_a, beat_offset_a};
   end
 
   // Crossbar
@@ -79,8 +77,10 @@ module win_lane #(
 
   always_comb begin
     words_x = '0;
-    for (int bank = 0; bank < 6; bank++) begin
-      words_x = words_x | ({512{bank_select_x[bank]}} & {bank_rdata[bank][1], bank_rdata[bank][0]});
+    for (int bit_index = 0; bit_index < 512; bit_index++) begin
+      for (int bank = 0; bank < 6; bank++) begin
+        words_x[bit_index] = words_x[bit_index] | (bank_select_x[bit_index / 64][bank] && bank_rdata[bank][bit_index / 256][bit_index % 256]);
+      end
     end
   end
 
@@ -97,43 +97,54 @@ module win_lane #(
 
   // P stage controls
   logic beat_valid_p;
+  logic beat_valid_q;
   logic lane_valid_p;
-  logic [4:0] offset_p;
-  logic swap_p;
+  logic [COPIES-1:0][5:0] amount_p;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid_p <= 1'b0;
+      beat_valid_q <= 1'b0;
       lane_valid_p <= 1'b0;
     end
     else begin
       beat_valid_p <= beat_valid_x;
+      beat_valid_q <= beat_valid_p;
       lane_valid_p <= lane_valid_x;
     end
   end
 
   always_ff @(posedge clk) begin
-    offset_p <= offset_x;
-    swap_p <= swap_x;
+    for (int copy = 0; copy < COPIES; copy++) begin
+      amount_p[copy] <= amount_x;
+    end
   end
 
-  // Aligner: the left word is the one of the window's first column
-  logic [511:0] pixels;
-  logic [255:0] shifted;
+  // Aligner: rotate right by whole pixels, largest step first
+  logic [6:0][511:0] stage;
+  logic [255:0] rotated;
   logic clk_p;
 
-  assign pixels = swap_p ? {words[255:0], words[511:256]} : words;
-  assign shifted = 256'(pixels >> {offset_p, 3'b000});
+  assign stage[0] = words;
+
+  for (genvar step = 0; step < 6; step++) begin : g_step
+    for (genvar bit_index = 0; bit_index < 512; bit_index++) begin : g_bit
+      assign stage[step + 1][bit_index] = amount_p[bit_index / 64][5 - step] ? stage[step][(bit_index + (256 >> step)) % 512] : stage[step][bit_index];
+    end
+  end
+
+  assign rotated = stage[6][255:0];
 
   clock_gate u_gate_p (
     .clk(clk),
-    .enable(beat_valid_p || rst),
+    .enable(beat_valid_p || beat_valid_q || rst),
     .test_enable(scan_en),
     .gated_clk(clk_p)
   );
 
+  // cleared in the cycle after a beat, so win_out sees 0 between beats
   always_ff @(posedge clk_p) begin
-    row_data <= lane_valid_p ? shifted : '0;
+    row_data <= lane_valid_p ? rotated : '0;
   end
 
 endmodule

@@ -1,23 +1,20 @@
 // Window output buffer
 //
-// The port is driven from a head register, and the other beats wait in a
-// ring of entries that are written and read at one-hot pointers.
-// enc_win_ready only reaches clock gate enables and pointers: the head
-// loads the oldest entry when the ring holds one and the incoming beat
-// otherwise, a choice made from registers. win_sched grants a window
+// The port is driven from a head register, and every incoming beat is also
+// written into a ring of entries at a one-hot pointer, whatever the port
+// does. The head loads the oldest unsent entry, or the incoming beat when
+// none is waiting, and 0 when there is nothing to load, so its payload is 0
+// whenever it holds no beat. enc_win_ready reaches the head's clock gate
+// enable and a final 2:1 choice in front of the control registers, whose
+// two next states are computed from registers. win_sched grants a window
 // only when all its beats fit, so an incoming beat is never refused.
-//
-// Ports
-//   in_*           one beat from the P registers of the lanes and the
-//                  beat sideband of win_sched, never refused
-//   enc_win_*      window data port
-//   credit_return  registered pulse, one for every beat sent
 module win_out (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   input  logic scan_en,
 
-  // beats from the lanes
+  // beats from the lanes, data 0 between beats
   input  logic in_valid,
   input  logic [rse_pkg::LANES*256-1:0] in_data,
   input  logic [2:0] in_rows,
@@ -38,10 +35,12 @@ module win_out (
 
   import rse_pkg::*;
 
-  localparam int CAPACITY = WIN_BEATS + 6;
+  // one beat more for the bank address stage of win_sched
+  localparam int CAPACITY = WIN_BEATS + 7;
   localparam int ENTRIES = CAPACITY - 1;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int BEAT_WIDTH = LANES * 256 + 5;
+  localparam int GROUPS = BEAT_WIDTH / 64;
 
   typedef logic [BEAT_WIDTH-1:0] beat_t;
 
@@ -54,21 +53,37 @@ module win_out (
   logic [COUNT_BITS-1:0] ring_count;
   logic ring_filled;
 
-  assign in_beat = {in_error, in_last, in_rows, in_data};
+  assign in_beat = {in_valid && in_error, in_valid && in_last, in_valid ? in_rows : 3'd0, in_data};
 
-  // Head and ring control
+  // Port
+  logic port_open;
   logic send;
   logic head_free;
-  logic head_from_ring;
-  logic in_to_head;
-  logic in_to_ring;
 
-  assign enc_win_valid = head_valid && !rst;
+  assign port_open = !port_rst;
+  assign enc_win_valid = head_valid && port_open;
   assign send = enc_win_valid && enc_win_ready;
   assign head_free = !head_valid || send;
-  assign head_from_ring = head_free && ring_filled;
-  assign in_to_head = in_valid && head_free && !ring_filled;
-  assign in_to_ring = in_valid && !in_to_head;
+
+  // Next states with the head loaded (free) and held
+  logic available;
+  logic [ENTRIES-1:0] read_advanced;
+  logic [COUNT_BITS-1:0] count_free;
+  logic [COUNT_BITS-1:0] count_held;
+  logic [ENTRIES-1:0] read_free;
+  logic [COUNT_BITS-1:0] count_next;
+  logic [ENTRIES-1:0] read_next;
+  logic filled_next;
+
+  assign available = ring_filled || in_valid;
+  assign read_advanced = {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+  assign count_free = ring_count + COUNT_BITS'(in_valid) - COUNT_BITS'(available);
+  assign count_held = ring_count + COUNT_BITS'(in_valid);
+  assign read_free = available ? read_advanced : read_select;
+
+  assign count_next = head_free ? count_free : count_held;
+  assign read_next = head_free ? read_free : read_select;
+  assign filled_next = head_free ? count_free != '0 : available;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,16 +96,14 @@ module win_out (
     end
     else begin
       if (head_free) begin
-        head_valid <= ring_filled || in_valid;
+        head_valid <= available;
       end
-      if (in_to_ring) begin
+      if (in_valid) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
       end
-      if (head_from_ring) begin
-        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
-      end
-      ring_count <= ring_count + COUNT_BITS'(in_to_ring) - COUNT_BITS'(head_from_ring);
-      ring_filled <= (ring_count + COUNT_BITS'(in_to_ring) - COUNT_BITS'(head_from_ring)) != '0;
+      read_select <= read_next;
+      ring_count <= count_next;
+      ring_filled <= filled_next;
       credit_return <= send;
     end
   end
@@ -98,15 +111,14 @@ module win_out (
   // Ring entries, each behind its own clock gate
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic entry_clk;
+    beat_t entry_beat;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable((in_to_ring && write_select[entry]) || rst),
+      .enable((in_valid && write_select[entry]) || rst),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
-
-    beat_t entry_beat;
 
     always_ff @(posedge entry_clk) begin
       entry_beat <= in_beat;
@@ -125,27 +137,48 @@ module win_out (
     .gated_clk(head_clk)
   );
 
-  beat_t oldest;
+  // The head's select is kept in one copy for every 64 bits.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW = group * 64;
+    localparam int HIGH = (group == GROUPS - 1) ? BEAT_WIDTH - 1 : LOW + 63;
 
-  always_comb begin
-    oldest = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      oldest = oldest | ({BEAT_WIDTH{read_select[entry]}} & ring[entry]);
+    logic group_filled;
+    logic [ENTRIES-1:0] group_read;
+    logic [HIGH-LOW:0] oldest;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_filled <= 1'b0;
+        group_read <= ENTRIES'(1);
+      end
+      else begin
+        group_filled <= filled_next;
+        group_read <= read_next;
+      end
+    end
+
+    always_comb begin
+      oldest = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        oldest = oldest | ({(HIGH - LOW + 1){group_read[entry]}} & ring[entry][HIGH:LOW]);
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_beat[HIGH:LOW] <= group_filled ? oldest : in_beat[HIGH:LOW];
     end
   end
 
-  always_ff @(posedge head_clk) begin
-    head_beat <= ring_filled ? oldest : in_beat;
-  end
-
   // Payload is 0 while the port offers nothing
-  assign enc_win_data = enc_win_valid ? head_beat[LANES*256-1:0] : '0;
-  assign enc_win_rows = enc_win_valid ? head_beat[LANES*256+2:LANES*256] : '0;
-  assign enc_win_last = enc_win_valid && head_beat[LANES*256+3];
-  assign enc_win_error = enc_win_valid && head_beat[LANES*256+4];
+  assign enc_win_data = port_open ? head_beat[LANES*256-1:0] : '0;
+  assign enc_win_rows = port_open ? head_beat[LANES*256+2:LANES*256] : '0;
+  assign enc_win_last = port_open && head_beat[LANES*256+3];
+  assign enc_win_error = port_open && head_beat[LANES*256+4];
 
   // Invariants
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(in_to_ring && (ring_count == COUNT_BITS'(ENTRIES)) && !head_from_ring));
+  count_bound: assert property (@(posedge clk) disable iff (rst) ring_count <= COUNT_BITS'(ENTRIES));
   filled_flag: assert property (@(posedge clk) disable iff (rst) ring_filled == (ring_count != '0));
+  empty_is_zero: assert property (@(posedge clk) disable iff (rst) !head_valid |-> head_beat == '0);
+  copies_agree: assert property (@(posedge clk) disable iff (rst) (g_group[0].group_read == read_select) && (g_group[0].group_filled == ring_filled));
 
 endmodule

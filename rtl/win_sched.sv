@@ -1,15 +1,19 @@
 // Window scheduler and reference bank array
 //
-// Requests wait in a short queue and the head is judged in one cycle (G)
-// against the configuration, the current block pair, the range from
-// token_throttle and the slot table from ref_fill. A granted window is
-// read one beat a cycle from the twelve banks (A), with refill writes
-// taking any bank that the beat leaves free; a write that has waited 16
-// cycles holds the beat back one cycle instead. The beat controls go to
-// the lanes and the beat sideband follows the lanes' X and P stages to
-// win_out, which returns one credit for every beat that leaves.
+// Requests land in a capture register at the pins and then wait in a
+// short queue, with their bank phase, group and columns worked out on the
+// way in. The head is judged in one cycle (G) against the configuration,
+// the current block pair, the range from token_throttle and the slot table
+// from ref_fill. A granted window is sequenced one beat a cycle (A), with
+// refill writes taking any bank that the beat leaves free; a write that
+// has waited 16 cycles holds the beat back one cycle instead. Each bank's
+// enable and address are registered beside the bank (B), so the beat
+// controls reach the lanes one edge later and the beat sideband follows
+// the lanes' X and P stages to win_out, which returns one credit for
+// every beat that leaves.
 //
 // Ports
+//   port_rst       reset copy for the ready outputs only
 //   enc_req_*, enc_done_*  encoder ports
 //   win_cfg_*      configuration offered by cfg_regs
 //   applied_*, pic_start, pair, brow  window side state (to ref_fill,
@@ -18,12 +22,13 @@
 //   slot_*         slot table (ref_fill)
 //   fill_*         refill word for the banks (ref_fill)
 //   bank_rdata     read data of the twelve banks, to every lane
-//   beat_*_a       beat controls of the A stage, to every lane
+//   beat_*_a       beat controls of the B stage, to every lane
 //   beat_*_p       beat sideband at the P stage, to win_out
 //   credit_return  one beat left the output buffer (win_out)
 module win_sched (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
 
   // window requests
   input  logic enc_req_valid,
@@ -65,7 +70,7 @@ module win_sched (
   // bank read data
   output logic [5:0][1:0][255:0] bank_rdata,
 
-  // beat controls, A stage
+  // beat controls, B stage
   output logic beat_valid_a,
   output logic [2:0] beat_phase_a,
   output logic [2:0] beat_rows_a,
@@ -86,7 +91,8 @@ module win_sched (
   import rse_pkg::*;
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int CAPACITY = WIN_BEATS + 6;
+  // one beat more for the bank register stage
+  localparam int CAPACITY = WIN_BEATS + 7;
   localparam int CREDIT_BITS = $clog2(CAPACITY + 1);
   localparam int BEAT_BITS = $clog2(WIN_BEATS + 1);
 
@@ -102,28 +108,79 @@ module win_sched (
     return 4'((12'(row96) * 12'd43) >> 8);
   endfunction
 
-  // Request queue
-  logic [QUEUE_DEPTH-1:0][XW-1:0] queue_x;
-  logic [QUEUE_DEPTH-1:0][XW-1:0] queue_y;
+  // Request capture at the pins
+  logic capture_valid;
+  logic capture_ready;
+  logic [XW-1:0] capture_x;
+  logic [XW-1:0] capture_y;
+
+  always_ff @(posedge clk) begin
+    capture_valid <= enc_req_valid;
+    capture_x <= enc_req_x;
+    capture_y <= enc_req_y;
+  end
+
+  // Request queue, with each request's columns and first row worked out
+  typedef struct packed {
+    logic [XW-1:0] x;
+    logic [XW-1:0] y;
+    logic [COLW-1:0] col0;
+    logic [COLW-1:0] col1;
+    logic unaligned;
+    logic [ROWW:0] row_end;
+    logic [2:0] phase;
+    logic [3:0] group;
+    logic [1:0][1:0] addr_low;
+    logic [1:0] col_enable;
+  } request_t;
+
+  request_t [QUEUE_DEPTH-1:0] queue;
+  request_t entering;
+  logic [1:0] entering_third;
+  logic [6:0] entering_row96;
   logic [2:0] queue_count;
   logic queue_push;
   logic queue_pop;
-
   logic [2:0] queue_count_next;
   logic queue_room;
 
-  assign enc_req_ready = queue_room && !rst;
-  assign queue_push = enc_req_valid && enc_req_ready;
+  assign entering_third = mod3(capture_y[11:5]);
+  assign entering_row96 = {entering_third, capture_y[4:0]};
+
+  always_comb begin
+    entering.x = capture_x;
+    entering.y = capture_y;
+    entering.col0 = capture_x[XW-1:5];
+    entering.unaligned = capture_x[4:0] != 5'd0;
+    entering.col1 = entering.col0 + COLW'(entering.unaligned);
+    entering.row_end = {1'b0, capture_y} + 13'd32;
+    entering.group = group_of(entering_row96);
+    entering.phase = 3'(entering_row96 - 7'(entering.group) * 7'd6);
+    entering.addr_low = '0;
+    entering.col_enable = '0;
+    entering.addr_low[entering.col0[0]] = entering.col0[2:1];
+    entering.col_enable[entering.col0[0]] = 1'b1;
+    if (entering.unaligned) begin
+      entering.addr_low[entering.col1[0]] = entering.col1[2:1];
+      entering.col_enable[entering.col1[0]] = 1'b1;
+    end
+  end
+
+  // One place is kept for the request that may sit in the capture register.
+  assign enc_req_ready = queue_room && !port_rst;
+  assign queue_push = capture_valid && capture_ready;
   assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count <= '0;
       queue_room <= 1'b1;
+      capture_ready <= 1'b0;
     end
     else begin
       queue_count <= queue_count_next;
-      queue_room <= queue_count_next != 3'(QUEUE_DEPTH);
+      queue_room <= queue_count_next <= 3'(QUEUE_DEPTH - 2);
+      capture_ready <= enc_req_ready;
     end
   end
 
@@ -131,17 +188,14 @@ module win_sched (
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_pop) begin
         if (queue_push && (3'(i) == queue_count - 3'd1)) begin
-          queue_x[i] <= enc_req_x;
-          queue_y[i] <= enc_req_y;
+          queue[i] <= entering;
         end
         else if (i < QUEUE_DEPTH - 1) begin
-          queue_x[i] <= queue_x[i+1];
-          queue_y[i] <= queue_y[i+1];
+          queue[i] <= queue[i+1];
         end
       end
       else if (queue_push && (3'(i) == queue_count)) begin
-        queue_x[i] <= enc_req_x;
-        queue_y[i] <= enc_req_y;
+        queue[i] <= entering;
       end
     end
   end
@@ -171,8 +225,15 @@ module win_sched (
   logic seq_active_next;
   logic done_room;
 
-  assign enc_done_ready = done_room && !rst;
-  assign done_accept = enc_done_valid && enc_done_ready;
+  logic done_capture_valid;
+  logic done_capture_ready;
+
+  assign enc_done_ready = done_room && !port_rst;
+  assign done_accept = done_capture_valid && done_capture_ready;
+
+  always_ff @(posedge clk) begin
+    done_capture_valid <= enc_done_valid;
+  end
 
   always_comb begin
     cfg_d = cfg_q;
@@ -204,13 +265,16 @@ module win_sched (
 
   assign band_top_d = {1'b0, brow_d, 4'b0000} - 13'd40;
 
-  // done is taken while nothing is queued or read
+  // done is taken while nothing is queued or read, and not in the cycle
+  // after a done or a request, which is still in its capture register then
   always_ff @(posedge clk) begin
     if (rst) begin
       done_room <= 1'b0;
+      done_capture_ready <= 1'b0;
     end
     else begin
-      done_room <= cfg_valid_d && (queue_count_next == '0) && !seq_active_next;
+      done_room <= cfg_valid_d && (queue_count_next == '0) && !seq_active_next && !(enc_done_valid && enc_done_ready) && !(enc_req_valid && enc_req_ready);
+      done_capture_ready <= enc_done_ready;
     end
   end
 
@@ -265,13 +329,13 @@ module win_sched (
   logic grant;
   logic grant_error;
 
-  assign head_x = queue_x[0];
-  assign head_y = queue_y[0];
+  assign head_x = queue[0].x;
+  assign head_y = queue[0].y;
   assign head_valid = queue_count != '0;
-  assign col0 = head_x[XW-1:5];
-  assign unaligned = head_x[4:0] != 5'd0;
-  assign col1 = col0 + COLW'(unaligned);
-  assign row_end = {1'b0, head_y} + 13'd32;
+  assign col0 = queue[0].col0;
+  assign unaligned = queue[0].unaligned;
+  assign col1 = queue[0].col1;
+  assign row_end = queue[0].row_end;
 
   always_comb begin
     request_error = 1'b0;
@@ -302,14 +366,24 @@ module win_sched (
   assign credits_window = credits >= CREDIT_BITS'(WIN_BEATS);
   assign credits_error = credits != '0;
 
-  // grant
+  // grant; the queue moves in the next cycle, which is not judged
   logic judge;
   logic issue_last;
+  logic pop_pending;
 
-  assign judge = head_valid && cfg_valid_q && seq_free;
+  assign judge = head_valid && cfg_valid_q && seq_free && !pop_pending;
   assign grant_error = judge && request_error && credits_error;
   assign grant = grant_error || (judge && !request_error && win_range_ok && rows_ready && credits_window);
-  assign queue_pop = grant;
+  assign queue_pop = pop_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_pending <= 1'b0;
+    end
+    else begin
+      pop_pending <= grant;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,30 +391,6 @@ module win_sched (
     end
     else begin
       credits <= credits + CREDIT_BITS'(credit_return) - (grant_error ? CREDIT_BITS'(1) : (grant ? CREDIT_BITS'(WIN_BEATS) : '0));
-    end
-  end
-
-  // Start of a granted window: row phase and group of its first row
-  logic [1:0] start_third;
-  logic [6:0] start_row96;
-  logic [3:0] start_group;
-  logic [2:0] start_phase;
-  logic [1:0][1:0] start_addr_low;
-  logic [1:0] start_col_enable;
-
-  assign start_third = mod3(head_y[11:5]);
-  assign start_row96 = {start_third, head_y[4:0]};
-  assign start_group = group_of(start_row96);
-  assign start_phase = 3'(start_row96 - 7'(start_group) * 7'd6);
-
-  always_comb begin
-    start_addr_low = '0;
-    start_col_enable = '0;
-    start_addr_low[col0[0]] = col0[2:1];
-    start_col_enable[col0[0]] = 1'b1;
-    if (unaligned) begin
-      start_addr_low[col1[0]] = col1[2:1];
-      start_col_enable[col1[0]] = 1'b1;
     end
   end
 
@@ -408,12 +458,12 @@ module win_sched (
       seq_error <= grant_error;
       seq_beats <= grant_error ? BEAT_BITS'(1) : BEAT_BITS'(WIN_BEATS);
       seq_rows <= 6'd32;
-      seq_phase <= start_phase;
-      seq_group <= start_group;
+      seq_phase <= queue[0].phase;
+      seq_group <= queue[0].group;
       seq_offset <= head_x[4:0];
       seq_swap <= col0[0];
-      seq_addr_low <= start_addr_low;
-      seq_col_enable <= start_col_enable;
+      seq_addr_low <= queue[0].addr_low;
+      seq_col_enable <= queue[0].col_enable;
     end
     else if (issue) begin
       seq_beats <= seq_beats - BEAT_BITS'(1);
@@ -428,56 +478,92 @@ module win_sched (
     end
   end
 
-  assign beat_valid_a = issue;
-  assign beat_phase_a = seq_phase;
-  assign beat_rows_a = rows_beat;
-  assign beat_zero_a = seq_error;
-  assign beat_offset_a = seq_offset;
-  assign beat_swap_a = seq_swap;
+  // B stage: beat controls for the lanes, beside the bank registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid_a <= 1'b0;
+    end
+    else begin
+      beat_valid_a <= issue;
+    end
+  end
 
-  // Beat sideband through the X and P stages
-  logic [2:0] side_valid;
-  logic [2:0][2:0] side_rows;
-  logic [2:0] side_last;
-  logic [2:0] side_error;
+  always_ff @(posedge clk) begin
+    beat_phase_a <= seq_phase;
+    beat_rows_a <= rows_beat;
+    beat_zero_a <= seq_error;
+    beat_offset_a <= seq_offset;
+    beat_swap_a <= seq_swap;
+  end
+
+  // Beat sideband through the B, X and P stages
+  logic [3:0] side_valid;
+  logic [3:0][2:0] side_rows;
+  logic [3:0] side_last;
+  logic [3:0] side_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       side_valid <= '0;
     end
     else begin
-      side_valid <= {side_valid[1:0], issue};
+      side_valid <= {side_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    side_rows <= {side_rows[1:0], (seq_error ? 3'd0 : rows_beat)};
-    side_last <= {side_last[1:0], (seq_beats == BEAT_BITS'(1))};
-    side_error <= {side_error[1:0], seq_error};
+    side_rows <= {side_rows[2:0], (seq_error ? 3'd0 : rows_beat)};
+    side_last <= {side_last[2:0], (seq_beats == BEAT_BITS'(1))};
+    side_error <= {side_error[2:0], seq_error};
   end
 
-  assign beat_valid_p = side_valid[2];
-  assign beat_rows_p = side_rows[2];
-  assign beat_last_p = side_last[2];
-  assign beat_error_p = side_error[2];
+  assign beat_valid_p = side_valid[3];
+  assign beat_rows_p = side_rows[3];
+  assign beat_last_p = side_last[3];
+  assign beat_error_p = side_error[3];
+
+  // Refill word, one edge behind its bank decision
+  logic [255:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (fill_done) begin
+      write_data <= fill_data;
+    end
+  end
 
   // Reference banks: row bank y mod 6, column bank (x / 32) mod 2
   for (genvar bank = 0; bank < 6; bank++) begin : g_row_bank
     for (genvar column = 0; column < 2; column++) begin : g_col_bank
       logic write_here;
       logic read_here;
-      logic [5:0] address;
+      logic bank_enable;
+      logic bank_write;
+      logic [5:0] bank_address;
 
       assign write_here = fill_done && (fill_row_bank == 3'(bank)) && (fill_col_bank == 1'(column));
       assign read_here = issue && read_want[bank][column];
-      assign address = write_here ? fill_addr : {read_group[bank], seq_addr_low[column]};
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          bank_enable <= 1'b0;
+          bank_write <= 1'b0;
+        end
+        else begin
+          bank_enable <= read_here || write_here;
+          bank_write <= write_here;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        bank_address <= write_here ? fill_addr : {read_group[bank], seq_addr_low[column]};
+      end
 
       sram_64x256 u_bank (
         .clk(clk),
-        .ce(read_here || write_here),
-        .we(write_here),
-        .addr(address),
-        .wdata(fill_data),
+        .ce(bank_enable),
+        .we(bank_write),
+        .addr(bank_address),
+        .wdata(write_data),
         .rdata(bank_rdata[bank][column])
       );
     end
@@ -485,7 +571,7 @@ module win_sched (
 
   // Invariants
   credit_bound: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(CAPACITY));
-  done_agrees: assert property (@(posedge clk) disable iff (rst) done_room == (cfg_valid_q && (queue_count == '0) && !seq_active));
+  done_agrees: assert property (@(posedge clk) disable iff (rst) done_room |-> (cfg_valid_q && (queue_count == '0) && !seq_active));
   queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
   window_room: assert property (@(posedge clk) disable iff (rst) grant && !grant_error |-> credits >= CREDIT_BITS'(WIN_BEATS));
 
