@@ -83,6 +83,8 @@ module rse (
   logic core_rst;
   logic dec_rst;
   logic core_rst_dec;
+  logic east_rst;
+  logic north_rst;
 
   // Crossing FIFOs
   logic                 luma_wr_en;
@@ -178,6 +180,21 @@ module rse (
     .rst(core_rst)
   );
 
+  // Copies of the core reset for port gating at the east and north edges
+  reset_sync u_rst_east (
+    .clk(clk),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .rst(east_rst)
+  );
+
+  reset_sync u_rst_north (
+    .clk(clk),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .rst(north_rst)
+  );
+
   reset_sync u_dec_rst (
     .clk(dec_clk),
     .arst_n(dec_rst_n),
@@ -249,6 +266,8 @@ module rse (
   src_ring u_src_ring (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(east_rst),
+    .scan_en(scan_en),
     .luma_empty(luma_empty),
     .luma_data(luma_rd_data),
     .luma_read(luma_read),
@@ -346,6 +365,7 @@ module rse (
   token_throttle u_token_throttle (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(north_rst),
     .sib_valid(sib_valid),
     .sib_ready(sib_ready),
     .sib_pic(sib_pic),
@@ -364,6 +384,7 @@ module rse (
   win_sched u_win_sched (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(east_rst),
     .enc_req_valid(enc_req_valid),
     .enc_req_ready(enc_req_ready),
     .enc_req_x(enc_req_x),
@@ -406,6 +427,7 @@ module rse (
   ref_fill u_ref_fill (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(north_rst),
     .cfg(applied_cfg),
     .cfg_valid(applied_valid),
     .pic_start(pic_start),
@@ -459,6 +481,7 @@ module rse (
   win_out u_win_out (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(east_rst),
     .scan_en(scan_en),
     .in_valid(beat_valid_p),
     .in_data(lane_rows),

@@ -10,6 +10,8 @@
 module src_ring (
   input  logic               clk,
   input  logic               rst,
+  input  logic               port_rst,
+  input  logic               scan_en,
 
   input  logic               luma_empty,
   input  logic [74:0]        luma_data,
@@ -66,6 +68,8 @@ module src_ring (
   logic [191:0] word_buffer;
   logic [15:0]  write_seq;
   logic [15:0]  freed_seq;
+  logic [15:0]  used_rows;
+  logic         commit_seen;
   logic         row_free;
   logic         rewind;
   logic         pack;
@@ -84,14 +88,24 @@ module src_ring (
   logic        rel_valid;
   logic [7:0]  rel_pic;
   logic [11:0] rel_rows;
-  logic        target_valid;
-  logic [15:0] target_seq;
   logic        target_found;
+  logic        target_all;
   logic [15:0] target_base;
   logic [15:0] target_limit;
-  logic [15:0] target_sum;
-  logic        target_all;
-  logic [15:0] target_ahead;
+  logic        match_valid;
+  logic        match_all;
+  logic [15:0] match_base;
+  logic [15:0] match_limit;
+  logic [11:0] match_rows;
+  logic        span_valid;
+  logic        span_all;
+  logic [15:0] span_sum;
+  logic [15:0] span_gap;
+  logic [15:0] span_limit;
+  logic [11:0] span_rows;
+  logic [15:0] span_ahead;
+  logic        target_valid;
+  logic [15:0] target_seq;
   logic [15:0] freed_step;
 
   // Block reads
@@ -110,6 +124,8 @@ module src_ring (
   logic        row_wraps;
   logic [11:0] next_column;
   logic        brow_ready;
+  logic        brow_move;
+  logic        brow_moved;
   logic [15:0] brow_filled;
   logic        read_now;
   logic [2:0]  credit_used;
@@ -130,7 +146,13 @@ module src_ring (
   logic [3:0]        return_macro;
   logic              return_half;
   logic              return_last;
-  logic [255:0]      return_word;
+  logic [MACROS-1:0] capture_enable;
+  logic [MACROS-1:0] capture_clk;
+  logic [127:0]      capture_data [MACROS];
+  logic              capture_valid;
+  logic [3:0]        capture_macro;
+  logic              capture_last;
+  logic [127:0]      capture_word;
 
   // Output queue
   logic [127:0] queue_data [QUEUE_DEPTH];
@@ -138,9 +160,19 @@ module src_ring (
   logic [2:0]   queue_write;
   logic [2:0]   queue_read;
   logic [2:0]   queue_count;
-  logic         pop;
+  logic         send;
+  logic         send_room;
   logic [127:0] head_data;
   logic         head_last;
+
+  // Port registers
+  logic         out_free;
+  logic         out_valid;
+  logic         out_last;
+  logic [127:0] out_data;
+  logic         spare_valid;
+  logic         spare_last;
+  logic [127:0] spare_data;
 
   // Beat register
   assign luma_read = !luma_empty && (!beat_valid || beat_consume);
@@ -249,14 +281,19 @@ module src_ring (
     end
   end
 
-  // A row starts only into a released slot; the flag is stale for one cycle after a commit
+  // A row starts only into a released slot. The occupancy is registered
+  // before the compare, so the flag stays low for two cycles after a commit.
+  always_ff @(posedge clk) begin
+    used_rows <= write_seq - freed_seq;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      row_free <= 1'b0;
-    end else if (commit) begin
+      commit_seen <= 1'b0;
       row_free <= 1'b0;
     end else begin
-      row_free <= (write_seq - freed_seq) < RING_ROWS;
+      commit_seen <= commit;
+      row_free <= !commit && !commit_seen && (used_rows < RING_ROWS);
     end
   end
 
@@ -280,10 +317,10 @@ module src_ring (
   end
 
   // Released rows, registered at the port
-  assign enc_rel_ready = !rst;
+  assign enc_rel_ready = !port_rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       rel_valid <= 1'b0;
     end else begin
       rel_valid <= enc_rel_valid;
@@ -291,10 +328,8 @@ module src_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (enc_rel_valid) begin
-      rel_pic <= enc_rel_pic;
-      rel_rows <= enc_rel_rows;
-    end
+    rel_pic <= enc_rel_pic;
+    rel_rows <= enc_rel_rows;
   end
 
   // Released rows as a row count of the ring
@@ -315,22 +350,41 @@ module src_ring (
     end
   end
 
-  assign target_sum = target_base + {4'd0, rel_rows};
-  assign target_ahead = target_sum - target_limit;
-
+  // Three steps: picture match, sum and span, clamp to the picture
   always_ff @(posedge clk) begin
     if (rst) begin
+      match_valid <= 1'b0;
+      span_valid <= 1'b0;
       target_valid <= 1'b0;
     end else begin
-      target_valid <= rel_valid && target_found;
+      match_valid <= rel_valid && target_found;
+      span_valid <= match_valid;
+      target_valid <= span_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (target_all || (target_ahead != 16'd0 && !target_ahead[15])) begin
-      target_seq <= target_limit;
+    match_all <= target_all;
+    match_base <= target_base;
+    match_limit <= target_limit;
+    match_rows <= rel_rows;
+  end
+
+  always_ff @(posedge clk) begin
+    span_all <= match_all;
+    span_sum <= match_base + {4'd0, match_rows};
+    span_gap <= match_limit - match_base;
+    span_limit <= match_limit;
+    span_rows <= match_rows;
+  end
+
+  assign span_ahead = {4'd0, span_rows} - span_gap;
+
+  always_ff @(posedge clk) begin
+    if (span_all || (span_ahead != 16'd0 && !span_ahead[15])) begin
+      target_seq <= span_limit;
     end else begin
-      target_seq <= target_sum;
+      target_seq <= span_sum;
     end
   end
 
@@ -357,16 +411,20 @@ module src_ring (
     end
   end
 
-  // Block row readiness; stale for one cycle after the block row moves
-  assign brow_filled = write_seq - brow_seq;
+  // Block row readiness; low for two cycles after the block row moves
+  assign brow_move = read_now && last_beat && last_block;
+
+  always_ff @(posedge clk) begin
+    brow_filled <= write_seq - brow_seq;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      brow_ready <= 1'b0;
-    end else if (read_now && last_beat && last_block) begin
+      brow_moved <= 1'b0;
       brow_ready <= 1'b0;
     end else begin
-      brow_ready <= (brow_filled >= 16'd16) && !brow_filled[15];
+      brow_moved <= brow_move;
+      brow_ready <= !brow_move && !brow_moved && (brow_filled >= 16'd16) && !brow_filled[15];
     end
   end
 
@@ -460,9 +518,11 @@ module src_ring (
     if (rst) begin
       issue_valid <= 1'b0;
       return_valid <= 1'b0;
+      capture_valid <= 1'b0;
     end else begin
       issue_valid <= read_now;
       return_valid <= issue_valid;
+      capture_valid <= return_valid;
     end
   end
 
@@ -475,22 +535,45 @@ module src_ring (
     return_last <= issue_last;
   end
 
+  // Capture beside each macro, so the nine-way select starts from registers
+  for (genvar m = 0; m < MACROS; m++) begin : g_capture
+    assign capture_enable[m] = return_valid && (return_macro == 4'(m));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_enable[m] | rst),
+      .test_enable(scan_en),
+      .gated_clk(capture_clk[m])
+    );
+
+    logic [127:0] held;
+
+    always_ff @(posedge capture_clk[m]) begin
+      held <= return_half ? ram_rdata[m][255:128] : ram_rdata[m][127:0];
+    end
+
+    assign capture_data[m] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    capture_macro <= return_macro;
+    capture_last <= return_last;
+  end
+
   always_comb begin
-    return_word = ram_rdata[0];
+    capture_word = capture_data[0];
     for (int m = 1; m < MACROS; m++) begin
-      if (return_macro == 4'(m)) begin
-        return_word = ram_rdata[m];
+      if (capture_macro == 4'(m)) begin
+        capture_word = capture_data[m];
       end
     end
   end
 
   // Output queue, with room for every read in flight
-  assign pop = enc_src_valid && enc_src_ready;
-
   always_ff @(posedge clk) begin
-    if (return_valid) begin
-      queue_data[queue_write] <= return_half ? return_word[255:128] : return_word[127:0];
-      queue_last[queue_write] <= return_last;
+    if (capture_valid) begin
+      queue_data[queue_write] <= capture_word;
+      queue_last[queue_write] <= capture_last;
     end
   end
 
@@ -501,14 +584,14 @@ module src_ring (
       queue_count <= '0;
       credit_used <= '0;
     end else begin
-      if (return_valid) begin
+      if (capture_valid) begin
         queue_write <= (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
       end
-      if (pop) begin
+      if (send) begin
         queue_read <= (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
       end
-      queue_count <= queue_count + 3'(return_valid) - 3'(pop);
-      credit_used <= credit_used + 3'(read_now) - 3'(pop);
+      queue_count <= queue_count + 3'(capture_valid) - 3'(send);
+      credit_used <= credit_used + 3'(read_now) - 3'(send);
     end
   end
 
@@ -523,13 +606,59 @@ module src_ring (
     end
   end
 
-  assign enc_src_valid = !rst && (queue_count != 3'd0);
-  assign enc_src_data = enc_src_valid ? head_data : 128'd0;
-  assign enc_src_last = enc_src_valid && head_last;
+  // Output register at the port, with a spare for the beat sent while it is held
+  assign send = (queue_count != 3'd0) && send_room;
+  assign send_room = !spare_valid && !port_rst;
+  assign out_free = !out_valid || enc_src_ready;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
+      out_data <= '0;
+    end else if (out_free) begin
+      if (spare_valid) begin
+        out_valid <= 1'b1;
+        out_last <= spare_last;
+        out_data <= spare_data;
+      end else if (send) begin
+        out_valid <= 1'b1;
+        out_last <= head_last;
+        out_data <= head_data;
+      end else begin
+        out_valid <= 1'b0;
+        out_last <= 1'b0;
+        out_data <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      spare_valid <= 1'b0;
+    end else if (send) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && send) begin
+      spare_last <= head_last;
+      spare_data <= head_data;
+    end
+  end
+
+  // Nothing offered in reset; the payload is zero without a beat
+  assign enc_src_valid = out_valid && !port_rst;
+  assign enc_src_data = out_data & {128{!port_rst}};
+  assign enc_src_last = out_last && !port_rst;
 
   // Ring occupancy and queue bounds
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (write_seq - freed_seq) <= RING_ROWS);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= credit_used);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(return_valid && queue_count == 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(capture_valid && queue_count == 3'(QUEUE_DEPTH)));
+  assert property (@(posedge clk) disable iff (port_rst !== 1'b0) !(send && spare_valid));
 
 endmodule
