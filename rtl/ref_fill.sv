@@ -7,13 +7,17 @@
 // slot, pick one, send it), residents first, then the column ahead or, near
 // the row's end, the next block row's first columns. Responses are taken in
 // request order, two beats to a word, and written through a one-word buffer
-// that win_sched lets into a free bank.
+// that win_sched lets into a free bank. The frame store ports are kept at
+// the north pins: refill beats land in a capture register and a short
+// queue in front of the tag compare, and requests leave from a two-entry
+// output buffer that only fs_req_ready moves.
 //
 // Ports
 //   cfg, cfg_valid  window side's applied configuration (from win_sched)
 //   pic_start      one-cycle pulse when win_sched applies a configuration
 //   pair, brow     current block pair and block row of the window side
 //   rows_present   reference rows present (token_throttle)
+//   port_rst       reset copy for the port's valid and ready outputs only
 //   fs_req_*, fs_t* frame store ports
 //   slot_*         slot table: column, slot belongs to brow and is valid,
 //                  rows loaded up to slot_loaded_end - 1
@@ -22,6 +26,7 @@
 module ref_fill (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
 
   // window side state
   input  rse_pkg::cfg_t cfg,
@@ -364,16 +369,78 @@ module ref_fill (
   logic request_accept;
 
   assign run_enable = (mode == RUN) && cfg_valid && cfg.has_ref && !draining && !pic_start;
-  assign fs_req_valid = request_valid && !rst;
-  assign request_accept = fs_req_valid && fs_req_ready;
+  // taken into the output buffer
+  logic out_room;
+
+  assign request_accept = request_valid && out_room;
   assign pending_push = request_accept && (mode == RUN);
 
-  assign fs_req_flush = request_flush && !rst;
-  assign fs_req_pic = request_pic;
-  assign fs_req_col = pick_col;
-  assign fs_req_row = pick_row;
-  assign fs_req_count = pick_count;
-  assign fs_req_tag = request_tag;
+  // Request output buffer at the north pins, 0 while it holds nothing
+  typedef struct packed {
+    logic flush;
+    logic [PICW-1:0] pic;
+    logic [COLW-1:0] col;
+    logic [ROWW-1:0] row;
+    logic [6:0] count;
+    logic [TAGW-1:0] tag;
+  } request_t;
+
+  request_t out_incoming;
+  request_t out_head;
+  request_t out_spare;
+  logic out_head_valid;
+  logic out_spare_valid;
+  logic out_port_open;
+  logic out_send;
+  logic out_head_free;
+
+  assign out_incoming = '{flush: request_flush, pic: request_pic, col: pick_col, row: pick_row, count: pick_count, tag: request_tag};
+  assign out_port_open = !port_rst;
+  assign fs_req_valid = out_head_valid && out_port_open;
+  assign out_send = fs_req_valid && fs_req_ready;
+  assign out_head_free = !out_head_valid || out_send;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_head_valid <= 1'b0;
+      out_spare_valid <= 1'b0;
+      out_room <= 1'b0;
+      out_head <= '0;
+    end
+    else begin
+      if (out_head_free) begin
+        out_head_valid <= out_spare_valid || request_accept;
+        if (out_spare_valid) begin
+          out_head <= out_spare;
+        end
+        else if (request_accept) begin
+          out_head <= out_incoming;
+        end
+        else begin
+          out_head <= '0;
+        end
+        out_spare_valid <= out_spare_valid && request_accept;
+        out_room <= !(out_spare_valid && request_accept);
+      end
+      else begin
+        out_spare_valid <= out_spare_valid || request_accept;
+        out_room <= !(out_spare_valid || request_accept);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_accept) begin
+      out_spare <= out_incoming;
+    end
+  end
+
+  assign fs_req_flush = out_head.flush && out_port_open;
+  assign fs_req_pic = out_port_open ? out_head.pic : '0;
+  assign fs_req_col = out_port_open ? out_head.col : '0;
+  assign fs_req_row = out_port_open ? out_head.row : '0;
+  assign fs_req_count = out_port_open ? out_head.count : '0;
+  assign fs_req_tag = out_port_open ? out_head.tag : '0;
 
   always_comb begin
     pushed.slot = pick_slot;
@@ -431,9 +498,72 @@ module ref_fill (
 
   logic take_room;
 
-  assign fs_tready = take_room && !rst;
-  assign beat_take = fs_tvalid && fs_tready;
-  assign beat_match = beat_take && (mode == RUN) && !fs_tuser && (pending_count != '0) && (fs_tid == head.tag);
+  // Refill beat capture at the pins
+  typedef struct packed {
+    logic [127:0] data;
+    logic [TAGW-1:0] tid;
+    logic last;
+    logic user;
+  } beat_t;
+
+  logic capture_valid;
+  logic capture_ready;
+  beat_t capture_beat;
+  logic beat_room;
+
+  assign fs_tready = beat_room && !port_rst;
+
+  always_ff @(posedge clk) begin
+    capture_valid <= fs_tvalid;
+    capture_beat <= '{data: fs_tdata, tid: fs_tid, last: fs_tlast, user: fs_tuser};
+  end
+
+  // Beat queue; one place is kept for the beat in the capture register
+  localparam int BEATS = 4;
+
+  beat_t [BEATS-1:0] beat_queue;
+  logic [1:0] beat_write;
+  logic [1:0] beat_read;
+  logic [2:0] beat_count;
+  logic [2:0] beat_count_next;
+  logic beat_push;
+  logic in_valid;
+  beat_t in_beat;
+
+  assign beat_push = capture_valid && capture_ready;
+  assign in_valid = beat_count != '0;
+  assign in_beat = beat_queue[beat_read];
+  assign beat_count_next = beat_count + 3'(beat_push) - 3'(beat_take);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_ready <= 1'b0;
+      beat_room <= 1'b0;
+      beat_write <= '0;
+      beat_read <= '0;
+      beat_count <= '0;
+    end
+    else begin
+      capture_ready <= fs_tready;
+      beat_room <= beat_count_next <= 3'(BEATS - 2);
+      if (beat_push) begin
+        beat_write <= beat_write + 2'd1;
+      end
+      if (beat_take) begin
+        beat_read <= beat_read + 2'd1;
+      end
+      beat_count <= beat_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_push) begin
+      beat_queue[beat_write] <= capture_beat;
+    end
+  end
+
+  assign beat_take = in_valid && take_room;
+  assign beat_match = beat_take && (mode == RUN) && !in_beat.user && (pending_count != '0) && (in_beat.tid == head.tag);
   assign word_load = beat_match && half;
   assign head_done = word_load && (head.count == 7'd1);
   assign pending_pop = head_done;
@@ -444,7 +574,7 @@ module ref_fill (
       mode_next = FLUSH_WAIT;
     end
     // the flush took tag 0
-    if ((mode == FLUSH_WAIT) && beat_take && fs_tuser && (fs_tid == '0)) begin
+    if ((mode == FLUSH_WAIT) && beat_take && in_beat.user && (in_beat.tid == '0)) begin
       mode_next = RUN;
     end
     half_next = beat_match ? !half : half;
@@ -540,13 +670,13 @@ module ref_fill (
   // Word buffer
   always_ff @(posedge clk) begin
     if (!half && beat_match) begin
-      low_half <= fs_tdata;
+      low_half <= in_beat.data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_load) begin
-      fill_data <= {fs_tdata, low_half};
+      fill_data <= {in_beat.data, low_half};
       fill_row_bank <= head.phase;
       fill_col_bank <= head.slot[0];
       fill_addr <= {head.group, head.slot[2:1]};
@@ -610,7 +740,8 @@ module ref_fill (
   end
 
   // Invariants
-  last_beat_agrees: assert property (@(posedge clk) disable iff (rst) word_load |-> (fs_tlast == (head.count == 7'd1)));
+  last_beat_agrees: assert property (@(posedge clk) disable iff (rst) word_load |-> (in_beat.last == (head.count == 7'd1)));
+  beat_bound: assert property (@(posedge clk) disable iff (rst) beat_count <= 3'(BEATS));
   pending_bound: assert property (@(posedge clk) disable iff (rst) pending_count <= (PENDING_BITS + 1)'(PENDING));
   no_reassign_busy: assert property (@(posedge clk) disable iff (rst) pending_push && pushed.live && pick_reassign |-> slot_requested[pick_slot] == slot_loaded[pick_slot]);
 
