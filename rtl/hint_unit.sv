@@ -9,6 +9,7 @@
 module hint_unit (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   input  logic        hint_cfg_valid,
   input  logic [7:0]  hint_cfg_ref_pic,
@@ -109,10 +110,14 @@ module hint_unit (
   logic signed [13:0] s0_y;
   logic               s1_valid;
   logic               s1_ok;
-  logic signed [20:0] s1_x_low;
-  logic signed [20:0] s1_y_low;
-  logic signed [20:0] s1_x_high;
-  logic signed [20:0] s1_y_high;
+  logic signed [17:0] s1_x_part [4];
+  logic signed [17:0] s1_y_part [4];
+  logic               half_valid;
+  logic               half_ok;
+  logic signed [21:0] half_x_low;
+  logic signed [21:0] half_y_low;
+  logic signed [21:0] half_x_high;
+  logic signed [21:0] half_y_high;
   logic               sum_valid;
   logic               sum_ok;
   logic signed [26:0] sum_x;
@@ -144,15 +149,17 @@ module hint_unit (
   logic [11:0] next_x;
   logic [11:0] next_y;
 
-  logic out_load;
-  logic out_valid;
-  logic [7:0]  out_mvx;
-  logic [6:0]  out_mvy;
-  logic [11:0] out_x;
-  logic [11:0] out_y;
-  logic [2:0]  out_index;
-  logic [5:0]  out_range;
-  logic        out_last;
+  // Port registers: output and spare
+  localparam int BEAT_BITS = 49;
+
+  logic                 send;
+  logic                 send_room;
+  logic [BEAT_BITS-1:0] send_beat;
+  logic                 out_free;
+  logic                 out_valid;
+  logic [BEAT_BITS-1:0] out_beat;
+  logic                 spare_valid;
+  logic [BEAT_BITS-1:0] spare_beat;
 
   assign last_block = (block == {width_words - 7'd1, 1'b1});
   assign last_brow = (brow == height_brows - 8'd1);
@@ -161,7 +168,7 @@ module hint_unit (
   assign pair = block[7:1];
 
   // Control
-  assign brow_done = (state == EMIT) && out_load && (emit_index == list_count - 3'd1) && last_block;
+  assign brow_done = (state == EMIT) && send && (emit_index == list_count - 3'd1) && last_block;
   assign hint_cfg_take = (state == IDLE) && hint_cfg_valid && !rst;
 
   always_ff @(posedge clk) begin
@@ -224,13 +231,13 @@ module hint_unit (
         end
         SCAN: begin
           step <= step + 4'd1;
-          if (step == 4'd10) begin
+          if (step == 4'd11) begin
             step <= '0;
             state <= EMIT;
           end
         end
         EMIT: begin
-          if (out_load && (emit_index == list_count - 3'd1)) begin
+          if (send && (emit_index == list_count - 3'd1)) begin
             if (!last_block) begin
               block <= block + 8'd1;
               state <= BLOCK_START;
@@ -366,30 +373,41 @@ module hint_unit (
     end
   end
 
-  // S1: scale, as two partial products
+  // S1: scale, as four partial products of three scale bits each
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+      half_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       s1_valid <= s0_valid;
-      sum_valid <= s1_valid;
+      half_valid <= s1_valid;
+      sum_valid <= half_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_ok <= s0_ok;
-    s1_x_low <= s0_x * $signed({1'b0, scale[5:0]});
-    s1_y_low <= s0_y * $signed({1'b0, scale[5:0]});
-    s1_x_high <= s0_x * $signed({1'b0, scale[11:6]});
-    s1_y_high <= s0_y * $signed({1'b0, scale[11:6]});
+    for (int k = 0; k < 4; k++) begin
+      s1_x_part[k] <= s0_x * $signed({1'b0, scale[3*k +: 3]});
+      s1_y_part[k] <= s0_y * $signed({1'b0, scale[3*k +: 3]});
+    end
   end
 
-  // Product with the rounding constant
+  // Pairs of partial products, the rounding constant in the low pair
   always_ff @(posedge clk) begin
-    sum_ok <= s1_ok;
-    sum_x <= (27'(s1_x_high) <<< 6) + 27'(s1_x_low) + 27'sd512;
-    sum_y <= (27'(s1_y_high) <<< 6) + 27'(s1_y_low) + 27'sd512;
+    half_ok <= s1_ok;
+    half_x_low <= (22'(s1_x_part[1]) <<< 3) + 22'(s1_x_part[0]) + 22'sd512;
+    half_y_low <= (22'(s1_y_part[1]) <<< 3) + 22'(s1_y_part[0]) + 22'sd512;
+    half_x_high <= (22'(s1_x_part[3]) <<< 3) + 22'(s1_x_part[2]);
+    half_y_high <= (22'(s1_y_part[3]) <<< 3) + 22'(s1_y_part[2]);
+  end
+
+  // Full product
+  always_ff @(posedge clk) begin
+    sum_ok <= half_ok;
+    sum_x <= (27'(half_x_high) <<< 6) + 27'(half_x_low);
+    sum_y <= (27'(half_y_high) <<< 6) + 27'(half_y_low);
   end
 
   // S2: whole pixels, clamped
@@ -473,22 +491,18 @@ module hint_unit (
     end
   end
 
-  // Output register
-  assign out_load = (state == EMIT) && (!out_valid || enc_hint_ready);
+  // Candidate order
+  assign send = (state == EMIT) && send_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       emit_index <= '0;
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= 1'b1;
+    end else if (send) begin
       if (emit_index == list_count - 3'd1) begin
         emit_index <= '0;
       end else begin
         emit_index <= emit_index + 3'd1;
       end
-    end else if (enc_hint_ready) begin
-      out_valid <= 1'b0;
     end
   end
 
@@ -507,27 +521,51 @@ module hint_unit (
     end
   end
 
+  assign send_beat = {next_mvx, next_mvy, next_x, next_y, emit_index, range, emit_index == list_count - 3'd1};
+
+  // Output register at the port, with a spare for the beat sent while it is held
+  assign send_room = !spare_valid && !port_rst;
+  assign out_free = !out_valid || enc_hint_ready;
+
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_mvx <= next_mvx;
-      out_mvy <= next_mvy;
-      out_x <= next_x;
-      out_y <= next_y;
-      out_index <= emit_index;
-      out_range <= range;
-      out_last <= (emit_index == list_count - 3'd1);
+    if (port_rst) begin
+      out_valid <= 1'b0;
+      out_beat <= '0;
+    end else if (out_free) begin
+      if (spare_valid) begin
+        out_valid <= 1'b1;
+        out_beat <= spare_beat;
+      end else if (send) begin
+        out_valid <= 1'b1;
+        out_beat <= send_beat;
+      end else begin
+        out_valid <= 1'b0;
+        out_beat <= '0;
+      end
     end
   end
 
-  assign enc_hint_valid = out_valid && !rst;
-  assign enc_hint_mvx = enc_hint_valid ? out_mvx : 8'd0;
-  assign enc_hint_mvy = enc_hint_valid ? out_mvy : 7'd0;
-  assign enc_hint_x = enc_hint_valid ? out_x : 12'd0;
-  assign enc_hint_y = enc_hint_valid ? out_y : 12'd0;
-  assign enc_hint_index = enc_hint_valid ? out_index : 3'd0;
-  assign enc_hint_range = enc_hint_valid ? out_range : 6'd0;
-  assign enc_hint_last = enc_hint_valid && out_last;
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      spare_valid <= 1'b0;
+    end else if (out_free) begin
+      spare_valid <= 1'b0;
+    end else if (send) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && send) begin
+      spare_beat <= send_beat;
+    end
+  end
+
+  // Nothing offered in reset; the payload is zero without a beat
+  assign enc_hint_valid = out_valid && !port_rst;
+  assign {enc_hint_mvx, enc_hint_mvy, enc_hint_x, enc_hint_y, enc_hint_index, enc_hint_range, enc_hint_last} = out_beat & {BEAT_BITS{!port_rst}};
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == EMIT) |-> (list_count != 3'd0));
+  assert property (@(posedge clk) disable iff (port_rst !== 1'b0) !(send && spare_valid));
 
 endmodule

@@ -333,6 +333,7 @@ module rse (
   hint_unit u_hint_unit (
     .clk(clk),
     .rst(core_rst),
+    .port_rst(east_rst),
     .hint_cfg_valid(hint_cfg_valid),
     .hint_cfg_ref_pic(hint_cfg.ref_pic),
     .hint_cfg_has_ref(hint_cfg.has_ref),
