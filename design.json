@@ -71,7 +71,8 @@
       "+test=dec_reset +seed=8",
       "+test=both_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_pending +seed=10",
-      "+test=stress +seed=11"
+      "+test=stress +seed=11",
+      "+test=release +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

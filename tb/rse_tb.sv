@@ -220,6 +220,8 @@ module rse_tb;
   int band_bottom_rate = 0;
   bit luma_hold = 0;
   int mv_hold_seq = -1;
+  int luma_hold_seq = -1;
+  int release_later_seq = -1;
   int measure_seq = -1;
   int measure_block_row = 0;
   int measure_pair = 0;
@@ -594,7 +596,8 @@ module rse_tb;
     end
     if (luma_tvalid && !transfer && !dec_rise_dec)
       return;
-    if (luma_hold || !chance(luma_rate)) begin
+    if (luma_hold || ((luma_seq == luma_hold_seq) && (luma_row == 0) && (luma_beat_index == 0)) ||
+        !chance(luma_rate)) begin
       luma_tvalid <= 0;
       luma_tdata <= {random32(), random32(), random32()};
       luma_tlast <= random32() & 1;
@@ -892,7 +895,7 @@ module rse_tb;
             token.pic = p.pic;
             token.rows = 16 * (src_row + 1);
             // a later picture's token releases the whole picture
-            if ((src_row == p.height / 16 - 1) && chance(50)) begin
+            if ((src_row == p.height / 16 - 1) && ((src_seq == release_later_seq) || chance(50))) begin
               token.pic = (p.pic + 1) & 255;
               token.rows = 0;
             end
@@ -1504,7 +1507,11 @@ module rse_tb;
         fs_latency_max = 60;
       end
       "dec_reset": begin
-        add_pictures(6, 128, 64);
+        add_pictures(10, 128, 64);
+      end
+      "release": begin
+        // seed 15 numbers the first picture 255, so picture 0 follows it
+        add_pictures(6, 64, 32);
       end
       "both_reset": begin
         add_pictures(60, 64, 32);
@@ -1664,6 +1671,7 @@ module rse_tb;
   // beats of a row in flight, and just before the edge that takes a row's last beat
   task automatic dec_reset_run();
     wait_recovered(12);
+    test_mode_run();
     while (!((luma_beat_index == 5) && (luma_row % 16 == 3)))
       @(posedge dec_clk);
     between_dec_edges();
@@ -1712,6 +1720,91 @@ module rse_tb;
     $display("decoder reset just before the edge that takes a record at %0.3f ns", $realtime);
     assert_dec(RESET_MIN_NS);
     wait_recovered(12);
+  endtask
+
+  // Test mode: traffic with both reset inputs high, then each reset acting at
+  // once. The mode is left while the reset input is still low, so the release
+  // goes through the synchronizers as in functional operation.
+  task automatic test_mode_run();
+    longint luma_before;
+    longint mv_before;
+    longint core_before;
+    between_dec_edges();
+    test_mode = 1;
+    $display("test mode with both resets high from %0.3f ns", $realtime);
+    luma_before = luma_beats;
+    mv_before = mv_records;
+    core_before = src_blocks + hint_beats;
+    wait_clk(800);
+    if ((luma_beats == luma_before) && (mv_records == mv_before))
+      fail("no luma beat or record taken in test mode with both resets high");
+    if (src_blocks + hint_beats == core_before)
+      fail("no source block or hint in test mode with both resets high");
+
+    between_dec_edges();
+    $display("decoder reset in test mode at %0.3f ns", $realtime);
+    dec_rst_n = 0;
+    dec_resets++;
+    #1ps;
+    if (luma_tready || mv_ready)
+      fail($sformatf("decoder port ready before any edge of a decoder reset in test mode: luma_tready %0b mv_ready %0b",
+                     luma_tready, mv_ready));
+    #(RESET_MIN_NS);
+    test_mode = 0;
+    #1ns;
+    dec_rst_n = 1;
+    wait_recovered(12);
+
+    between_clk_edges();
+    test_mode = 1;
+    wait_clk(200);
+    between_clk_edges();
+    $display("core reset in test mode at %0.3f ns", $realtime);
+    rst_n = 0;
+    luma_first_sop = -1;
+    mv_first_config = -1;
+    core_resets++;
+    #1ps;
+    if (fs_req_valid || fs_tready || sib_ready || enc_req_ready || enc_win_valid || enc_done_ready ||
+        enc_src_valid || enc_hint_valid || enc_rel_ready || luma_tready || mv_ready)
+      fail($sformatf("port handshake active before any edge of a core reset in test mode: fs_req_valid %0b fs_tready %0b sib_ready %0b enc_req_ready %0b enc_win_valid %0b enc_done_ready %0b enc_src_valid %0b enc_hint_valid %0b enc_rel_ready %0b luma_tready %0b mv_ready %0b",
+                     fs_req_valid, fs_tready, sib_ready, enc_req_ready, enc_win_valid, enc_done_ready,
+                     enc_src_valid, enc_hint_valid, enc_rel_ready, luma_tready, mv_ready));
+    #(RESET_MIN_NS);
+    test_mode = 0;
+    #1ns;
+    rst_n = 1;
+    wait_recovered(12);
+  endtask
+
+  // A picture released whole by the next picture's token before any of its
+  // successor's rows arrive: at picture 0 after picture 255, the first
+  // picture since reset, and at 128 committed rows
+  task automatic release_run();
+    int boundaries[2];
+    int s;
+    longint start;
+    boundaries[0] = 1;
+    boundaries[1] = 4;
+    foreach (boundaries[i]) begin
+      s = boundaries[i];
+      luma_hold_seq = s;
+      release_later_seq = s - 1;
+      while (!((src_seq >= s) && (release_queue.size() == 0) && release_known &&
+               (release_latest.pic == pics[s].pic)))
+        @(posedge clk);
+      wait_clk(100);
+      $display("picture %0d released by a token of picture %0d, its luma held until %0.3f ns", pics[s - 1].pic,
+               pics[s].pic, $realtime);
+      luma_hold_seq = -1;
+      release_later_seq = -1;
+      start = cycle;
+      while ((luma_seq == s) && !luma_finished && (cycle - start < 4000))
+        @(posedge clk);
+      if (luma_seq == s)
+        fail($sformatf("luma of picture %0d not taken after picture %0d was released", pics[s].pic,
+                       pics[s - 1].pic));
+    end
   endtask
 
   // Both resets at the minimum length, stepped through a luma beat's crossing
@@ -1858,6 +1951,7 @@ module rse_tb;
       "both_reset": both_reset_run();
       "reset_pending": reset_pending_run();
       "range": range_run();
+      "release": release_run();
       default: begin
       end
     endcase
