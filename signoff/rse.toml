@@ -83,3 +83,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first placement"
+
+# Coverage
+[[coverage.exclude]]
+module = "hint_unit"
+text = ["default: begin"]
+reason = "the state register holds one of its six codes from reset on, so codes 6 and 7 and the case default are never reached"
