@@ -84,8 +84,11 @@ module cfg_regs
     end
   end
 
+  // Reset, so that no unknown record steers the vector store after power-up
   always_ff @(posedge clk) begin
-    if (record_read) begin
+    if (rst) begin
+      head_data <= '0;
+    end else if (record_read) begin
       head_data <= record_data;
     end
   end

@@ -315,14 +315,23 @@ module hint_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (step == 4'd1) begin
+    if (rst) begin
+      read_top_addr <= '0;
+    end else if (step == 4'd1) begin
       read_top_addr <= block - 8'd1;
     end else if (step == 4'd2) begin
       read_top_addr <= block + 8'd1;
     end else begin
       read_top_addr <= block;
     end
-    read_bottom_addr <= block;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bottom_addr <= '0;
+    end else begin
+      read_bottom_addr <= block;
+    end
   end
 
   always_ff @(posedge clk) begin

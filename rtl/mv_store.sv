@@ -95,9 +95,17 @@ module mv_store (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (rst) begin
+      write_macro <= '0;
+      write_addr <= '0;
+    end else if (accept) begin
       write_macro <= {write_half, lower_row};
       write_addr <= record_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       write_data <= vector_data;
     end
   end
@@ -117,20 +125,29 @@ module mv_store (
     end
   end
 
+  // Address and data are held at zero while a macro is idle or only read
   for (genvar m = 0; m < 4; m++) begin : g_store
+    logic [7:0]   pin_addr;
+    logic [127:0] pin_wdata;
+
+    assign pin_addr = ram_addr[m] & {8{ram_ce[m]}};
+    assign pin_wdata = write_data & {128{ram_we[m]}};
+
     sram_256x128 u_store (
       .clk(clk),
       .ce(ram_ce[m]),
       .we(ram_we[m]),
-      .addr(ram_addr[m]),
-      .wdata(write_data),
+      .addr(pin_addr),
+      .wdata(pin_wdata),
       .rdata(ram_rdata[m])
     );
   end
 
   // Read data of the half that was read
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (rst) begin
+      return_half <= 1'b0;
+    end else if (read_valid) begin
       return_half <= read_half;
     end
   end
