@@ -518,12 +518,11 @@ module ref_fill (
     capture_beat <= '{data: fs_tdata, tid: fs_tid, last: fs_tlast, user: fs_tuser};
   end
 
-  // Beat queue; one place is kept for the beat in the capture register
+  // Beat queue, oldest in entry 0; one place is kept for the beat in the
+  // capture register
   localparam int BEATS = 4;
 
   beat_t [BEATS-1:0] beat_queue;
-  logic [1:0] beat_write;
-  logic [1:0] beat_read;
   logic [2:0] beat_count;
   logic [2:0] beat_count_next;
   logic beat_push;
@@ -532,33 +531,35 @@ module ref_fill (
 
   assign beat_push = capture_valid && capture_ready;
   assign in_valid = beat_count != '0;
-  assign in_beat = beat_queue[beat_read];
+  assign in_beat = beat_queue[0];
   assign beat_count_next = beat_count + 3'(beat_push) - 3'(beat_take);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_ready <= 1'b0;
       beat_room <= 1'b0;
-      beat_write <= '0;
-      beat_read <= '0;
       beat_count <= '0;
     end
     else begin
       capture_ready <= fs_tready;
       beat_room <= beat_count_next <= 3'(BEATS - 2);
-      if (beat_push) begin
-        beat_write <= beat_write + 2'd1;
-      end
-      if (beat_take) begin
-        beat_read <= beat_read + 2'd1;
-      end
       beat_count <= beat_count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beat_queue[beat_write] <= capture_beat;
+    for (int i = 0; i < BEATS; i++) begin
+      if (beat_take) begin
+        if (beat_push && (3'(i) == beat_count - 3'd1)) begin
+          beat_queue[i] <= capture_beat;
+        end
+        else if (i < BEATS - 1) begin
+          beat_queue[i] <= beat_queue[i+1];
+        end
+      end
+      else if (beat_push && (3'(i) == beat_count)) begin
+        beat_queue[i] <= capture_beat;
+      end
     end
   end
 
