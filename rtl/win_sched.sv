@@ -526,22 +526,25 @@ module win_sched (
   logic [255:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (fill_done) begin
-      write_data <= fill_data;
-    end
+    write_data <= fill_data;
   end
 
   // Reference banks: row bank y mod 6, column bank (x / 32) mod 2
   for (genvar bank = 0; bank < 6; bank++) begin : g_row_bank
     for (genvar column = 0; column < 2; column++) begin : g_col_bank
+      logic fill_here;
       logic write_here;
       logic read_here;
       logic bank_enable;
       logic bank_write;
       logic [5:0] bank_address;
 
-      assign write_here = fill_done && (fill_row_bank == 3'(bank)) && (fill_col_bank == 1'(column));
-      assign read_here = issue && read_want[bank][column];
+      // The write and its address follow from this bank's own read and the
+      // urgency, not from the beat's stall, and a read held by a stall
+      // elsewhere still reads. Both keep issue off the address path.
+      assign fill_here = fill_valid && (fill_row_bank == 3'(bank)) && (fill_col_bank == 1'(column));
+      assign write_here = fill_here && (!read_want[bank][column] || fill_urgent);
+      assign read_here = read_want[bank][column];
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -570,6 +573,7 @@ module win_sched (
   end
 
   // Invariants
+  write_agrees: assert property (@(posedge clk) disable iff (rst) g_row_bank[0].g_col_bank[0].fill_here |-> (g_row_bank[0].g_col_bank[0].write_here == fill_done));
   credit_bound: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(CAPACITY));
   done_agrees: assert property (@(posedge clk) disable iff (rst) done_room |-> (cfg_valid_q && (queue_count == '0) && !seq_active));
   queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
