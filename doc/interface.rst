@@ -352,7 +352,10 @@ After every core reset the first request is a flush (``fs_req_flush`` = 1,
 other fields 0, its own tag). The frame store answers it with one beat that has
 ``fs_tuser`` = 1, ``fs_tlast`` = 1 and the flush request's tag on ``fs_tid``,
 after all data of earlier requests. A beat with ``fs_tuser`` = 1 is never taken
-as data. Tags start at 0 after reset, with the flush. The
+as data. Tags start at 0 after reset, with the flush. When the frame store
+takes a flush it drops every response that it still holds for the engine,
+the acknowledges of earlier flushes included, so that after two core resets in
+quick succession no acknowledge of the first flush can end the second. The
 engine drops every beat until that acknowledge, so data in flight from before
 the reset is never taken for a new request, and issues no other request until
 it has arrived.
@@ -371,8 +374,13 @@ requested for that pair, and send no request for the next pair until the done
 token has been accepted.
 
 The window holds, for the current pair, word columns ``p - 3`` to ``p + 3``
-(those inside the picture) and the column ahead, ``p + 4``, or once ``p + 4``
-passes the row's end, column ``p + 4 - Wc`` of the next block row. Its rows are
+(those inside the picture) and the column ahead, ``p + 4``. Once ``p + 4``
+passes the row's end, the window also takes columns 0 to ``p + 4 - Wc`` of the
+next block row, each into its slot (column ``c`` in slot ``c mod 8``) as soon
+as no column of the current block row holds that slot. Column ``p + 4`` is the
+only one that a request may wait for; columns of the next block row serve only
+to shorten the wait at the row turn, which is therefore shortest when ``Wc``
+is a multiple of 8. Its rows are
 the band ``16b - 40`` to ``16b + 55``, cut to the picture. Each column is
 refilled top to bottom as the sibling reports rows. Rows newly reported for
 the resident columns are refilled before the column ahead.
@@ -398,7 +406,7 @@ A served window is ``ceil(32 / LANES)`` beats. Lane ``i`` of beat ``k``
 carries row ``y + k x LANES + i`` when that row is part of the window, else 0,
 and ``enc_win_rows`` gives the rows of the beat (2 on the last of seven beats at
 five lanes). Without contention the first beat is valid on the port after the
-fifth edge from the edge that accepted the request (7 at most), and windows
+seventh edge from the edge that accepted the request (the limit is 7), and windows
 follow one another with no idle cycle. A refill word that has waited 16 cycles
 for its bank takes the next cycle of that bank, which delays the window stream
 by one cycle.
