@@ -14,7 +14,7 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final def early check-layout place-report model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route final def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
 
 # Inputs of each stage
@@ -99,6 +99,14 @@ place-report:
 	  $(call LAYOUT_SCRIPT,flow/report_timing.tcl,$(LOGS)/timing_$(STAGE).log)
 	@grep -E '^(wns|tns|whs|ths|cells)' $(BUILD)/reports/timing_$(STAGE).txt
 
+# Pictures of a saved stage: placement density and estimated congestion
+# (doc/layout_place.png and doc/congestion_place.png are copies of these)
+picture: def
+	for heat in density rudy; do \
+	  LAYOUT_DEF=$(BUILD)/$(STAGE).def PNG=$(BUILD)/$(STAGE)_$$heat.png HEAT=$$heat QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/picture.tcl > $(LOGS)/picture_$$heat.log 2>&1 || exit 1; \
+	done
+
 # Constraints and taps of the placed design, in both modes
 early: def
 	signoff run signoff/rse.toml --early $(BUILD)/$(STAGE).def --out $(BUILD)/signoff_early
@@ -118,10 +126,19 @@ bench:
 	@test -x tests/run_bench.sh || { echo "tests/run_bench.sh is missing"; exit 1; }
 	tests/run_bench.sh
 
+# Negative slack of the placed design must be listed in signoff/pending
+slack-gate: place-report
+	tests/slack_gate.sh $(BUILD)/reports/timing_$(STAGE).txt
+
+# Continuous integration: the flow goes as far as placement, the stage that
+# the layout has reached so far
 ci:
-	signoff run signoff/rse.toml --only lock,design,bench
-	$(MAKE) route
-	$(MAKE) early
+	signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) place
+	$(MAKE) slack-gate STAGE=3_place
+	$(MAKE) early STAGE=3_place
 	$(MAKE) check-layout
 
 clean:
