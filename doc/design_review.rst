@@ -187,14 +187,16 @@ specification and in the specification.
        before the column ahead, and a request waits while any of its rows in
        the band is not yet loaded (interface specification, Window requests,
        rule 6).
-     - testbench run: the sibling reports rows after the request
+     - testbench run ``+test=range`` (a sibling that reports each band late,
+       so windows wait for rows)
    * - S2
      - Nothing tells the engine when the encoder has finished a block pair,
        so the window moves on and overwrites columns that are still in use.
      - serious
      - Fixed. The ``enc_done`` token advances the window. It is accepted only
        while no window is queued or being read.
-     - testbench run: the encoder takes the next pair's hints early
+     - every testbench run: the encoder model takes hints into a queue ahead
+       of its current pair (``+test=workload``, ``+test=stress``)
    * - S3
      - After a lone core reset, luma and records restart on different
        pictures.
@@ -203,8 +205,8 @@ specification and in the specification.
        the picture number, and the packet also carries the reference picture
        number, which goes out on refill requests. After a core reset the
        stream that is behind is dropped until the numbers agree.
-     - testbench run: core reset between a picture's first luma beat and its
-       configuration packet
+     - testbench run ``+test=core_reset`` (core reset between a picture's
+       first luma beat and its configuration packet)
    * - S4
      - After a lone decoder reset the decoder cannot know which row was
        dropped, so it cannot resume at the right row.
@@ -213,8 +215,8 @@ specification and in the specification.
        FIFOs and every accepted beat and record, and drops only the partial
        row, through an abort entry in the luma FIFO. The decoder resumes at
        the first row whose last beat it did not see accepted.
-     - testbench run: decoder reset with the last beats of a row in the
-       crossing
+     - testbench run ``+test=dec_reset`` (decoder reset with the last beats
+       of a row in the crossing)
    * - S5
      - Refill tags restart after a core reset, so data in flight from before
        the reset can be accepted as the answer to a new request.
@@ -222,8 +224,9 @@ specification and in the specification.
      - Fixed. After every core reset a flush request and its acknowledge
        come before the first refill, and every beat before the acknowledge
        is dropped.
-     - testbench run: refill outstanding across a core reset, with its data
-       arriving after it
+     - testbench run ``+test=core_reset`` (refill outstanding across a core
+       reset, with its data arriving after it); message model with core
+       resets
    * - S6
      - A reset asserted asynchronously can change state that a lone reset
        must keep, such as a crossing pointer or a beat at its commit edge,
@@ -235,5 +238,48 @@ specification and in the specification.
        ``dec_clk`` domain. The FIFO write pointers are cleared only by the
        core reset's ``dec_clk`` copy, whose minimum length keeps the read
        side in reset throughout.
-     - testbench run: each reset asserted just before a commit edge, and
-       the crossings check of sign-off
+     - testbench runs ``+test=core_reset`` and ``+test=dec_reset`` (each
+       reset asserted just before a commit edge); the crossings check of
+       sign-off, not run yet because it needs the final netlist
+
+Protocol models
+---------------
+
+The Murphi models (see the specification, Protocol models) found two more
+cases in the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - M1
+     - Two core resets in quick succession. The first flush is still waiting
+       for its acknowledge when the second reset comes, tags restart at 0,
+       and the first flush's acknowledge ends the second flush, so a stale
+       answer can later be taken for a new request.
+     - serious
+     - Fixed in the interface specification. When the frame store takes a
+       flush it drops every response it still holds for the engine, earlier
+       acknowledges included.
+     - message model with core resets. Still open: a directed testbench case
+       with the acknowledge held back across a second reset is not written,
+       and the testbench's frame store does not yet drop held responses on a
+       flush.
+   * - M2
+     - With word column ``c`` in slot ``c mod 8``, the next block row's
+       first columns map onto slots still in use whenever the width in word
+       columns is not a multiple of 8 (at W = 1920, column 0 of the next row
+       and column 56 of this one).
+     - minor
+     - The refill logic takes a next-row column only into a slot that no
+       current column holds, so nothing is overwritten. The row turn then
+       waits longer at such widths. Counting columns on across block rows
+       (slot ``(b x Wc + c) mod 8``) would remove the wait and is left for
+       a later revision.
+     - G-stage model (the seeded plan map fails it). Still open: a directed
+       testbench case at W = 1920 and 1440 across a row turn.
