@@ -320,8 +320,8 @@ Reference tokens
 ----------------
 
 The sibling core offers a token (``sib_pic``, ``sib_rows``) whenever its count
-changes. ``sib_ready`` is 1 outside reset, and the token updates the count at
-the edge that accepts it. For a picture with reference ``ref_pic``, the rows
+changes. ``sib_ready`` is 1 outside reset. The token lands in a capture register at
+the edge that accepts it and updates the count one edge later. For a picture with reference ``ref_pic``, the rows
 present are:
 
 - ``sib_rows`` (at most ``H``) when ``sib_pic`` = ``ref_pic``;

@@ -388,11 +388,13 @@ six lanes.
      - output buffer head drives ``enc_win_data``
 
 The latency counts from the edge that accepts the request to the edge after
-which ``enc_win_valid`` carries the first row. That is edge 5, against a limit
-of 7, so two stages are kept in reserve for physical design (a capture
-register at the SRAM outputs, or a repeater stage toward the east edge). A
-token updates its counter at the edge that accepts it, and the G stage reads
-the counter in the next cycle.
+which ``enc_win_valid`` carries the first row. The plan put it at edge 5,
+against a limit of 7, with two stages in reserve for physical design. Both
+reserve stages are now used, by a capture register at the ``enc_req`` pins and
+by a register for each bank's address and enable beside the bank, so the
+first row leaves after edge 7 and no reserve is left. A sibling token lands in
+a capture register at the edge that accepts it, updates its counter one edge
+later, and the G stage reads the counter in the cycle after that.
 
 The X stage is the longest path of the window. The macro models give a read
 delay of 218 ps at one typical corner only, so the X-stage budget of
