@@ -1,0 +1,34 @@
+# Job file of the equivalence check of the synthesized netlist with the RTL
+# tclsh tools/eqcheck_job.tcl JOB REFERENCE NETLIST STAGES_DIR THREADS LIBRARIES..
+# Paths of the reference, the netlist and the stages are taken as given,
+# relative to the folder the check runs in.
+
+lassign $argv job reference netlist stages_dir threads
+set libraries [lrange $argv 5 end]
+
+proc quoted {words} {
+  set items {}
+  foreach word $words {
+    lappend items '$word'
+  }
+  return "\[[join $items {, }]\]"
+}
+
+set channel [open $job w]
+puts $channel "input_paths:"
+puts $channel "  - [quoted [list $reference $reference.boxes]]"
+puts $channel "  - [quoted [list $netlist $reference.boxes]]"
+puts $channel "verilog_design1_top: 'rse'"
+puts $channel "verilog_design2_top: 'rse'"
+puts $channel "liberty_files: [quoted $libraries]"
+puts $channel "mode: replace"
+puts $channel "golden_x: free"
+puts $channel "coarse_cells: true"
+# Two clocks
+puts $channel "clock: [quoted {clk dec_clk}]"
+puts $channel "control_rule: off"
+puts $channel "hints: [quoted [list $stages_dir]]"
+puts $channel "report_json: 'report.json'"
+puts $channel "threads: $threads"
+puts $channel "budget_wall_s: 900"
+close $channel
