@@ -13,6 +13,7 @@ RTL_FILE_LIST ?= rtl/files.f
 SYNTH_NETLIST := $(BUILD)/synth.v
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 .PHONY: all synth floorplan place cts route final def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
@@ -56,6 +57,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(BUILD)/synth_stages
 	$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(LOGS)/synth.log
+
+# Equivalence of the last synthesized netlist with the RTL
+# It reads the netlist as it stands and never starts synthesis.
+eqcheck:
+	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing"; exit 1; }
+	$(call EQCHECK_RUN,$(SYNTH_NETLIST),$(BUILD)/synth_stages,$(EQCHECK_DIR))
 
 # Floorplan: macros, pins, taps, grid and the scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
