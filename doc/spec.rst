@@ -844,7 +844,12 @@ Status
 ------
 
 RTL freeze is not yet declared, so the outline and every size on this page
-are provisional. No synthesis, placement or timing run has been made for this
-page. Its figures are arithmetic on the planned sizes and the kit's views,
-and those that rest on the typical-only SRAM models or on an assumed wire
-delay are marked as estimates.
+are provisional. The figures on this page are arithmetic on the planned sizes
+and the kit's views, and those that rest on the typical-only SRAM models or on
+an assumed wire delay are marked as estimates. Measured figures are in the run
+records. At run 011 the RTL synthesizes to 91,416 cells at five lanes, about
+11% over the planned 82,000, because of the capture and output registers at
+the ports and the extra pipeline stages that placement called for; the
+utilization on the plan's measure is 61.56% on the provisional core, and
+placed timing at SS misses the clock by 175 ps. The outline is to be set at
+RTL freeze from the netlist of that time.
