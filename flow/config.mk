@@ -48,9 +48,7 @@ endif
 ifneq ($(wildcard $(PROJECT_ROOT)/flow/pdn.tcl),)
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 endif
-ifneq ($(wildcard $(PROJECT_ROOT)/flow/scan_swap.tcl),)
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
-endif
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
