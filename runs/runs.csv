@@ -10,3 +10,4 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 008,63463e9+,placement,,,-451.2,-233302,18.6,,,as 007 also through one gate; shared valid registers pulled to pin means; dropped
 009,0c44e55+,placement,88256,67624,-201.4,-205380,32.0,0.099,,committed floorplan and flow; RTL working tree after 0c44e55; 146212 placed; 7.3% SLVT; refill port paths 400-460 um
 011,6fb4695,placement,91416,64485,-175.0,-29774,20.7,,,RTL after the port and pipeline changes (595767c); committed flow; 150719 instances; refill request buffer and token capture registers still placed away from the north pins
+012,1c80409,placement,91416,64485,-58.0,-2249,23.4,,,port registers and reset copies in regions at their pins before global placement; worst path now ref_fill want_top to need flags (20 gates)

@@ -9,20 +9,21 @@ from the sibling core decide what it may serve: 16x16 source blocks, up to six
 motion hints a block, and 32x32 reference windows on request, five rows a cycle
 (`LANES` = 5). The target is ASAP7 at 1.41 GHz in one flat level, `rse`.
 
-![placed layout, density](doc/layout_place.png)
+![placed layout, density (run 011)](doc/layout_place.png)
 
 This is the trial netlist: the full-size RTL passes its testbench, mutants and
 coverage, and the design is placed on its planned floorplan. It is **not signed
 off**: placed timing misses the clock, and the clock tree, routing, GDS and a
-whole sign-off run have not been done. The figures below come from commit
-`595767c` (RTL) with the flow of the commit that added run 011.
+whole sign-off run have not been done. The figures below come from the RTL of
+commit `595767c` with the flow of commit `1c80409` (run 012), unless the table
+names another run.
 
 ## Targets against results
 
 | target (specification) | limit | result | from |
 |---|---|---|---|
-| core clock at SS, placed, ideal clocks | WNS >= 0 (aim at this stage: about -35 ps) | **-175.0 ps**, TNS -29.8 ns | run 011, `make place-report` |
-| hold at placement, ideal clocks | >= 0 | +20.7 ps | run 011 |
+| core clock at SS, placed, ideal clocks | WNS >= 0 (aim at this stage: about -35 ps) | **-58.0 ps**, TNS -2.2 ns | run 012, `make place-report` |
+| hold at placement, ideal clocks | >= 0 | +23.4 ps | run 012 |
 | first window row after request | <= 7 cycles | 7 | bench run `workload` |
 | lanes x cycles per window | <= 36 | 5 x 7.000 = 35 | bench run `workload` |
 | cells at first synthesis, planned 82,000 | LANES nearest 82,000 | 81,464 at LANES 5 (89,687 at 6) | run 003 |
@@ -33,7 +34,7 @@ whole sign-off run have not been done. The figures below come from commit
 | clock insertion delay, skew | <= 380 ps, <= 60 ps | not measured on this netlist (380 to 398 ps in trial run 005) | run 005 |
 | SLVT share | <= 35% | not measured on this netlist (7.3% at run 009) | run 009 |
 | static IR drop | <= 3% per rail | not run | |
-| signals on M1 to M7 | | flow setting and layout check pass | run 011 |
+| signals on M1 to M7 | | flow setting and layout check pass | run 012 |
 | DRC, LVS, whole sign-off | SIGNOFF PASS | not run | |
 
 Open items stand in `signoff/pending`. The records of each deciding run are in
