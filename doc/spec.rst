@@ -851,5 +851,5 @@ records. At run 011 the RTL synthesizes to 91,416 cells at five lanes, about
 11% over the planned 82,000, because of the capture and output registers at
 the ports and the extra pipeline stages that placement called for; the
 utilization on the plan's measure is 61.56% on the provisional core, and
-placed timing at SS misses the clock by 175 ps. The outline is to be set at
+placed timing at SS misses the clock by 58 ps (run 012). The outline is to be set at
 RTL freeze from the netlist of that time.
