@@ -1,0 +1,15 @@
+# Four-state reset test of the control outputs
+# RESET_X_NETLIST is read as it stands; synthesis is not started.
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: reset-x reset-x-netlist reset-x-mutant
+
+reset-x:
+	tests/reset_x.sh
+
+reset-x-netlist:
+	tests/reset_x.sh --netlist $(RESET_X_NETLIST)
+
+# The mutant must fail every case
+reset-x-mutant:
+	tests/reset_x.sh --mutant
