@@ -1,7 +1,7 @@
-# CI check of a placed layout against the floorplan and scan targets; needs LAYOUT_DEF, MAX_ROUTING_LAYER, and UTIL_DEF (the DEF after scan, before placement; default LAYOUT_DEF), UTIL_MAX (default 64)
+# CI check of a placed layout against the floorplan and scan targets; needs LAYOUT_DEF, MAX_ROUTING_LAYER, and UTIL_DEF (the DEF after scan, before placement; default LAYOUT_DEF), UTIL_MAX (default 64), SLVT_MAX (default 35)
 # openroad -no_init -exit flow/check_layout.tcl
 set flow_dir [file dirname [file normalize [info script]]]
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join $flow_dir layout_views.tcl]
 set failures 0
 
 proc fail {message} {
@@ -36,18 +36,6 @@ proc microns {value} {
   return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
-proc read_layout {def} {
-  global platform
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x128} {
-    read_lef $platform/lef/$macro.lef
-  }
-  read_def $def
-}
-
 proc is_physical_only {master} {
   return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST
                                        CORE_ANTENNACELL} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
@@ -56,13 +44,14 @@ proc is_physical_only {master} {
 set layout_def [setting LAYOUT_DEF ""]
 set util_def [setting UTIL_DEF $layout_def]
 set util_max [setting UTIL_MAX 64]
+set slvt_max [setting SLVT_MAX 35]
 set max_layer [setting MAX_ROUTING_LAYER ""]
 
 # Utilization on the netlist after synthesis and scan: standard cells plus
 # macros over the core, taps and fill left out. A second DEF is read in a
 # session of its own.
 proc utilization {def util_max} {
-  read_layout $def
+  layout_views::read_layout $def
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -109,7 +98,7 @@ if {$util_def eq $layout_def} {
       incr failures
     }
   }
-  read_layout $layout_def
+  layout_views::read_layout $layout_def
 }
 set block [ord::get_db_block]
 
@@ -355,6 +344,35 @@ if {[llength $plain] > 0} {
   fail "reset synchronizers or scan flops missing"
 } else {
   pass "every flop a scan flop but the reset synchronizers"
+}
+
+# Threshold flavors of the standard cells, clock buffers included, taps and
+# fill left out
+set flavors [dict create]
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_physical_only $master]} {
+    continue
+  }
+  if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] match flavor]} {
+    set flavor other
+  }
+  dict incr flavors $flavor
+  incr counted
+}
+set shares {}
+foreach flavor [lsort [dict keys $flavors]] {
+  lappend shares [format "%s %d (%.2f%%)" $flavor [dict get $flavors $flavor] \
+    [expr {100.0 * [dict get $flavors $flavor] / $counted}]]
+}
+puts "check_layout: $counted cells by flavor: [join $shares {, }]"
+set slvt [expr {[dict exists $flavors SL] ? [dict get $flavors SL] : 0}]
+set slvt_percent [expr {$counted > 0 ? 100.0 * $slvt / $counted : 100.0}]
+if {$slvt_percent > $slvt_max} {
+  fail [format "SLVT share %.2f%% over %s%%" $slvt_percent $slvt_max]
+} else {
+  pass [format "SLVT share %.2f%% within %s%%" $slvt_percent $slvt_max]
 }
 
 if {$failures > 0} {

@@ -1,0 +1,35 @@
+# Kit and memory views for the project's scripts on a layout DEF
+namespace eval layout_views {
+  variable platform $::env(FLOW_HOME)/platforms/asap7
+  variable macros {fakeram7_256x256 fakeram7_64x256 fakeram_256x128}
+
+  proc read_layout {def} {
+    variable platform
+    variable macros
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+      read_lef $platform/lef/$macro.lef
+    }
+    read_def $def
+  }
+
+  # SS views; the memories have a typical view only
+  proc read_slow_liberty {} {
+    variable platform
+    variable macros
+    set lib_dir $platform/lib/NLDM
+    foreach vt {LVT RVT SLVT} {
+      foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                          AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
+                          SEQ_${vt}_SS_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$group
+      }
+    }
+    foreach macro $macros {
+      read_liberty $lib_dir/$macro.lib
+    }
+  }
+}
