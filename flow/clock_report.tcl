@@ -1,0 +1,243 @@
+# Insertion delay and skew of the built clock tree at SS, against the specification's limits
+# LAYOUT_DEF=layout.def [SPEF=layout.spef] [SDC=constraints/func.sdc] openroad -no_init -exit flow/clock_report.tcl
+set flow_dir [file dirname [file normalize [info script]]]
+cd [file dirname $flow_dir]
+source [file join $flow_dir layout_views.tcl]
+source [file join $flow_dir scan_rules.tcl]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set failures 0
+
+proc fail {message} {
+  global failures
+  puts "clock_report: FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "clock_report: ok   $message"
+}
+
+proc note {message} {
+  puts "clock_report: $message"
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+set layout_def [setting LAYOUT_DEF ""]
+set spef [setting SPEF ""]
+set sdc [setting SDC constraints/func.sdc]
+set insertion_max [setting INSERTION_MAX 380]
+set skew_max [setting SKEW_MAX 60]
+set port_offset_max [setting PORT_OFFSET_MAX 30]
+set limited_clocks [setting LIMITED_CLOCKS clk]
+set reset_ports [setting RESET_PORTS {rst_n dec_rst_n}]
+
+foreach file [list $layout_def $sdc $spef] {
+  if {$file ne "" && ![file readable $file]} {
+    fail "cannot read '$file'"
+    exit 1
+  }
+}
+if {$layout_def eq ""} {
+  fail "LAYOUT_DEF is not set"
+  exit 1
+}
+
+layout_views::read_slow_liberty
+layout_views::read_layout $layout_def
+read_sdc $sdc
+set block [ord::get_db_block]
+
+# A clock whose port still drives register clock pins has no tree
+set tree_failures $failures
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set direct 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[scan_rules::is_flop [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr direct
+      }
+    }
+    if {$direct > 0} {
+      fail "[get_name $clock]: $direct register clock pins on the port's own net, no tree is built"
+    }
+  }
+}
+if {$failures > $tree_failures} {
+  exit 1
+}
+
+set_propagated_clock [all_clocks]
+if {$spef ne ""} {
+  read_spef $spef
+  note "parasitics from [file tail $spef]"
+
+  # A clock net missing from the SPEF would be timed without wires
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [lrange [split [sta::redirect_string_end] "\n"] 1 end]
+  set bare 0
+  foreach driver $unannotated {
+    set driver [string trim $driver]
+    if {$driver eq "" || [string match "Found *" $driver]} {
+      continue
+    }
+    set term [$block findBTerm $driver]
+    if {$term eq "NULL"} {
+      set term [$block findITerm $driver]
+    }
+    if {$term ne "NULL" && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      incr bare
+    }
+  }
+  if {$bare > 0} {
+    fail "$bare clock nets have no parasitics in [file tail $spef]"
+    exit 1
+  }
+} else {
+  set ::env(PLATFORM_DIR) $layout_views::platform
+  source [file join $flow_dir set_rc.tcl]
+  estimate_parasitics -placement
+  note "parasitics estimated from placement"
+}
+note "[file tail $layout_def] at SS with [file tail $sdc], late arrivals with the constraints' derates"
+
+# Registers whose data comes from a port, or whose output reaches one, through
+# buffers and inverters only
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || $name in $reset_ports} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lassign [scan_rules::source_of [$bterm getNet]] kind driver
+    if {$kind eq "inst" && [scan_rules::is_flop [[$driver getMaster] getName]]} {
+      dict set port_registers [$driver getName] $name
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![scan_rules::is_flop [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [scan_rules::source_of [scan_rules::data_net $inst]] kind port
+  if {$kind eq "port" && $port ni $clock_ports && $port ni $reset_ports} {
+    dict set port_registers [$inst getName] $port
+  }
+}
+
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set limited [expr {$clock_name in $limited_clocks}]
+
+  # Clock pin arrivals, registers and memories apart
+  set registers [dict create]
+  set memories [dict create]
+  set timed {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set arrival [get_property $pin arrival_max_rise]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict set memories [get_full_name $pin] $arrival
+    } else {
+      dict set registers [$inst getName] $arrival
+      lappend timed [list [get_full_name $pin] $arrival]
+    }
+  }
+  if {[llength $timed] == 0} {
+    fail "$clock_name: no register clock pins"
+    continue
+  }
+  set timed [lsort -real -index 1 $timed]
+  set earliest [lindex $timed 0 1]
+  set latest [lindex $timed end 1]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / double([dict size $registers])}]
+  set spread [expr {$latest - $earliest}]
+  note "$clock_name: [llength $timed] register clock pins, insertion min [ps $earliest] mean [ps $mean] max [ps $latest] ps, skew [ps $spread] ps"
+  foreach entry [lrange $timed 0 2] {
+    note "$clock_name:   earliest [ps [lindex $entry 1]] [lindex $entry 0]"
+  }
+  foreach entry [lrange $timed end-2 end] {
+    note "$clock_name:   latest   [ps [lindex $entry 1]] [lindex $entry 0]"
+  }
+
+  if {$limited} {
+    if {$latest > $insertion_max} {
+      fail "$clock_name: insertion delay [ps $latest] ps over $insertion_max ps"
+    } else {
+      pass "$clock_name: insertion delay [ps $latest] ps within $insertion_max ps"
+    }
+    if {$spread > $skew_max} {
+      fail "$clock_name: skew [ps $spread] ps over $skew_max ps"
+    } else {
+      pass "$clock_name: skew [ps $spread] ps within $skew_max ps"
+    }
+  }
+
+  dict for {pin arrival} $memories {
+    note "$clock_name: memory [ps $arrival] ([format %+.1f [expr {$arrival - $mean}]] from the mean) $pin"
+  }
+
+  # Port registers against the mean
+  set checked 0
+  set outside {}
+  set offsets {}
+  dict for {inst arrival} $registers {
+    if {![dict exists $port_registers $inst]} {
+      continue
+    }
+    incr checked
+    set offset [expr {$arrival - $mean}]
+    lappend offsets $offset
+    if {abs($offset) > $port_offset_max} {
+      lappend outside [list [expr {abs($offset)}] $offset $inst [dict get $port_registers $inst]]
+    }
+  }
+  set outside [lsort -real -decreasing -index 0 $outside]
+  if {$checked == 0} {
+    note "$clock_name: no port registers"
+  } elseif {[llength $outside] > 0} {
+    foreach entry [lrange $outside 0 9] {
+      lassign $entry size offset inst port
+      note "$clock_name:   port register $inst ($port) [format %+.1f $offset] ps from the mean"
+    }
+    fail "$clock_name: [llength $outside] of $checked port registers more than $port_offset_max ps from the mean"
+  } else {
+    set offsets [lsort -real $offsets]
+    pass [format "%s: %d port registers within %s ps of the mean (%+.1f to %+.1f ps)" \
+      $clock_name $checked $port_offset_max [lindex $offsets 0] [lindex $offsets end]]
+  }
+}
+
+# The timer's own figure, which also counts clock gates and uncertainty.
+# Its -clock option fails in this version, so every clock is reported.
+puts ""
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+if {$failures > 0} {
+  note "$failures failures"
+  exit 1
+}
+note "all checks passed"
+exit 0

@@ -1,0 +1,50 @@
+# Layout measurements against the specification's targets, included by the root Makefile
+
+.PHONY: clock-report measure-cases
+
+# Insertion delay and skew of a built tree at SS, from a SPEF when given,
+# else from wires estimated on placement
+CLOCK_STAGE ?= 4_cts
+SPEF ?=
+clock-report:
+	$(MAKE) def STAGE=$(CLOCK_STAGE)
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def SPEF=$(SPEF) \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl > $(BUILD)/reports/clock_$(CLOCK_STAGE).txt 2>&1; \
+	  status=$$?; grep -E '^clock_report: (ok|FAIL|[a-z_]+: [0-9]+ register|[a-z_]+: no )' $(BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
+
+# Bad inputs: every case must fail, and with its own message
+CASES := $(BUILD)/cases
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+define expect_failure
+	@if $(3) > $(CASES)/$(1).log 2>&1; then echo "$(1): passed, a failure was expected"; exit 1; fi
+	@grep -qF '$(2)' $(CASES)/$(1).log || { echo "$(1): failed without '$(2)'"; tail -5 $(CASES)/$(1).log; exit 1; }
+	@echo "$(1): failed as expected: $$(grep -F '$(2)' $(CASES)/$(1).log | head -1)"
+endef
+
+measure-cases:
+	$(MAKE) def STAGE=$(CLOCK_STAGE)
+	$(MAKE) def STAGE=3_place
+	$(MAKE) def STAGE=2_floorplan
+	@mkdir -p $(CASES)
+	LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def BAD_DEF=$(CASES)/clock_slow_leaf.def \
+	  openroad -no_init -exit tests/cases/clock_slow_leaf.tcl > $(CASES)/clock_slow_leaf_def.log 2>&1
+	LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def BAD_SPEF=$(CASES)/spef_without_clocks.spef \
+	  openroad -no_init -exit tests/cases/spef_without_clocks.tcl > $(CASES)/spef_without_clocks_spef.log 2>&1
+	LAYOUT_DEF=$(BUILD)/3_place.def BAD_DEF=$(CASES)/slvt_everywhere.def \
+	  openroad -no_init -exit tests/cases/slvt_everywhere.tcl > $(CASES)/slvt_everywhere_def.log 2>&1
+	$(call expect_failure,clock_skew,FAIL clk: skew,env LAYOUT_DEF=$(CASES)/clock_slow_leaf.def \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
+	@grep -qF 'port registers more than' $(CASES)/clock_skew.log || { echo "clock_skew: no port register failure"; exit 1; }
+	@echo "clock_skew: $$(grep -F 'port registers more than' $(CASES)/clock_skew.log)"
+	$(call expect_failure,clock_insertion,FAIL clk: insertion delay,env LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def INSERTION_MAX=100 \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
+	$(call expect_failure,clock_spef,clock nets have no parasitics,env LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def \
+	  SPEF=$(CASES)/spef_without_clocks.spef openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
+	$(call expect_failure,clock_no_tree,no tree is built,env LAYOUT_DEF=$(BUILD)/3_place.def \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
+	$(call expect_failure,slvt_share,FAIL SLVT share,env LAYOUT_DEF=$(CASES)/slvt_everywhere.def MAX_ROUTING_LAYER=M7 \
+	  openroad -no_init -exit flow/check_layout.tcl)
+	$(call expect_failure,utilization,FAIL utilization,env CHECK_UTILIZATION_ONLY=1 LAYOUT_DEF=$(BUILD)/2_floorplan.def UTIL_MAX=50 MAX_ROUTING_LAYER=M7 \
+	  openroad -no_init -exit flow/check_layout.tcl)
+	@echo "6 passed, 0 failed"
