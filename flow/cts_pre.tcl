@@ -1,0 +1,128 @@
+# Before the clock tree: the clk trunk, and a buffer at each memory clock pin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tap: the free point nearest the core centre on its southwest side
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc ::cts_clear_of_macros {x y margin boxes core} {
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  if {$x < $core_x0 + $margin || $x > $core_x1 - $margin || $y < $core_y0 + $margin || $y > $core_y1 - $margin} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set step [expr {2 * $dbu}]
+set margin [expr {5 * $dbu}]
+set tap {}
+for {set distance 0} {$distance < 400 * $dbu && $tap eq ""} {incr distance $step} {
+  for {set west 0} {$west <= $distance} {incr west $step} {
+    set x [expr {$centre_x - $west}]
+    set y [expr {$centre_y - ($distance - $west)}]
+    if {[::cts_clear_of_macros $x $y $margin $macro_boxes $core_box]} {
+      set tap [list $x $y]
+      break
+    }
+  }
+}
+lassign $tap tap_x tap_y
+
+# Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
+# at the pin and at most 80 um between buffers
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
+set start_y [expr {[$core yMin] + $dbu}]
+set rise [expr {$tap_y - $start_y}]
+set run [expr {$tap_x - $start_x}]
+set length [expr {abs($rise) + abs($run)}]
+set segments [expr {int(ceil(double($length) / (80 * $dbu)))}]
+set net_name clk
+set ::cts_trunk_cells {}
+for {set index 0} {$index <= $segments} {incr index} {
+  set along [expr {double($length) * $index / $segments}]
+  if {$along <= abs($rise)} {
+    set x $start_x
+    set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
+  } else {
+    set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+    set y $tap_y
+  }
+  set name [expr {$index == $segments ? "clk_tap" : "clk_trunk_$index"}]
+  set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_L \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name]
+  lappend ::cts_trunk_cells [get_full_name $cell]
+  set net_name [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+  set net_name [$net_name getName]
+}
+
+# The wires into each trunk buffer, from the pin; the tap's own net is the
+# root of the tree
+set ::cts_trunk_nets {}
+foreach cell_name $::cts_trunk_cells {
+  lappend ::cts_trunk_nets [[[[$block findInst $cell_name] findITerm A] getNet] getName]
+}
+set ::cts_tap_net $net_name
+puts [format "cts_pre: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
+  [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+
+# Trunk wires on M6 and M7 at double spacing, and kept by the repairs
+set_net_routing -layers M6-M7 [get_nets $::cts_trunk_nets]
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net $::cts_trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+set_dont_touch [get_cells $::cts_trunk_cells]
+set_dont_touch [get_nets $::cts_trunk_nets]
+
+# Memories
+# Each memory clock pin is taken off the clock net and put behind a buffer of
+# its own in the free rows nearest the pin. The builder then hangs these
+# buffers on the register tree and balances them with the registers, where
+# left on the net the memories would get a macro tree of their own.
+set step $dbu
+set margin [expr {2 * $dbu}]
+set ::cts_memory_buffers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL"} {
+    continue
+  }
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set place {}
+  for {set distance 0} {$distance < 200 * $dbu && $place eq ""} {incr distance $step} {
+    for {set along 0} {$along <= $distance && $place eq ""} {incr along $step} {
+      set across [expr {$distance - $along}]
+      foreach {dx dy} [list -$along $across -$along -$across $along $across $along -$across] {
+        if {[::cts_clear_of_macros [expr {$pin_x + $dx}] [expr {$pin_y + $dy}] $margin $macro_boxes $core_box]} {
+          set place [list [expr {($pin_x + $dx) / double($dbu)}] [expr {($pin_y + $dy) / double($dbu)}]]
+          break
+        }
+      }
+    }
+  }
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -location $place -buffer_name clk_memory -net_name clk_memory]
+  lappend ::cts_memory_buffers [get_full_name $buffer]
+}
+puts "cts_pre: [llength $::cts_memory_buffers] memory clock buffers"
