@@ -91,7 +91,12 @@ synchronous reset acts only at the next edge, so every valid and ready output
 is also forced to 0 combinationally by its domain's synchronized reset
 (``luma_tready`` and ``mv_ready`` by ``dec_rst`` or ``core_rst_dec``), and
 every clock-gate enable is forced on during reset so that gated registers see
-the reset edge. With ``test_mode`` at 1 the synchronizer output follows the
+the reset edge. The core reset has further synchronized copies at the port
+edges, placed beside their pins: one for the valid and ready outputs of the
+east ports, one for the payload outputs of the east ports (which are 0 while
+the reset is on), and one for the north ports, so that the small load of a
+valid or ready output does not share a buffer tree with 1,500 payload bits.
+With ``test_mode`` at 1 the synchronizer output follows the
 input directly, so that scan controls the reset. The synchronizer flops are the
 only flops left out of the scan chains.
 
@@ -455,7 +460,9 @@ Reference rows and range
 ``token_throttle`` keeps the latest sibling token (picture and rows) and a
 flag that is 0 until the first token after reset. From it and the applied
 configuration, each user computes the rows present ``P`` with
-``rse_pkg::rows_present``. The vertical range of block row ``b`` is
+``rse_pkg::rows_present``. The refill unit takes ``P`` one cycle late from a
+register, and as 0 in the cycle after the token or the configuration
+changes, which only delays a refill request by a cycle. The vertical range of block row ``b`` is
 ``R = min(40, max(0, P - 16b - 16))``, and ``R = 40`` once ``P`` equals the
 picture height, because rows below the picture count as present once every
 row is. Without that rule the last block row of a 2160-row picture would have

@@ -10,6 +10,7 @@ module hint_unit (
   input  logic        clk,
   input  logic        rst,
   input  logic        port_rst,
+  input  logic        payload_rst,
 
   input  logic        hint_cfg_valid,
   input  logic [7:0]  hint_cfg_ref_pic,
@@ -572,7 +573,7 @@ module hint_unit (
 
   // Nothing offered in reset; the payload is zero without a beat
   assign enc_hint_valid = out_valid && !port_rst;
-  assign {enc_hint_mvx, enc_hint_mvy, enc_hint_x, enc_hint_y, enc_hint_index, enc_hint_range, enc_hint_last} = out_beat & {BEAT_BITS{!port_rst}};
+  assign {enc_hint_mvx, enc_hint_mvy, enc_hint_x, enc_hint_y, enc_hint_index, enc_hint_range, enc_hint_last} = out_beat & {BEAT_BITS{!payload_rst}};
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (state == EMIT) |-> (list_count != 3'd0));
   assert property (@(posedge clk) disable iff (port_rst !== 1'b0) !(send && spare_valid));

@@ -174,6 +174,8 @@ module ref_fill (
   logic [SLOTS-1:0][ROWW-1:0] want_limit;
   logic [SLOTS-1:0] want_match;
   logic [SLOTS-1:0] want_ok;
+  logic [SLOTS-1:0] want_room;
+  logic [SLOTS-1:0][6:0] want_count;
   logic [SLOTS-1:0] want_convert;
   logic [SLOTS-1:0][ROWW-1:0] want_top;
 
@@ -228,20 +230,17 @@ module ref_fill (
     for (int s = 0; s < SLOTS; s++) begin
       logic idle;
       logic convert;
+      logic from_requested;
 
       idle = slot_requested[s] == slot_loaded[s];
       want_match[s] = slot_valid[s] && (slot_column[s] == want_col[s]) && (slot_brow[s] == want_brow[s]);
       convert = slot_valid[s] && (slot_column[s] == want_col[s]) && ((slot_brow[s] + 8'd1) == want_brow[s]);
-      if (want_match[s]) begin
-        want_first[s] = slot_requested[s];
-      end
-      else if (convert && (slot_requested[s] > want_top[s])) begin
-        want_first[s] = slot_requested[s];
-      end
-      else begin
-        want_first[s] = want_top[s];
-      end
-      want_ok[s] = (want_match[s] || idle) && (want_limit[s] > want_first[s]);
+      // Limit comparisons beside the choice of the first row
+      from_requested = want_match[s] || (convert && (slot_requested[s] > want_top[s]));
+      want_first[s] = from_requested ? slot_requested[s] : want_top[s];
+      want_room[s] = from_requested ? (want_limit[s] > slot_requested[s]) : (want_limit[s] > want_top[s]);
+      want_count[s] = from_requested ? 7'(want_limit[s] - slot_requested[s]) : 7'(want_limit[s] - want_top[s]);
+      want_ok[s] = (want_match[s] || idle) && want_room[s];
       want_convert[s] = (want_resident[s] || want_other[s]) && convert && idle;
     end
   end
@@ -262,7 +261,7 @@ module ref_fill (
       need_col[s] <= want_col[s];
       need_brow[s] <= want_brow[s];
       need_first[s] <= want_first[s];
-      need_count[s] <= 7'(want_limit[s] - want_first[s]);
+      need_count[s] <= want_count[s];
       need_reassign[s] <= !want_match[s];
     end
   end
@@ -741,9 +740,9 @@ module ref_fill (
   end
 
   // Invariants
-  last_beat_agrees: assert property (@(posedge clk) disable iff (rst) word_load |-> (in_beat.last == (head.count == 7'd1)));
-  beat_bound: assert property (@(posedge clk) disable iff (rst) beat_count <= 3'(BEATS));
-  pending_bound: assert property (@(posedge clk) disable iff (rst) pending_count <= (PENDING_BITS + 1)'(PENDING));
-  no_reassign_busy: assert property (@(posedge clk) disable iff (rst) pending_push && pushed.live && pick_reassign |-> slot_requested[pick_slot] == slot_loaded[pick_slot]);
+  last_beat_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) word_load |-> (in_beat.last == (head.count == 7'd1)));
+  beat_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) beat_count <= 3'(BEATS));
+  pending_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) pending_count <= (PENDING_BITS + 1)'(PENDING));
+  no_reassign_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0) pending_push && pushed.live && pick_reassign |-> slot_requested[pick_slot] == slot_loaded[pick_slot]);
 
 endmodule

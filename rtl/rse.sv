@@ -84,6 +84,7 @@ module rse (
   logic dec_rst;
   logic core_rst_dec;
   logic east_rst;
+  logic east_payload_rst;
   logic north_rst;
 
   // Crossing FIFOs
@@ -188,6 +189,15 @@ module rse (
     .rst(east_rst)
   );
 
+  // East payload gating on a copy of its own, so that the valid and ready
+  // outputs keep a small load
+  reset_sync u_rst_east_payload (
+    .clk(clk),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .rst(east_payload_rst)
+  );
+
   reset_sync u_rst_north (
     .clk(clk),
     .arst_n(rst_n),
@@ -267,6 +277,7 @@ module rse (
     .clk(clk),
     .rst(core_rst),
     .port_rst(east_rst),
+    .payload_rst(east_payload_rst),
     .scan_en(scan_en),
     .luma_empty(luma_empty),
     .luma_data(luma_rd_data),
@@ -334,6 +345,7 @@ module rse (
     .clk(clk),
     .rst(core_rst),
     .port_rst(east_rst),
+    .payload_rst(east_payload_rst),
     .hint_cfg_valid(hint_cfg_valid),
     .hint_cfg_ref_pic(hint_cfg.ref_pic),
     .hint_cfg_has_ref(hint_cfg.has_ref),
@@ -483,6 +495,7 @@ module rse (
     .clk(clk),
     .rst(core_rst),
     .port_rst(east_rst),
+    .payload_rst(east_payload_rst),
     .scan_en(scan_en),
     .in_valid(beat_valid_p),
     .in_data(lane_rows),

@@ -11,6 +11,7 @@ module src_ring (
   input  logic               clk,
   input  logic               rst,
   input  logic               port_rst,
+  input  logic               payload_rst,
   input  logic               scan_en,
 
   input  logic               luma_empty,
@@ -652,7 +653,7 @@ module src_ring (
 
   // Nothing offered in reset; the payload is zero without a beat
   assign enc_src_valid = out_valid && !port_rst;
-  assign enc_src_data = out_data & {128{!port_rst}};
+  assign enc_src_data = out_data & {128{!payload_rst}};
   assign enc_src_last = out_last && !port_rst;
 
   // Ring occupancy and queue bounds

@@ -84,7 +84,29 @@ module token_throttle (
   assign height = {win_cfg.height_brows, 4'b0000};
   assign reference_known = token_seen && win_cfg_valid && win_cfg.has_ref;
   assign present = reference_known ? rows_present(token_pic, token_rows, win_cfg.ref_pic, height) : '0;
-  assign win_rows_present = present;
+
+  // Copy for the refill unit, one cycle late, and 0 in the cycle after any of
+  // its inputs moves
+  localparam int PRESENT_INPUT_BITS = 2 * PICW + ROWW + 3 + 8;
+
+  logic [PRESENT_INPUT_BITS-1:0] present_inputs;
+  logic [PRESENT_INPUT_BITS-1:0] present_inputs_late;
+  logic [ROWW-1:0] present_late;
+
+  assign present_inputs = {token_pic, token_rows, token_seen, win_cfg_valid, win_cfg.has_ref, win_cfg.ref_pic, win_cfg.height_brows};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      present_inputs_late <= '0;
+      present_late <= '0;
+    end
+    else begin
+      present_inputs_late <= present_inputs;
+      present_late <= present;
+    end
+  end
+
+  assign win_rows_present = (present_inputs_late == present_inputs) ? present_late : '0;
 
   // Range R of the block row
   logic [ROWW:0] below;
@@ -116,6 +138,6 @@ module token_throttle (
   assign later_picture = pic_after(token_pic, win_cfg.ref_pic);
   assign win_range_ok = reference_known && (later_picture || (same_picture && ((token_rows >= height) || ({1'b0, token_rows} >= threshold))));
 
-  range_agrees: assert property (@(posedge clk) disable iff (rst) win_range_ok == (reference_known && (win_range >= 6'd16)));
+  range_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) win_range_ok == (reference_known && (win_range >= 6'd16)));
 
 endmodule

@@ -12,6 +12,7 @@ module win_out (
   input  logic clk,
   input  logic rst,
   input  logic port_rst,
+  input  logic payload_rst,
   input  logic scan_en,
 
   // beats from the lanes, data 0 between beats
@@ -137,25 +138,43 @@ module win_out (
     .gated_clk(head_clk)
   );
 
-  // The head's select is kept in one copy for every 64 bits.
+  // The head's select is kept in one copy for every 64 bits. Each copy holds
+  // both next states and takes one by the port's outcome a cycle later, so
+  // that the encoder's ready reaches one register a group.
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int LOW = group * 64;
     localparam int HIGH = (group == GROUPS - 1) ? BEAT_WIDTH - 1 : LOW + 63;
 
+    logic group_free;
+    logic group_filled_free;
+    logic group_filled_held;
+    logic [ENTRIES-1:0] group_read_free;
+    logic [ENTRIES-1:0] group_read_held;
     logic group_filled;
     logic [ENTRIES-1:0] group_read;
     logic [HIGH-LOW:0] oldest;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        group_filled <= 1'b0;
-        group_read <= ENTRIES'(1);
+        group_free <= 1'b0;
+        group_filled_free <= 1'b0;
+        group_filled_held <= 1'b0;
+        group_read_free <= ENTRIES'(1);
+        group_read_held <= ENTRIES'(1);
       end
       else begin
-        group_filled <= filled_next;
-        group_read <= read_next;
+        group_free <= head_free;
+        group_filled_free <= count_free != '0;
+        group_filled_held <= available;
+        group_read_free <= read_free;
+        group_read_held <= read_select;
       end
     end
+
+    assign group_filled = group_free ? group_filled_free : group_filled_held;
+    assign group_read = group_free ? group_read_free : group_read_held;
+
+    group_read_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) (group_read == read_select) && (group_filled == ring_filled));
 
     always_comb begin
       oldest = '0;
@@ -170,15 +189,15 @@ module win_out (
   end
 
   // Payload is 0 while the port offers nothing
-  assign enc_win_data = port_open ? head_beat[LANES*256-1:0] : '0;
-  assign enc_win_rows = port_open ? head_beat[LANES*256+2:LANES*256] : '0;
-  assign enc_win_last = port_open && head_beat[LANES*256+3];
-  assign enc_win_error = port_open && head_beat[LANES*256+4];
+  assign enc_win_data = payload_rst ? '0 : head_beat[LANES*256-1:0];
+  assign enc_win_rows = payload_rst ? '0 : head_beat[LANES*256+2:LANES*256];
+  assign enc_win_last = !payload_rst && head_beat[LANES*256+3];
+  assign enc_win_error = !payload_rst && head_beat[LANES*256+4];
 
   // Invariants
-  count_bound: assert property (@(posedge clk) disable iff (rst) ring_count <= COUNT_BITS'(ENTRIES));
-  filled_flag: assert property (@(posedge clk) disable iff (rst) ring_filled == (ring_count != '0));
-  empty_is_zero: assert property (@(posedge clk) disable iff (rst) !head_valid |-> head_beat == '0);
-  copies_agree: assert property (@(posedge clk) disable iff (rst) (g_group[0].group_read == read_select) && (g_group[0].group_filled == ring_filled));
+  count_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_count <= COUNT_BITS'(ENTRIES));
+  filled_flag: assert property (@(posedge clk) disable iff (rst !== 1'b0) ring_filled == (ring_count != '0));
+  empty_is_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0) !head_valid |-> head_beat == '0);
+  copies_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) (g_group[0].group_read == read_select) && (g_group[0].group_filled == ring_filled));
 
 endmodule

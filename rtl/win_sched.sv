@@ -205,6 +205,8 @@ module win_sched (
   logic cfg_valid_q;
   logic [6:0] pair_q;
   logic [7:0] brow_q;
+  logic pair_at_end;
+  logic brow_at_end;
   logic [XW-1:0] x_limit;
   logic [XW-1:0] y_limit;
   logic [COLW-1:0] col_first;
@@ -247,9 +249,9 @@ module win_sched (
       brow_d = '0;
     end
     else if (done_accept) begin
-      if (pair_q == cfg_q.width_words - 7'd1) begin
+      if (pair_at_end) begin
         pair_d = '0;
-        if (brow_q == cfg_q.height_brows - 8'd1) begin
+        if (brow_at_end) begin
           cfg_valid_d = 1'b0;
           brow_d = '0;
         end
@@ -284,6 +286,8 @@ module win_sched (
       cfg_valid_q <= 1'b0;
       pair_q <= '0;
       brow_q <= '0;
+      pair_at_end <= 1'b0;
+      brow_at_end <= 1'b0;
       x_limit <= '0;
       y_limit <= '0;
       col_first <= '0;
@@ -296,6 +300,10 @@ module win_sched (
       cfg_valid_q <= cfg_valid_d;
       pair_q <= pair_d;
       brow_q <= brow_d;
+      // Last pair and block row of the picture, a cycle ahead of their use
+      // with a new configuration both counts start at 0
+      pair_at_end <= win_cfg_take ? (win_cfg.width_words == 7'd1) : (pair_d == cfg_q.width_words - 7'd1);
+      brow_at_end <= win_cfg_take ? (win_cfg.height_brows == 8'd1) : (brow_d == cfg_q.height_brows - 8'd1);
       x_limit <= {cfg_d.width_words - 7'd1, 5'b00000};
       y_limit <= {cfg_d.height_brows - 8'd2, 4'b0000};
       col_first <= (pair_d < 7'd3) ? '0 : pair_d - 7'd3;
@@ -385,12 +393,27 @@ module win_sched (
     end
   end
 
+  // Each outcome's count ahead of the grant, which then only selects
+  logic [CREDIT_BITS-1:0] credits_returned;
+  logic [CREDIT_BITS-1:0] credits_after_window;
+  logic [CREDIT_BITS-1:0] credits_after_error;
+
+  assign credits_returned = credits + CREDIT_BITS'(credit_return);
+  assign credits_after_window = credits_returned - CREDIT_BITS'(WIN_BEATS);
+  assign credits_after_error = credits_returned - CREDIT_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDIT_BITS'(CAPACITY);
     end
+    else if (grant_error) begin
+      credits <= credits_after_error;
+    end
+    else if (grant) begin
+      credits <= credits_after_window;
+    end
     else begin
-      credits <= credits + CREDIT_BITS'(credit_return) - (grant_error ? CREDIT_BITS'(1) : (grant ? CREDIT_BITS'(WIN_BEATS) : '0));
+      credits <= credits_returned;
     end
   end
 
@@ -573,10 +596,12 @@ module win_sched (
   end
 
   // Invariants
-  write_agrees: assert property (@(posedge clk) disable iff (rst) g_row_bank[0].g_col_bank[0].fill_here |-> (g_row_bank[0].g_col_bank[0].write_here == fill_done));
-  credit_bound: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(CAPACITY));
-  done_agrees: assert property (@(posedge clk) disable iff (rst) done_room |-> (cfg_valid_q && (queue_count == '0) && !seq_active));
-  queue_bound: assert property (@(posedge clk) disable iff (rst) queue_count <= 3'(QUEUE_DEPTH));
-  window_room: assert property (@(posedge clk) disable iff (rst) grant && !grant_error |-> credits >= CREDIT_BITS'(WIN_BEATS));
+  write_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) g_row_bank[0].g_col_bank[0].fill_here |-> (g_row_bank[0].g_col_bank[0].write_here == fill_done));
+  pair_end_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) pair_at_end == (pair_q == cfg_q.width_words - 7'd1));
+  brow_end_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) brow_at_end == (brow_q == cfg_q.height_brows - 8'd1));
+  credit_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_BITS'(CAPACITY));
+  done_agrees: assert property (@(posedge clk) disable iff (rst !== 1'b0) done_room |-> (cfg_valid_q && (queue_count == '0) && !seq_active));
+  queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 3'(QUEUE_DEPTH));
+  window_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) grant && !grant_error |-> credits >= CREDIT_BITS'(WIN_BEATS));
 
 endmodule
