@@ -35,3 +35,25 @@ define EQCHECK_RUN
 	  status=$$?; grep -h 'Verdict' $(3)/eqcheck.log; \
 	  echo "eqcheck exit $$status"; test $$status -eq 0
 endef
+
+# Stitched netlist: scan_en is held at 0, and scan_out is taken off the
+# reference and off a copy of the netlist, whose chains drive it.
+EQCHECK_SCAN_BUDGET = 1800
+
+# $(call EQCHECK_SCAN_RUN,NETLIST,STAGES_DIR,DIR): as EQCHECK_RUN
+define EQCHECK_SCAN_RUN
+	rm -rf $(3)
+	mkdir -p $(3)/inputs
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[31:0\] scan_out;/ wire [31:0] scan_out;/' $(1) > $(3)/inputs/netlist.v
+	@grep -q '^ wire \[31:0\] scan_out;' $(3)/inputs/netlist.v || { echo "scan_out is not a port of $(1)"; exit 1; }
+	cp -r $(2) $(3)/inputs/stages
+	$(GATESYN) ref --top rse --threads $(EQCHECK_THREADS) \
+	  $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	  --findings $(3)/inputs/ref.findings -o $(3)/inputs/ref.v $(rtl_files) \
+	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
+	tclsh tools/eqcheck_job.tcl -constant scan_en=0 -budget $(EQCHECK_SCAN_BUDGET) \
+	  $(3)/job.yaml inputs/ref.v inputs/netlist.v inputs/stages $(EQCHECK_THREADS) $(EQCHECK_LIBS)
+	cd $(3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' $(3)/eqcheck.log; \
+	  echo "eqcheck exit $$status"; test $$status -eq 0
+endef
