@@ -43,14 +43,14 @@ for {set distance 0} {$distance < 400 * $dbu && $tap eq ""} {incr distance $step
 lassign $tap tap_x tap_y
 
 # Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
-# at the pin and at most 80 um between buffers
+# at the pin and at most 125 um between buffers
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
 set start_y [expr {[$core yMin] + $dbu}]
 set rise [expr {$tap_y - $start_y}]
 set run [expr {$tap_x - $start_x}]
 set length [expr {abs($rise) + abs($run)}]
-set segments [expr {int(ceil(double($length) / (80 * $dbu)))}]
+set segments [expr {int(ceil(double($length) / (125 * $dbu)))}]
 set net_name clk
 set ::cts_trunk_cells {}
 for {set index 0} {$index <= $segments} {incr index} {
