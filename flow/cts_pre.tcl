@@ -90,6 +90,80 @@ foreach net $::cts_trunk_nets {
 set_dont_touch [get_cells $::cts_trunk_cells]
 set_dont_touch [get_nets $::cts_trunk_nets]
 
+# Clock gates
+# A gate in front of a whole output buffer entry (1,536 registers) needs five
+# levels of tree behind it, which set the insertion delay. Each gate with more
+# than 192 registers is copied, one copy for each group of registers by place
+# (halves along the longer side until a group fits), so that the copies sit
+# among their registers and the shared tree reaches far. The copies share the
+# gate's clock, enable and test enable.
+proc ::cts_halves {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [::cts_halves [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+                 [::cts_halves [lrange $sorted $middle end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $x $y $pin]
+    }
+  }
+  set groups [::cts_halves $sinks 192]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach name {CLK ENA SE} {
+        [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set pin [lindex $sink 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+puts "cts_pre: [llength $gates] clock gates, $copies copies"
+
 # Memories
 # Each memory clock pin is taken off the clock net and put behind a buffer of
 # its own in the free rows nearest the pin. The builder then hangs these

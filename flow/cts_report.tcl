@@ -28,15 +28,31 @@ puts $report "tns [total_negative_slack -max]"
 puts $report "whs [worst_slack -min]"
 puts $report "ths [total_negative_slack -min]"
 
-# Buffers and inverters of the clock network
-set clock_cells 0
-foreach cell [get_cells -hierarchical * -filter "is_buffer==1 || is_inverter==1"] {
-  set output [get_pins -of_objects $cell -filter "direction==output"]
-  if {[get_property $output is_clock]} {
-    incr clock_cells
+# Setup by kind of endpoint pin: scan enables take the scan_en port paths
+set kinds {D {0 0.0} SE {0 0.0} ENA {0 0.0} other {0 0.0}}
+foreach pin [concat [all_registers -data_pins] [get_pins -quiet -hierarchical */ENA]] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack >= 0} {
+    continue
   }
+  set kind [lindex [split [get_full_name $pin] /] end]
+  if {$kind ni {SE D ENA}} {
+    set kind other
+  }
+  lassign [dict get $kinds $kind] count sum
+  dict set kinds $kind [list [incr count] [expr {$sum + $slack}]]
 }
-puts $report "clock_cells $clock_cells"
+dict for {kind total} $kinds {
+  lassign $total count sum
+  puts $report [format "tns_%s %.1f ns over %d endpoints" $kind [expr {$sum / 1000.0}] $count]
+}
+
+# Cells of the clock network: the builder's, the trunk's and the memories'
+set clock_cells [llength [get_cells -quiet {clkbuf_* clk_trunk_* clk_tap* clk_memory*}]]
+set gate_cells [llength [get_cells -hierarchical * -filter "is_clock_gate==1"]]
+puts $report "clock_buffers $clock_cells"
+puts $report "clock_gates $gate_cells"
+puts $report "cells [llength [get_cells -hierarchical *]]"
 
 # Registers on port paths, traced through logic from the data ports
 set register_names {}
