@@ -91,10 +91,12 @@ synchronous reset acts only at the next edge, so every valid and ready output
 is also forced to 0 combinationally by its domain's synchronized reset
 (``luma_tready`` and ``mv_ready`` by ``dec_rst`` or ``core_rst_dec``), and
 every clock-gate enable is forced on during reset so that gated registers see
-the reset edge. The core reset has further synchronized copies at the port
-edges, placed beside their pins: one for the valid and ready outputs of the
-east ports, one for the payload outputs of the east ports (which are 0 while
-the reset is on), and one for the north ports, so that the small load of a
+the reset edge. The core reset has further synchronized copies for port
+gating: one for the valid and ready outputs of the source, hint and release
+ports, placed beside their pins, one for the payload outputs of the east ports (which are 0 while
+the reset is on), one for the window scheduler's and output buffer's valid and
+ready outputs, left free so that it is placed beside their logic, and one for
+the north ports beside their pins, so that the small load of a
 valid or ready output does not share a buffer tree with 1,500 payload bits.
 With ``test_mode`` at 1 the synchronizer output follows the
 input directly, so that scan controls the reset. The synchronizer flops are the

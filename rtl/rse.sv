@@ -85,6 +85,7 @@ module rse (
   logic core_rst_dec;
   logic east_rst;
   logic east_payload_rst;
+  logic window_port_rst;
   logic north_rst;
 
   // Crossing FIFOs
@@ -196,6 +197,14 @@ module rse (
     .arst_n(rst_n),
     .test_mode(test_mode),
     .rst(east_payload_rst)
+  );
+
+  // Window-side valid and ready outputs on a copy placed with their logic
+  reset_sync u_rst_window (
+    .clk(clk),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .rst(window_port_rst)
   );
 
   reset_sync u_rst_north (
@@ -397,7 +406,7 @@ module rse (
   win_sched u_win_sched (
     .clk(clk),
     .rst(core_rst),
-    .port_rst(east_rst),
+    .port_rst(window_port_rst),
     .enc_req_valid(enc_req_valid),
     .enc_req_ready(enc_req_ready),
     .enc_req_x(enc_req_x),
@@ -494,7 +503,7 @@ module rse (
   win_out u_win_out (
     .clk(clk),
     .rst(core_rst),
-    .port_rst(east_rst),
+    .port_rst(window_port_rst),
     .payload_rst(east_payload_rst),
     .scan_en(scan_en),
     .in_valid(beat_valid_p),
