@@ -51,5 +51,5 @@ port_region north_ports {u_ref_fill.out_head* u_ref_fill.out_spare* u_ref_fill.o
 
 # East: source blocks, hints, releases, requests and done tokens
 lassign [pin_span {enc_src_* enc_hint_* enc_rel_* enc_req_* enc_done_*}] x0 y0 x1 y1
-port_region east_ports {u_src_ring.out_* u_src_ring.spare_* u_src_ring.rel_* u_hint_unit.out_* u_hint_unit.spare_* u_win_sched.capture_* u_win_sched.done_capture_* u_rst_east.*} \
+port_region east_ports {u_src_ring.out_* u_src_ring.spare_* u_src_ring.rel_* u_hint_unit.out_* u_hint_unit.spare_* u_win_sched.capture_* u_win_sched.done_capture_* u_rst_east.* u_rst_east_payload.*} \
   [expr {[$port_core xMax] - $port_depth}] [expr {$y0 - $port_depth}] [$port_core xMax] [expr {$y1 + $port_depth}]
