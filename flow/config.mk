@@ -25,11 +25,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# Outline
-# Core 280.0 um by 393.7 um (5,186 sites by 1,458 rows) with a margin of 38 sites
-# and 8 rows, so the die is 1.4 tall to 1 wide.
-export DIE_AREA = 0 0 284.148 397.98
-export CORE_AREA = 2.052 2.16 282.096 395.82
+# Outline, fixed at RTL freeze
+# Core 286.308 um by 402.3 um (5,302 sites by 1,490 rows) with a margin of 38
+# sites and 8 rows: the die is 290.412 by 406.62 um, 1.4 tall to 1 wide, and
+# the base netlist after synthesis and scan fills 59% of the core (cells plus
+# macros).
+export DIE_AREA = 0 0 290.412 406.62
+export CORE_AREA = 2.052 2.16 288.36 404.46
 
 # Routing
 export MIN_ROUTING_LAYER = M2
