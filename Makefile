@@ -14,8 +14,10 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include tests/reset_x.mk
+include flow/measure.mk
 
-.PHONY: all synth floorplan place cts route final def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
 
 # Inputs of each stage
@@ -23,11 +25,13 @@ rtl_files = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(RTL_FILE_LIST) 2>/dev/
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILE_LIST) $(rtl_files) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 FLOW_COMMON = flow/config.mk flow/set_rc.tcl tools/tools.mk $(CONSTRAINTS)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(filter-out flow/place.tcl flow/cts.tcl flow/report_timing.tcl flow/write_def.tcl flow/check_layout.tcl,$(wildcard flow/*.tcl))
+FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl floorplan_geometry.tcl pins.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl scan_rules.tcl port_regions.tcl)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl
+CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON)
-FINAL_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON)
+ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl
+FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON)
 
 # $(call stamp,FILES,COMMAND): the hash of the names and contents of FILES and
 # of the stage's command line, into the target only if it differs
@@ -47,6 +51,8 @@ $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),$(ORFS))
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),$(ORFS))
+$(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS),$(ORFS))
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(ORFS))
 
@@ -81,13 +87,20 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+# Global and detailed routing
+route: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route
 
+# ECO on the routed database (flow/eco.tcl), then the fill cells
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, netlist, DEF and GDS
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
 # These read a stage as it stands and never start the flow.
@@ -141,8 +154,10 @@ slack-gate: place-report
 # the layout has reached so far
 ci:
 	signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) reset-x reset-x-mutant
 	$(MAKE) synth
 	$(MAKE) eqcheck
+	$(MAKE) reset-x-netlist
 	$(MAKE) place
 	$(MAKE) slack-gate STAGE=3_place
 	$(MAKE) early STAGE=3_place

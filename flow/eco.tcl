@@ -1,0 +1,79 @@
+# ECO on the routed layout, ahead of the fill cells (PRE_FILLCELL_TCL)
+# Timing from extracted wires; setup and hold repair on what still fails, then
+# the changed nets are routed again and the rest keeps its wires.
+set ::eco_report [file join $::env(REPORTS_DIR) 5_3_eco.txt]
+
+proc ::eco_extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc ::eco_figures {label} {
+  set line [format "%s wns %.1f tns %.1f whs %.1f ths %.1f" $label \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+  puts "eco: $line"
+  set out [open $::eco_report a]
+  puts $out $line
+  close $out
+}
+
+# Instances and their masters, to find what the repair adds or resizes
+proc ::eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+file delete $::eco_report
+set_propagated_clock [all_clocks]
+::eco_extract
+::eco_figures before
+
+set setup_margin 0
+set hold_margin 0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+  set before [::eco_masters]
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement
+
+  # Nets of added, resized or moved cells lose their wires and are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$route_args
+
+  ::eco_extract
+  ::eco_figures after
+}
