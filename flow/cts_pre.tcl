@@ -81,9 +81,9 @@ set ::cts_tap_net $net_name
 puts [format "cts_pre: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
   [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 
-# Trunk wires on M6 and M7 at double spacing, and kept by the repairs
+# Trunk wires on M6 and M7 at double width and spacing, and kept by the repairs
 set_net_routing -layers M6-M7 [get_nets $::cts_trunk_nets]
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach net $::cts_trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
