@@ -166,9 +166,10 @@ puts "cts_pre: [llength $gates] clock gates, $copies copies"
 
 # Memories
 # Each memory clock pin is taken off the clock net and put behind a buffer of
-# its own in the free rows nearest the pin. The builder then hangs these
-# buffers on the register tree and balances them with the registers, where
-# left on the net the memories would get a macro tree of their own.
+# its own at the free point nearest the pin, so that the builder hangs the
+# memories on the register tree as one more load of a leaf and balances them
+# with the registers. Where that point lies in a channel without rows, the
+# legalizer moves the buffer to the nearest rows.
 set step $dbu
 set margin [expr {2 * $dbu}]
 set ::cts_memory_buffers {}

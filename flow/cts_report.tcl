@@ -19,7 +19,13 @@ read_sdc $::env(LAYOUT_SDC)
 set ::env(PLATFORM_DIR) $platform_dir
 source $::env(PROJECT_ROOT)/flow/set_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Wires from placement, or extracted once routed
+if {[regexp {^[56]_} [file tail $::env(LAYOUT_ODB)]]} {
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT) w]
 puts $report "corner $corner"
