@@ -23,7 +23,7 @@ namespace eval scan_rules {
   }
 
   proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
   }
 
   # Driver of a net through buffers and inverters: a port name or an instance
