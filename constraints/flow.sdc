@@ -14,3 +14,8 @@ source constraints/ports_decoder.sdc
 source constraints/ports_test.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc
+
+# scan_en changes only in shift, whose 4 ns period the shift mode times at
+# sign-off, and is held at 0 in the functional mode. The flow times its paths
+# for hold only, so that repair does not chase a 709 ps budget that no mode has.
+set_false_path -setup -from [get_ports scan_en]
