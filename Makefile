@@ -27,9 +27,9 @@ SYNTH_INPUTS = $(RTL_FILE_LIST) $(rtl_files) tools/synth.tcl tools/tools.mk $(CO
 FLOW_COMMON = flow/config.mk flow/set_rc.tcl tools/tools.mk $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl floorplan_geometry.tcl pins.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl scan_rules.tcl port_regions.tcl)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
-PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl flow/place_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl
-ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON)
+ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl
 ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON)
 

@@ -53,15 +53,18 @@ endif
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
 
 # Placement
+# Scan chains are stitched by location after the first global placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_resize.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 
 # Repair
-# Hold margin in ps: the memories' inputs need about 50 ps of hold, and flat
-# timing at the top reads hold a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold margin in ps: the memories' own hold is in their views. At 15 ps the
+# scan links alone took 15,800 hold buffers (run 021).
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
@@ -70,6 +73,22 @@ export TNS_END_PERCENT = 100
 # and the hook re-reads the constraints first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+# The clk trunk, copies of large clock gates and a buffer at each memory clock
+# pin come first; skew is bounded, leaves are large and slews short.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60
+
+# Routing
+# The crossbar between the reference columns asks for up to 145% of what the
+# detailed router can fill at global route (run 022); global routing goes on
+# with that overflow so that the detailed router gets the chance, and the
+# detailed router's passes are bounded.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 25
+
+# ECO on the routed database, ahead of the fill
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
 
 # Run
 export NUM_CORES = 8

@@ -69,6 +69,9 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
 
   global_route -end_incremental
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
   if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
   }

@@ -107,6 +107,10 @@ namespace eval floorplan {
       set box [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
       $box setSoft
     }
+    if {$kind eq "partial"} {
+      set box [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      $box setMaxDensity $pin_edge_density
+    }
   }
 
   report

@@ -218,6 +218,15 @@ namespace eval floorplan {
   add_channel [expr {[lindex $vector_x 0] + $vector_w}] $vector_y0 [lindex $vector_x 1] $vector_y1
   add_channel [expr {[lindex $vector_x 2] + $vector_w}] $vector_y0 [lindex $vector_x 3] $vector_y1
 
+  # Pin edges of the reference array: about 520 pins a bank face the crossbar,
+  # so cells there are thinned to leave the lower layers to the pins' wires
+  variable pin_edge_strip [um 10]
+  variable pin_edge_density 35
+  set west_pins [expr {$ref_x0 + $ref_w}]
+  set east_pins [lindex $ref_col_x 1]
+  lappend blockages [list [expr {$west_pins + $halo}] $ref_y0 [expr {$west_pins + $pin_edge_strip}] $ref_y1 partial]
+  lappend blockages [list [expr {$east_pins - $pin_edge_strip}] $ref_y0 [expr {$east_pins - $halo}] $ref_y1 partial]
+
   # Clock entry corner, kept for the clock root buffers
   lappend blockages [list $core_x0 $core_y0 [expr {$core_x0 + $clock_corner}] [expr {$core_y0 + $clock_corner}] soft]
 
