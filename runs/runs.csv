@@ -11,3 +11,10 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 009,0c44e55+,placement,88256,67624,-201.4,-205380,32.0,0.099,,committed floorplan and flow; RTL working tree after 0c44e55; 146212 placed; 7.3% SLVT; refill port paths 400-460 um
 011,6fb4695,placement,91416,64485,-175.0,-29774,20.7,,,RTL after the port and pipeline changes (595767c); committed flow; 150719 instances; refill request buffer and token capture registers still placed away from the north pins
 012,1c80409,placement,91416,64485,-58.0,-2249,23.4,,,port registers and reset copies in regions at their pins before global placement; worst path now ref_fill want_top to need flags (20 gates)
+013,f950372~,placement,91605,64529,-44.9,-796,21.0,,,refill limit comparisons beside the first-row choice; provisional outline
+014,f950372~,placement,91574,64536,-70.1,-5884,26.0,,,window credits ahead of the grant; refill rows present from a register; east payload reset copy
+015,f950372~,placement,91119,64533,-64.4,-3184,26.0,,,outline fixed (core 286.308 x 402.3 um); picture-end flags a cycle ahead
+016,f950372,placement,92170,64700,-70.3,-492,23.1,,,output group selects by the port's outcome a cycle later; window payload on the payload reset copy
+017,f950372,placement,92170,,-74.5,-1620,25.7,,,scheduler ready registers in the east port region; dropped
+018,f950372,placement,92170,64700,-70.3,-492,23.1,,,run 016 repeated exactly
+019,1208f14,placement,91675,64657,-66.2,-870,24.9,,,window-side valid and ready outputs on their own reset copy; RTL frozen here
