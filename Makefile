@@ -15,9 +15,10 @@ SYNTH_NETLIST := $(BUILD)/synth.v
 include tools/tools.mk
 include tools/eqcheck.mk
 include tests/reset_x.mk
+include tests/scan.mk
 include flow/measure.mk
 
-.PHONY: all synth floorplan place cts route eco final def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
 
 # Inputs of each stage
@@ -101,6 +102,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+	$(MAKE) def STAGE=6_final
 
 # Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
 # These read a stage as it stands and never start the flow.
@@ -126,6 +128,11 @@ picture: def
 	  LAYOUT_DEF=$(BUILD)/$(STAGE).def PNG=$(BUILD)/$(STAGE)_$$heat.png HEAT=$$heat QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -gui flow/picture.tcl > $(LOGS)/picture_$$heat.log 2>&1 || exit 1; \
 	done
+
+# Whole sign-off of the final layout (one run at a time: about 36 GB)
+signoff:
+	@test -f $(BUILD)/6_final.def || { echo "$(BUILD)/6_final.def is missing"; exit 1; }
+	signoff run signoff/rse.toml --out $(BUILD)/signoff_full
 
 # Constraints and taps of the placed design, in both modes
 early: def
@@ -159,6 +166,9 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) reset-x-netlist
 	$(MAKE) place
+	$(MAKE) scan-enable STAGE=3_place
+	$(MAKE) scan-shift STAGE=3_place
+	$(MAKE) scan-shift-case STAGE=3_place
 	$(MAKE) slack-gate STAGE=3_place
 	$(MAKE) early STAGE=3_place
 	$(MAKE) check-layout
