@@ -30,7 +30,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl floorplan_geometry.tcl pins.
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl flow/place_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl
-ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl flow/route_post.tcl
 ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl
 FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON)
 
@@ -90,8 +90,9 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 
 # Global and detailed routing
 route: $(RESULTS)/5_2_route.odb
+# flow/route_post.tcl keeps a route with open nets, for its faults to be counted
 $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
-	$(ORFS) do-5_1_grt do-5_2_route
+	$(ORFS) POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/flow/route_post.tcl do-5_1_grt do-5_2_route
 
 # ECO on the routed database (flow/eco.tcl), then the fill cells
 eco: $(RESULTS)/5_route.odb

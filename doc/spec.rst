@@ -852,13 +852,21 @@ contention. The goals are a first row within 7 cycles and
 Status
 ------
 
-RTL freeze is not yet declared, so the outline and every size on this page
-are provisional. The figures on this page are arithmetic on the planned sizes
-and the kit's views, and those that rest on the typical-only SRAM models or on
-an assumed wire delay are marked as estimates. Measured figures are in the run
-records. At run 011 the RTL synthesizes to 91,416 cells at five lanes, about
-11% over the planned 82,000, because of the capture and output registers at
-the ports and the extra pipeline stages that placement called for; the
-utilization on the plan's measure is 61.56% on the provisional core, and
-placed timing at SS misses the clock by 58 ps (run 012). The outline is to be set at
-RTL freeze from the netlist of that time.
+RTL freeze is declared at the RTL of commit 1208f14. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+is recorded with it.
+
+The outline is fixed from the netlist of that RTL after synthesis and scan:
+the die is 290.412 um wide and 406.62 um tall (1.4 tall to 1 wide,
+118,087 um2), and the core 286.308 by 402.3 um (115,182 um2), where cells and
+macros fill 59% of the core on the plan's measure. The netlist has about
+91,700 cells after synthesis (run 019), about 12% over the planned 82,000,
+because of the capture and output registers at the ports and the pipeline
+stages that placement called for; nothing was padded or removed for size.
+Placed timing at SS with ideal clocks misses the clock by 66 ps on port
+paths (run 019), above the aim of about 35 ps; the run records give the
+paths. Other figures on this page are arithmetic on the planned sizes and the
+kit's views, and those that rest on the typical-only SRAM models or on an
+assumed wire delay are marked as estimates. Measured figures are in the run
+records.
+

@@ -27,6 +27,17 @@ proc ::eco_masters {} {
 
 file delete $::eco_report
 set_propagated_clock [all_clocks]
+
+# A route with open nets gets no ECO: its repair would only route the crowded
+# places again
+if {![design_is_routed]} {
+  set out [open $::eco_report w]
+  puts $out "no ECO: the route leaves open nets"
+  close $out
+  puts "eco: no ECO, the route leaves open nets"
+  return
+}
+
 ::eco_extract
 ::eco_figures before
 
