@@ -102,7 +102,12 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_2_route.odb
 # Final report, netlist, DEF and GDS
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+	@# The final report extracts parasitics, which a route with shorts stops;
+	@# the final database and DEF are written ahead of that, and sign-off
+	@# extracts and judges on its own
+	$(ORFS) do-finish || { test -f $(RESULTS)/6_final.odb && \
+	  echo "final: the final report stopped (see $(BUILD)/orfs/logs/asap7/rse/base/6_report.log); the final database stands"; }
+	$(ORFS) do-gds
 	$(MAKE) def STAGE=6_final
 
 # Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
@@ -133,7 +138,7 @@ picture: def
 # Whole sign-off of the final layout (one run at a time: about 36 GB)
 signoff:
 	@test -f $(BUILD)/6_final.def || { echo "$(BUILD)/6_final.def is missing"; exit 1; }
-	signoff run signoff/rse.toml --out $(BUILD)/signoff_full
+	signoff run signoff/rse.toml -j 4 --out $(BUILD)/signoff_full
 
 # Constraints and taps of the placed design, in both modes
 early: def

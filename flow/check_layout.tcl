@@ -296,22 +296,21 @@ if {$failures == $pin_failures} {
   pass "$pin_count signal pins on their planned edges and layers"
 }
 
-# Signal wiring, where the layout is routed
+# Signal wiring, where the layout is routed: layers named in the DEF's NETS
+# section (special nets, the supply grid, are apart)
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach layer [$wire getLayers] {
-    if {[layer_number [$layer getName]] > 7} {
-      incr high_wires
-    }
+set def_file [open $layout_def r]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    break
+  } elseif {$in_nets && [regexp {(^|\s)M(8|9)(\s|$)} $line]} {
+    incr high_wires
   }
 }
+close $def_file
 if {$high_wires > 0} {
   fail "$high_wires signal wires above M7"
 } else {
