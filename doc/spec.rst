@@ -617,7 +617,7 @@ crossbar channel of at least 60 um that holds the lanes' X and P stages.
 Column bank 0 is placed in MY with its pins east, and column bank 1 in R0 with
 its pins west. The aligned rows cross column bank 1 eastward on M6, the one
 horizontal signal layer free above the SRAMs, to the output buffer and the
-east registers in a strip of about 40 um along the east edge. The refill logic
+east registers in a strip of 30 um along the east edge. The refill logic
 and the token counters sit above the array at the north edge, beside their
 pins. The scheduler, which drives the addresses of all twelve macros, sits
 below it.
@@ -719,8 +719,13 @@ Across the block, where the source ring and the reference array lie side by
 side, the ring (3 x 33.25 = 99.75 um), the array with its channel
 (2 x 33.25 + 60 = 126.5 um) and the east strip (40 um) take 266.25 um of
 the 280. That leaves about 14 um for the source ring's pin channels and the
-gap to column bank 0, which is the tightest dimension of the floorplan. The
-two overlap over at least 252 + 280.8 - 392 = 140.8 um of height, however
+gap to column bank 0, which is the tightest dimension of the floorplan. In
+the fixed outline (core 286.308 um wide) the east strip is 30 um, the ring's
+pin channel 10.03 um and the gap to column bank 0 19.94 um, wide enough for
+rows: the ring's capture registers sit there, beside their macros. With a
+40 um strip and a 10 um gap they were placed in the crossbar, and their read
+wires crossed column bank 0, which overloaded the crossbar (see the run
+records of the first full pass). The two overlap over at least 252 + 280.8 - 392 = 140.8 um of height, however
 they are placed. Vertically, the array (6 x 46.8 = 280.8 um) leaves 111 um
 for the refill logic above and the scheduler below, and on the west the ring
 and the vector store (252 + 84 = 336 um) leave 56 um for the band between

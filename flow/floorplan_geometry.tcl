@@ -39,12 +39,17 @@ namespace eval floorplan {
   variable row_h [[$first_row getSite] getHeight]
 
   # Margins and channels (um)
+  # The pin channels of the source ring and vector store stay near 10 um; the
+  # width left over goes to the gap west of the reference array, wide enough
+  # for rows, where the ring's capture registers then sit beside their
+  # macros instead of in the crossbar (global route: 18% of the die over
+  # capacity with a 40 um east strip and a 10 um gap, 8.8% with 30 and 20)
   variable crossbar_min [um 60]
-  variable east_strip_target [um 40]
+  variable east_strip_target [um 30]
   variable east_strip_min [um 30]
   variable tap_row_min [um 14]
   variable pin_channel_min [um 5]
-  variable pin_channel_max [um 20]
+  variable pin_channel_max [um 10.03]
   variable clock_corner [um 20]
   variable halo [um 2]
   variable mouth [um 5]
