@@ -63,7 +63,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 32
-     - scan chain ends; ``scan_out`` is 0 until scan is inserted
+     - scan chain ends; ``scan_out`` is 0 until scan is inserted, and then carries each chain's last register, which has no function outside shift
    * - ``luma_tvalid``, ``luma_tready``
      - in, out
      - 1

@@ -18,3 +18,7 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 017,f950372,placement,92170,,-74.5,-1620,25.7,,,scheduler ready registers in the east port region; dropped
 018,f950372,placement,92170,64700,-70.3,-492,23.1,,,run 016 repeated exactly
 019,1208f14,placement,91675,64657,-66.2,-870,24.9,,,window-side valid and ready outputs on their own reset copy; RTL frozen here
+020,1208f14,placement,91675,,-140.1,-14405,24.2,,,scan stitch after global placement; scan_en setup timed at 709 ps made repair stop early
+021,1208f14,clock tree,91675,,-129.0,-6282,,,,clk latency 401-435 ps; 15793 hold buffers at a hold margin of 15 ps
+022,1208f14,global route,91675,,,,,0.145,,layer capacity by layer and thinned pin-edge strips; 17-19% of the die over capacity
+023,1208f14,detailed route,91675,,-151.7,-23119,,0.143,7055,route kept with open nets; GDS written; clk latency 378-413 ps (tree builder) 442-479 ps (own report with derate)
