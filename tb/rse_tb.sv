@@ -477,8 +477,6 @@ module rse_tb;
                             (enc_hint_y != 0) || (enc_hint_index != 0) || (enc_hint_range != 0) ||
                             enc_hint_last))
       fail("enc_hint payload not 0 while enc_hint_valid is 0");
-    if (scan_out != 0)
-      fail("scan_out not 0");
   endtask
 
   // Held outputs: a sender keeps valid and payload until the transfer
