@@ -1,5 +1,5 @@
 # ECO on the routed layout, ahead of the fill cells (PRE_FILLCELL_TCL)
-# Timing from extracted wires; setup and hold repair on what still fails, then
+# Timing from extracted wires; hold repair on what still fails, then
 # the changed nets are routed again and the rest keeps its wires.
 set ::eco_report [file join $::env(REPORTS_DIR) 5_3_eco.txt]
 
@@ -16,11 +16,18 @@ proc ::eco_figures {label} {
   close $out
 }
 
-# Instances and their masters, to find what the repair adds or resizes
+# Footprint and place of each instance, to find what the repair adds, moves or
+# resizes. A change of threshold flavour keeps the footprint (the kit's masters
+# differ only in their suffix), so its wires stand.
+proc ::eco_footprint {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
+  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+}
 proc ::eco_masters {} {
   set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [::eco_footprint $inst]
   }
   return $masters
 }
@@ -41,17 +48,17 @@ if {![design_is_routed]} {
 ::eco_extract
 ::eco_figures before
 
-set setup_margin 0
 set hold_margin 0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
+if {[worst_slack -min] < $hold_margin} {
   set before [::eco_masters]
 
+  # Hold only: setup repair here resized and buffered on wires that the
+  # router then laid longer, and took setup from -16.2 to -101.5 ps (run 024)
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement
   check_placement
@@ -60,8 +67,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {

@@ -1,10 +1,14 @@
 include = "signoff/rse.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D build=... judges another
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/orfs/results/asap7/rse/base/6_final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/orfs/results/asap7/rse/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -89,3 +93,14 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 module = "hint_unit"
 text = ["default: begin"]
 reason = "the state register holds one of its six codes from reset on, so codes 6 and 7 and the case default are never reached"
+
+# Inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["luma_tdata[0]", "luma_tdata[10]", "luma_tdata[20]", "luma_tdata[30]", "luma_tdata[40]", "luma_tdata[50]", "luma_tdata[60]", "luma_tdata[70]"]
+reason = "each 10-bit sample is rounded to 8 bits as (x + 2) >> 2, which bit 0 never changes"
+
+[[allow]]
+what = "unread_input"
+names = ["fs_tlast"]
+reason = "each response's length follows from its request (two beats a row), so the engine counts beats and does not read the last-beat flag"
