@@ -22,3 +22,4 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 021,1208f14,clock tree,91675,,-129.0,-6282,,,,clk latency 401-435 ps; 15793 hold buffers at a hold margin of 15 ps
 022,1208f14,global route,91675,,,,,0.145,,layer capacity by layer and thinned pin-edge strips; 17-19% of the die over capacity
 023,1208f14,detailed route,91675,,-151.7,-23119,,0.143,7055,route kept with open nets; GDS written; clk latency 378-413 ps (tree builder) 442-479 ps (own report with derate)
+024,1208f14,detailed route,91675,,-71.9,-3317,0.0,,32,reference array 10 um east; route connected and LVS-clean; sign-off --only slack: setup misses only at SS func; placed WNS +15.9 ps
