@@ -869,8 +869,11 @@ macros fill 59% of the core on the plan's measure. The netlist has about
 because of the capture and output registers at the ports and the pipeline
 stages that placement called for; nothing was padded or removed for size.
 Placed timing at SS with ideal clocks misses the clock by 66 ps on port
-paths (run 019), above the aim of about 35 ps; the run records give the
-paths. Other figures on this page are arithmetic on the planned sizes and the
+paths in the first floorplan (run 019), and meets it with 15.9 ps to spare
+once the reference array moved 10 um east (run 024). After routing, setup
+misses at SS in the functional mode by 71.9 ps and is met elsewhere, and the
+clock tree's insertion delay is over its 380 ps limit (run 024); the run
+records give the paths. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

@@ -67,8 +67,7 @@ log under ``build/flow/orfs/logs``.
        no signal wire above M7
      - layout check of the final DEF passes
 
-The layout pictures are ``doc/layout_final.png`` (cell density) and
-``doc/congestion_final.png`` (estimated routing demand): the crossbar between
-the two reference columns is full over its whole height. The next change is
-to the floorplan: the router cannot carry the reference array's buses through
-a 60 um crossbar with the banks' pins on both of its sides.
+The estimated routing demand of run 023's final layout filled the crossbar
+between the two reference columns over its whole height (the pictures in
+``doc/`` are now of run 024). The next change was to the floorplan; run 024
+records it.
