@@ -36,14 +36,15 @@ names them. Other rows name their runs.
 | routing, signals on M1 to M7 | no violation, no open, no short | 32 router violations left; LVS (opens, shorts) passes; no signal wire above M7 | run 024 detailed route and ECO; sign-off `--only lvs` |
 | parasitics of every loaded net | all | all | run 024, sign-off `--only parasitics` |
 | slew | <= 320 ps | **1** pin over at SS, 335 ps (a hold buffer) | run 024, sign-off `--only electrical` |
-| equivalence of the final netlist, scan_en 0 | proved | proved (run 023's layout) | sign-off run 023, equiv |
-| crossings | every crossing listed | pass (run 023's layout) | sign-off run 023, crossings |
+| equivalence of the final netlist, scan_en 0 | proved | proved | run 024, sign-off `--only equiv` |
+| crossings | every crossing listed | pass | run 024, sign-off `--only crossings` |
+| power grid (every supply pin on its net, check_power_grid) | pass | pass | run 024, sign-off `--only grid` |
 | first window row after request | <= 7 cycles | 7 | bench run `workload` |
 | lanes x cycles per window | <= 36 | 5 x 7.000 = 35 | bench run `workload` |
 | cells, planned 82,000 | <= 164,000 (limits) | 91,675 after synthesis | run 019 synthesis |
 | utilization (cells after synthesis and scan plus macros, over core) | 59% at RTL freeze | 59.14% in the fixed outline | run 023, layout check of the floorplan |
 | die | 1.4 tall to 1 wide | 290.412 x 406.62 um (118,087 um2) | `flow/config.mk` |
-| SLVT share | <= 35% | 14.38% | run 023, layout check of the final DEF |
+| SLVT share | <= 35% | 9.55% | run 024, layout check of the final DEF (which also finds no signal wire above M7, and fails on `tests/cases/wire_above_m7.tcl`) |
 | scan | 32 chains, each in one clock | 29 on clk, 3 on dec_clk; shift test 32 of 32 | CI placement, `make scan-shift` |
 | four-state reset test (R7) | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x reset-x-netlist` |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | run 010; mutants pass in CI |
