@@ -49,7 +49,8 @@ names them. Other rows name their runs.
 | four-state reset test (R7) | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x reset-x-netlist` |
 | mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | run 010; mutants pass in CI |
 | coverage, lines and branches | >= 90% | 99.62%, 99.45% | run 010; coverage passes in CI |
-| static IR drop | <= 3% per rail | see `signoff/pending` | |
+| static IR drop at SS | <= 3% per rail | **7.65%** on VDD, 7.31% on VSS, at a reference bank | run 024, sign-off `--only ir` |
+| gate-level simulation of every bench run, and power of the workload | pass | pass | run 024, sign-off `--only gatesim,power` |
 | DRC, whole sign-off | SIGNOFF PASS | **not reached**: run 023 stopped in DRC | sign-off run 023 |
 
 Excerpts of the sign-off reports are in `runs/signoff-023/` and
