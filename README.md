@@ -51,6 +51,7 @@ names them. Other rows name their runs.
 | coverage, lines and branches | >= 90% | 99.62%, 99.45% | run 010; coverage passes in CI |
 | static IR drop at SS | <= 3% per rail | **7.65%** on VDD, 7.31% on VSS, at a reference bank | run 024, sign-off `--only ir` |
 | gate-level simulation of every bench run, and power of the workload | pass | pass | run 024, sign-off `--only gatesim,power` |
+| clocks (slews, port skew against the mean), constraints, exceptions | pass | pass | run 024, sign-off `--only clocks,sdc,constrained,exceptions` |
 | DRC, whole sign-off | SIGNOFF PASS | **not reached**: run 023 stopped in DRC | sign-off run 023 |
 
 Excerpts of the sign-off reports are in `runs/signoff-023/` and
