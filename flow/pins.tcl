@@ -91,9 +91,22 @@ namespace eval pins {
   set sibling_x0 [expr {min($::floorplan::ring_x1, $::floorplan::ref_x0 - [::floorplan::um 10])}]
   spread [ports sib_*] north $sibling_x0 $::floorplan::ref_x0 $vertical
 
-  # East: window data across the array's height, with its handshake, and the
-  # other encoder channels below the array beside the scheduler and source output
-  spread [ports enc_win_*] east $::floorplan::ref_y0 $::floorplan::ref_y1 $horizontal
+  # East: window data across the array's height, and the other encoder
+  # channels below the array beside the scheduler and source output
+  # The handshake and beat flags sit in the middle of the data pins: the
+  # encoder's ready drives the enables of the head register's clock gates,
+  # which are spread along the whole array, and from the top end it missed
+  # setup at SS by 72 ps (run 024).
+  set window_data [ports enc_win_data*]
+  set window_flags {}
+  foreach name [ports enc_win_*] {
+    if {$name ni $window_data} {
+      lappend window_flags $name
+    }
+  }
+  set half [expr {[llength $window_data] / 2}]
+  set window [concat [lrange $window_data 0 [expr {$half - 1}]] $window_flags [lrange $window_data $half end]]
+  spread $window east $::floorplan::ref_y0 $::floorplan::ref_y1 $horizontal
   set others {}
   foreach prefix {enc_req_ enc_done_ enc_hint_ enc_rel_ enc_src_} {
     set others [concat $others [ports ${prefix}*]]
