@@ -63,7 +63,7 @@ for {set index 0} {$index <= $segments} {incr index} {
     set y $tap_y
   }
   set name [expr {$index == $segments ? "clk_tap" : "clk_trunk_$index"}]
-  set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_L \
+  set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name $name]
   lappend ::cts_trunk_cells [get_full_name $cell]
@@ -93,10 +93,13 @@ set_dont_touch [get_nets $::cts_trunk_nets]
 # Clock gates
 # A gate in front of a whole output buffer entry (1,536 registers) needs five
 # levels of tree behind it, which set the insertion delay. Each gate with more
-# than 192 registers is copied, one copy for each group of registers by place
+# than 64 registers is copied, one copy for each group of registers by place
 # (halves along the longer side until a group fits), so that the copies sit
 # among their registers and the shared tree reaches far. The copies share the
-# gate's clock, enable and test enable.
+# gate's clock, enable and test enable. With groups of 192 each copy needed two
+# levels behind it, and the gates came 190 ps ahead of their registers, too
+# early for the encoder's ready at the output head (run 024). Gates are SLVT,
+# as are the tree's buffers.
 proc ::cts_halves {sinks limit} {
   if {[llength $sinks] <= $limit} {
     return [list $sinks]
@@ -117,7 +120,9 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 foreach gate $gates {
+  $gate swapMaster $fast_gate
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach pin [$gated getITerms] {
@@ -126,7 +131,7 @@ foreach gate $gates {
       lappend sinks [list $x $y $pin]
     }
   }
-  set groups [::cts_halves $sinks 192]
+  set groups [::cts_halves $sinks 64]
   if {[llength $groups] < 2} {
     continue
   }
@@ -196,7 +201,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_L \
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_SL \
     -location $place -buffer_name clk_memory -net_name clk_memory]
   lappend ::cts_memory_buffers [get_full_name $buffer]
 }
