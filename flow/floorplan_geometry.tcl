@@ -52,6 +52,10 @@ namespace eval floorplan {
   variable pin_channel_max [um 10.03]
   variable clock_corner [um 20]
   variable halo [um 2]
+
+  # Back-to-back macros keep a gap: abutted, their edge obstructions on M1 to
+  # M4 stood 14 nm apart, which the router reported as 13 spacing faults
+  variable back_gap [um 0.2]
   variable mouth [um 5]
 
   # Macros
@@ -125,10 +129,10 @@ namespace eval floorplan {
   #   reference    MY | crossbar channel | R0 | east strip
   # The west channels get what the crossbar and the east strip leave over.
   variable east_strip $east_strip_target
-  set spare [expr {$core_w - 3 * $ring_w - 2 * $ref_w - $crossbar_min - $east_strip}]
+  set spare [expr {$core_w - 3 * $ring_w - $back_gap - 2 * $ref_w - $crossbar_min - $east_strip}]
   if {$spare < 2 * $pin_channel_min} {
     set east_strip [expr {max($east_strip_min, $east_strip - (2 * $pin_channel_min - $spare))}]
-    set spare [expr {$core_w - 3 * $ring_w - 2 * $ref_w - $crossbar_min - $east_strip}]
+    set spare [expr {$core_w - 3 * $ring_w - $back_gap - 2 * $ref_w - $crossbar_min - $east_strip}]
   }
   if {$spare < 2 * $pin_channel_min} {
     error "floorplan: core [expr {$core_w / $dbu}] um wide leaves no pin channels west of the reference array"
@@ -165,7 +169,7 @@ namespace eval floorplan {
   # Source ring, flush with the west and north edges
   variable ring_col_x [list $core_x0]
   lappend ring_col_x [snap_x [expr {$core_x0 + $ring_w + $ring_channel}] up]
-  lappend ring_col_x [snap_x [expr {[lindex $ring_col_x 1] + $ring_w}] up]
+  lappend ring_col_x [snap_x [expr {[lindex $ring_col_x 1] + $ring_w + $back_gap}] up]
   variable ring_col_orient {MY R0 MY}
   variable ring_x1 [expr {[lindex $ring_col_x 2] + $ring_w}]
   set base [snap_y [expr {$core_y1 - 3 * $ring_h}] down $ring_master]
@@ -183,7 +187,7 @@ namespace eval floorplan {
   set x [snap_x [expr {$core_x0 + $clock_corner}] up]
   variable vector_x [list $x]
   lappend vector_x [snap_x [expr {$x + $vector_w + $vector_channel}] up]
-  lappend vector_x [snap_x [expr {[lindex $vector_x 1] + $vector_w}] up]
+  lappend vector_x [snap_x [expr {[lindex $vector_x 1] + $vector_w + $back_gap}] up]
   lappend vector_x [snap_x [expr {[lindex $vector_x 2] + $vector_w + $vector_channel}] up]
   variable vector_orient {MY R0 MY R0}
   variable vector_y0 [snap_y $core_y0 up $vector_master]
