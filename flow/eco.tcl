@@ -60,6 +60,10 @@ if {[worst_slack -min] < $hold_margin} {
   # router then laid longer, and took setup from -16.2 to -101.5 ps (run 024)
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Hold cells are weak: one that drove 14.5 fF reached 335 ps of slew at SS
+  # (run 024), so slews are repaired behind them
+  repair_design -slew_margin 10
   detailed_placement
   check_placement
 
