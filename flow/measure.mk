@@ -1,6 +1,6 @@
 # Layout measurements against the specification's targets, included by the root Makefile
 
-.PHONY: clock-report measure-cases
+.PHONY: clock-report measure-cases ir-estimate
 
 # Insertion delay and skew of a built tree at SS, from a SPEF when given,
 # else from wires estimated on placement
@@ -48,3 +48,12 @@ measure-cases:
 	$(call expect_failure,utilization,FAIL utilization,env CHECK_UTILIZATION_ONLY=1 LAYOUT_DEF=$(BUILD)/2_floorplan.def UTIL_MAX=50 MAX_ROUTING_LAYER=M7 \
 	  openroad -no_init -exit flow/check_layout.tcl)
 	@echo "6 passed, 0 failed"
+
+# Static drop of a saved stage, an estimate beside sign-off's
+IR_STAGE ?= 6_final
+ir-estimate:
+	$(MAKE) def STAGE=$(IR_STAGE)
+	@mkdir -p $(BUILD)/reports
+	LAYOUT_DEF=$(BUILD)/$(IR_STAGE).def \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/ir_estimate.tcl > $(BUILD)/reports/ir_$(IR_STAGE).txt 2>&1
+	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(BUILD)/reports/ir_$(IR_STAGE).txt
