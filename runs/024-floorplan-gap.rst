@@ -63,4 +63,11 @@ enable, or clock the gate later.
 The clock tree is slower than in run 023 (502 to 542 ps against 380): its tap
 follows the geometry, and the tree is still to be rebalanced for the new
 array position. The pictures ``doc/layout_final.png`` and
-``doc/congestion_final.png`` are of this run.
+``doc/congestion_final.png`` were of this run up to commit ``63c4d48``; run 027
+replaced them.
+
+A whole sign-off run of this layout completed later (3,536 s at ``-j 8``,
+``runs/signoff-024/whole.txt``). DRC on 252 windows, the routing check (no
+router violation, open or short on signal nets) and the goals pass, as do all
+groups named above; setup at SS in func, the one slew and the IR drop fail
+with the figures above.
