@@ -135,10 +135,10 @@ picture: def
 	    openroad -no_init -gui flow/picture.tcl > $(LOGS)/picture_$$heat.log 2>&1 || exit 1; \
 	done
 
-# Whole sign-off of the final layout (one run at a time: about 36 GB)
+# Whole sign-off of a final layout, one run at a time (about an hour with -j 8)
 signoff:
 	@test -f $(BUILD)/6_final.def || { echo "$(BUILD)/6_final.def is missing"; exit 1; }
-	signoff run signoff/rse.toml -j 4 --out $(BUILD)/signoff_full
+	signoff run signoff/rse.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff_full
 
 # Constraints and taps of the placed design, in both modes
 early: def

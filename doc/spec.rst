@@ -744,6 +744,15 @@ rail. The macros are taken at 6 mW for each 256x256, 4 mW for each 256x128
 and 3 mW for each 64x256, which is 9 x 6 + 4 x 4 + 12 x 3 = 106 mW for the
 25 macros, and the cells at the power of the testbench's sustained workload.
 
+As built, the core straps are M5 at 0.216 um every 5.4 um, M6 at 0.288 um
+every 10.8 um, M7 at 0.544 um every 21.6 um and M8 at 1.6 um every 10.8 um.
+Over the reference banks the M5 and M7 straps stay at the two macro edges
+(0.312 um and 1.088 um wide), and the M7 edge straps have vias up to the M8
+straps that cross the bank. Without those vias each bank drew its current
+over the M6 straps from outside the array, and the drop at a bank was 48 mV
+(run 024). The rail vias keep three cuts, because wider cut arrays took M3
+tracks that the crossbar needs.
+
 Clock tree
 ----------
 
@@ -757,6 +766,14 @@ LVT at SS, that is about 350 ps against the limit of 380 ps. A tap near the
 east edge would have sent the northwest source-ring registers about 790 um of
 clock wire, 420 to 470 ps. The delay per micron is an estimate until the first
 clock tree run.
+
+As built, the trunk and the tree use SLVT buffers and the clock gates are
+SLVT. A gate with more than 64 registers is copied, one copy for each group
+of up to 64 registers by place, so that each gated branch needs one level of
+buffers behind its gate. With RVT buffers and groups of 192 the insertion
+delay was 502 to 542 ps (run 024), and the gates were clocked about 190 ps
+ahead of their registers, which was too early for the encoder's ready at the
+output head's gates.
 
 SRAM clock pins are connected to the register tree after the tree is built.
 Registers on port paths must arrive within 30 ps of the mean. No more than 35%

@@ -23,3 +23,7 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 022,1208f14,global route,91675,,,,,0.145,,layer capacity by layer and thinned pin-edge strips; 17-19% of the die over capacity
 023,1208f14,detailed route,91675,,-151.7,-23119,,0.143,7055,route kept with open nets; GDS written; clk latency 378-413 ps (tree builder) 442-479 ps (own report with derate)
 024,1208f14,detailed route,91675,,-71.9,-3317,0.0,,32,reference array 10 um east; route connected and LVS-clean; sign-off --only slack: setup misses only at SS func; placed WNS +15.9 ps
+025,1208f14,clock tree,91675,,-107.4,,,,,wider M5 and M6 straps with six-cut rail vias; window handshake pins mid-edge; global route 1498 tracks over; clk latency 492-529 ps; stopped in detailed route
+025b,1208f14,clock tree,91675,,-73.6,,,,,as 025 with SLVT tree and gates and gate copies of 64 registers; clk latency 379-406 ps; 4158 hold buffers; stopped in detailed route
+026,1208f14,detailed route,91675,,-5.3,-12.7,1.9,,50,M6 straps back to 0.288 um and three-cut rail vias; global route 3214 tracks over; sign-off --only: IR 2.25%; 50 router faults (M8 pair spacing and abutted memories)
+027,1208f14,detailed route,91675,,17.8,0.0,6.7,,0,M8 pair 1 um apart and memories 0.2 um apart; whole sign-off: 27 groups pass and DRC fails on M7.W.2 (30); clk 369-411 ps by the clock report

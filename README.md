@@ -9,53 +9,51 @@ from the sibling core decide what it may serve: 16x16 source blocks, up to six
 motion hints a block, and 32x32 reference windows on request, five rows a cycle
 (`LANES` = 5). The target is ASAP7 at 1.41 GHz in one flat level, `rse`.
 
-![final layout, cell density (run 024)](doc/layout_final.png)
+![final layout, cell density (run 027)](doc/layout_final.png)
 
 This is the first full pass of the base revision: the full-size RTL, frozen at
 commit `1208f14`, taken through synthesis, scan, placement, clock tree,
-routing, the ECO stage and GDS in the fixed outline. It is **not signed off**.
-On the latest layout (run 024) the route is connected and LVS-clean, and
-setup misses only at SS, in the functional mode, by 71.9 ps; the clock tree's
-insertion delay is over its limit, and DRC, the routing check and the
-gate-level simulation have not been judged: a whole sign-off run (run 023, on
-the previous floorplan) was stopped in its DRC after an hour, with 54 of 252
-windows done. The layout figures come from run 024: RTL `1208f14`, flow and
-constraints of commit `f84a397` (`make final`, 8 threads); its sign-off
-figures from `signoff run ... --only` groups on that layout, as the table
-names them. Other rows name their runs.
+routing, the ECO stage and GDS in the fixed outline, and judged by whole
+sign-off runs in both modes. It is **not signed off**: the verdict of the
+latest whole run is in the table, and the clock tree's insertion delay is
+still over the specification's 380 ps by the project's own measure. The
+layout figures come from run 027: RTL `1208f14`, flow and constraints of
+commit `0c1ed02` (`make final`, 8 threads). Its sign-off figures come from the
+whole run `signoff run signoff/rse.toml -j 8 -D build=build/flow027 --record`
+unless the table names another run.
 
 ## Targets against results
 
 | target (specification) | limit | result | from |
 |---|---|---|---|
-| core clock, setup after routing | WNS >= 0 at SS, TT, FF | **-71.9 ps** at SS, func (361 ends, 3.3 ns), from `enc_win_ready` to the output head's clock-gate enable; met at TT, FF and in shift | run 024, sign-off `--only slack` |
-| hold after routing | >= 0 | met at SS, TT, FF in both modes | run 024, sign-off `--only slack` |
-| core clock, placed, ideal clocks (trial aim) | about -35 ps | **+15.9 ps**, TNS 0 | run 024, `make place-report` (CI's placement gives the same) |
-| clk insertion delay at SS | <= 380 ps | **502 to 542 ps** (tree builder) | run 024, clock tree log |
-| clk skew at SS | <= 60 ps | 40 ps (tree builder) | run 024, clock tree log |
-| routing, signals on M1 to M7 | no violation, no open, no short | 32 router violations left; LVS (opens, shorts) passes; no signal wire above M7 | run 024 detailed route and ECO; sign-off `--only lvs` |
-| parasitics of every loaded net | all | all | run 024, sign-off `--only parasitics` |
-| slew | <= 320 ps | **1** pin over at SS, 335 ps (a hold buffer) | run 024, sign-off `--only electrical` |
-| equivalence of the final netlist, scan_en 0 | proved | proved | run 024, sign-off `--only equiv` |
-| crossings | every crossing listed | pass | run 024, sign-off `--only crossings` |
-| power grid (every supply pin on its net, check_power_grid) | pass | pass | run 024, sign-off `--only grid` |
-| first window row after request | <= 7 cycles | 7 | bench run `workload` |
-| lanes x cycles per window | <= 36 | 5 x 7.000 = 35 | bench run `workload` |
-| cells, planned 82,000 | <= 164,000 (limits) | 91,675 after synthesis | run 019 synthesis |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF FAIL**: 27 groups pass; DRC fails on 30 markers of M7.W.2 (M7 wider than 640 nm: the grid's M7 straps at the reference banks' edges, 1.088 um) | run 027, whole run (`runs/signoff-027/whole.txt`) |
+| core clock, setup after routing | WNS >= 0 at SS, TT, FF | met: +17.8 ps at SS, +67.1 ps at TT, +87.3 ps at FF in func; shift met | run 027 |
+| hold after routing | >= 0 | met: +19.5 ps at SS, +11.2 ps at TT, +6.7 ps at FF | run 027 |
+| core clock, placed, ideal clocks (trial aim) | about -35 ps | **-49.2 ps** (refill counters; listed in `signoff/pending`) | run 027, `make place-report` (CI's placement gives the same) |
+| clk insertion delay at SS | <= 380 ps | **369.3 to 410.5 ps** (368 to 394 ps by the tree builder) | run 027, `make clock-report CLOCK_STAGE=6_final` with sign-off's SS parasitics |
+| clk skew at SS | <= 60 ps | 41.2 ps | run 027, same report |
+| port registers against the mean clock arrival | <= 30 ps (sign-off's bar 35.5 ps) | 14.2 ps at SS | run 027 |
+| routing, signals on M1 to M7 | no violation, open or short | none; router left 0 violations | run 027 |
+| LVS, parasitics of every loaded net | pass | pass | run 027 |
+| slew, capacitance | <= 320 ps | met: worst 312.1 ps at SS | run 027 |
+| static IR drop at SS | <= 3% per rail | 2.28% on VDD (14.3 mV), 2.14% on VSS, at a reference bank | run 027 |
+| equivalence of the final netlist, scan_en 0 | proved | proved | run 027 |
+| crossings, clocks, constraints, exceptions | pass | pass | run 027 |
+| gate-level simulation of every bench run, workload power | pass | pass, 271.8 mW at SS | run 027 |
+| first window row after request | <= 7 cycles | 7 | bench run `workload` (run 027's bench group) |
+| lanes x cycles per window | <= 36 | 5 x 7.000 = 35 | bench run `workload` (run 027's goals) |
+| cells, planned 82,000 | <= 164,000 (limits) | 91,650 after synthesis | run 027 |
 | utilization (cells after synthesis and scan plus macros, over core) | 59% at RTL freeze | 59.14% in the fixed outline | run 023, layout check of the floorplan |
 | die | 1.4 tall to 1 wide | 290.412 x 406.62 um (118,087 um2) | `flow/config.mk` |
-| SLVT share | <= 35% | 9.55% | run 024, layout check of the final DEF (which also finds no signal wire above M7, and fails on `tests/cases/wire_above_m7.tcl`) |
+| SLVT share | <= 35% | 11.21% | run 027, layout check of the final DEF (which also finds no signal wire above M7, and fails on `tests/cases/wire_above_m7.tcl`) |
 | scan | 32 chains, each in one clock | 29 on clk, 3 on dec_clk; shift test 32 of 32 | CI placement, `make scan-shift` |
 | four-state reset test (R7) | no control output unknown | pass on the RTL and the synthesized netlist | `make reset-x reset-x-netlist` |
-| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | run 010; mutants pass in CI |
-| coverage, lines and branches | >= 90% | 99.62%, 99.45% | run 010; coverage passes in CI |
-| static IR drop at SS | <= 3% per rail | **7.65%** on VDD, 7.31% on VSS, at a reference bank | run 024, sign-off `--only ir` |
-| gate-level simulation of every bench run, and power of the workload | pass | pass | run 024, sign-off `--only gatesim,power` |
-| clocks (slews, port skew against the mean), constraints, exceptions | pass | pass | run 024, sign-off `--only clocks,sdc,constrained,exceptions` |
-| DRC, whole sign-off | SIGNOFF PASS | **not reached**: run 023 stopped in DRC | sign-off run 023 |
+| mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | run 010; mutants pass in CI and in run 027 |
+| coverage, lines and branches | >= 90% | 99.62%, 99.45% | run 010; coverage passes in CI and in run 027 |
 
-Excerpts of the sign-off reports are in `runs/signoff-023/` and
-`runs/signoff-024/`.
+Excerpts of the sign-off reports are in `runs/signoff-023/`,
+`runs/signoff-024/` (whole run 024 too) and `runs/signoff-027/`. The figures
+that sign-off records (`--record`) are in `runs/signoff.csv`.
 
 Open items stand in `signoff/pending`. The records of each deciding run are in
 `runs/` (`runs/runs.csv` is the table).
@@ -80,8 +78,8 @@ and its cut-link case, a check that negative slack of the placed design is
 listed in `signoff/pending`, `signoff run --early` on the placed DEF in both
 modes, and the layout check of the placed design against the floorplan and
 scan targets (`flow/check_layout.tcl`). CI stops at placement, because
-routing takes about 20 minutes and a whole sign-off run about 40 minutes and
-36 GB.
+the rest of the layout takes about 12 minutes with 8 threads and a whole
+sign-off run about an hour with `-j 8`, most of it in DRC (runs 024 and 027).
 
 Other targets: `make final` (clock tree, routing, ECO, fill, final database,
 DEF and GDS), `make signoff` (the whole sign-off run of the final DEF, one at
