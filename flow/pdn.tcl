@@ -47,8 +47,8 @@ set edge_offset 0.5
 set pair_width [expr {2 * 0.312 + 0.072}]
 add_pdn_stripe -grid reference -layer M5 -width 0.312 -spacing 0.072 \
   -pitch [expr {$bank_width - 2 * $edge_offset - $pair_width}] -offset $edge_offset
-set pair_width [expr {2 * 1.088 + 0.128}]
-add_pdn_stripe -grid reference -layer M7 -width 1.088 -spacing 0.128 \
+set pair_width [expr {2 * 0.544 + 0.128}]
+add_pdn_stripe -grid reference -layer M7 -width 0.544 -spacing 0.128 \
   -pitch [expr {$bank_width - 2 * $edge_offset - $pair_width}] -offset $edge_offset
 add_pdn_connect -grid reference -layers {M4 M5}
 add_pdn_connect -grid reference -layers {M5 M6}
