@@ -887,10 +887,13 @@ because of the capture and output registers at the ports and the pipeline
 stages that placement called for; nothing was padded or removed for size.
 Placed timing at SS with ideal clocks misses the clock by 66 ps on port
 paths in the first floorplan (run 019), and meets it with 15.9 ps to spare
-once the reference array moved 10 um east (run 024). After routing, setup
-misses at SS in the functional mode by 71.9 ps and is met elsewhere, and the
-clock tree's insertion delay is over its 380 ps limit (run 024); the run
-records give the paths. Other figures on this page are arithmetic on the planned sizes and the
+once the reference array moved 10 um east (run 024). Whole sign-off runs in
+both modes have completed on routed layouts (runs 024, 027 and 028). Since
+run 027, with the power grid, pin order and clock tree described above,
+setup and hold are met at SS, TT and FF, and static drop is within 3%, and
+run 028 signs off (SIGNOFF PASS). The clock tree's insertion delay is still
+over its 380 ps limit by the project's clock report (360.6 to 399.9 ps in run
+028); the run records give the figures and paths. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

@@ -27,3 +27,4 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 025b,1208f14,clock tree,91675,,-73.6,,,,,as 025 with SLVT tree and gates and gate copies of 64 registers; clk latency 379-406 ps; 4158 hold buffers; stopped in detailed route
 026,1208f14,detailed route,91675,,-5.3,-12.7,1.9,,50,M6 straps back to 0.288 um and three-cut rail vias; global route 3214 tracks over; sign-off --only: IR 2.25%; 50 router faults (M8 pair spacing and abutted memories)
 027,1208f14,detailed route,91675,,17.8,0.0,6.7,,0,M8 pair 1 um apart and memories 0.2 um apart; whole sign-off: 27 groups pass and DRC fails on M7.W.2 (30); clk 369-411 ps by the clock report
+028,1208f14,detailed route,91675,,18.9,0.0,5.5,,0,M7 edge straps at the reference banks back to 0.544 um; whole sign-off: SIGNOFF PASS (28 groups); clk 361-400 ps by the clock report; placed WNS -56.6 ps

@@ -1,4 +1,4 @@
-Runs 025 to 027: power grid, clock tree and the last route faults
+Runs 025 to 028: power grid, clock tree and the last route faults
 =================================================================
 
 Run 024 left three sign-off misses (setup at SS in func, one slew, static IR
@@ -162,3 +162,27 @@ grid.
 Placed timing with ideal clocks is worse than in run 024 (WNS -49.2 ps
 against +15.9 ps, on the refill counters), with the new pin order, grid and
 memory gaps. It is listed as ``rse_placed_wns``; the routed layout meets setup.
+
+Run 028
+-------
+
+Run 028 differs from run 027 only in the M7 edge straps (0.544 um), built
+from commit ``cfcb03a``. The tree builder reads 353 to 391 ps of latency and
+38.5 ps of skew, with 3,584 hold buffers at the tree. The global route
+overflows on 415 tracks, and the detailed route ends with no violation. The
+ECO stage found three slew violations, resized 13 cells, added 6 buffers,
+and routed 22 nets again, with no violation. Placed WNS with ideal clocks is
+-56.6 ps (listed as ``rse_placed_wns``), the SLVT share 10.68%, and the clock
+report 360.6 to 399.9 ps of insertion with 39.4 ps of skew.
+
+Its whole sign-off run (``runs/signoff-028/whole.txt``, 55 minutes at
+``-j 8``, with ``--record``) ends in SIGNOFF PASS, with 28 groups passing.
+DRC has no marker outside the rules that stock blocks break. Setup is met by
+18.9 ps at SS, hold by 5.5 ps at FF, the worst slew is 284.4 ps, static drop
+is 2.39% on VDD and 2.12% on VSS, the port registers lie within 19.9 ps of
+the mean clock arrival, and the workload draws 271.8 mW at SS. Its figures
+stand in ``runs/signoff.csv``.
+
+Not checked here: DRC reads 252 of the die's 1,260 windows (sign-off's
+sample), and the memories are black boxes in the GDS, judged at their LEF
+pins.
