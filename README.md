@@ -86,10 +86,13 @@ sign-off run about an hour with `-j 8`, most of it in DRC (runs 024, 027 and 028
 Other targets: `make final` (clock tree, routing, ECO, fill, final database,
 DEF and GDS), `make signoff` (the whole sign-off run of the final DEF, one at
 a time), `make clock-report CLOCK_STAGE=...` (insertion delay, skew and port
-register arrivals at SS), `make measure-cases` (each measurement on its bad
-input), `make eqcheck-scan` (equivalence of the stitched netlist; gives no
+register arrivals at SS), `make ir-estimate IR_STAGE=...` (static drop with the
+specification's memory powers, an estimate beside sign-off's), `make
+measure-cases` (each measurement on its bad input), `make eqcheck-scan` (equivalence of the stitched netlist; gives no
 answer so far), `make bench`, `make model` (the Murphi models, outside CI),
-`make place-report STAGE=...`, `make picture STAGE=...`.
+`make place-report STAGE=...`, `make picture STAGE=...`. The clock report,
+the drop estimate and the picture write the stage's DEF again first, so they
+should not run while a sign-off run reads that DEF.
 
 ## Layout
 
