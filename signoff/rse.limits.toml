@@ -82,3 +82,11 @@ max = 7
 figure = "window_lane_cycles"
 value = "bench_window_cycles * bench_lanes"
 max = 36
+
+# Outline fixed at RTL freeze: die 290.412 by 406.62 um (1.4 tall to 1 wide),
+# where the base netlist after synthesis and scan fills 59% of the core.
+# The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 118080
+max = 118095
