@@ -28,3 +28,8 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 026,1208f14,detailed route,91675,,-5.3,-12.7,1.9,,50,M6 straps back to 0.288 um and three-cut rail vias; global route 3214 tracks over; sign-off --only: IR 2.25%; 50 router faults (M8 pair spacing and abutted memories)
 027,1208f14,detailed route,91675,,17.8,0.0,6.7,,0,M8 pair 1 um apart and memories 0.2 um apart; whole sign-off: 27 groups pass and DRC fails on M7.W.2 (30); clk 369-411 ps by the clock report
 028,1208f14,detailed route,91675,,18.9,0.0,5.5,,0,M7 edge straps at the reference banks back to 0.544 um; whole sign-off: SIGNOFF PASS (28 groups); clk 361-400 ps by the clock report; placed WNS -56.6 ps
+pw-head,1208f14,placement,119577,,-56.6,-2061,23.9,,,flow of a5f890c on run 028's netlist; worst path from u_ref_fill.slot_loaded
+pw-pins,1208f14,placement,120971,,-75.8,-1022,25.6,,,as pw-head with run 024's pin order
+pw-grid,1208f14,placement,120166,,-4.1,-11,25.8,,,as pw-head with run 024's power grid
+pw-gap,1208f14,placement,118080,,-24.7,-229,23.9,,,as pw-head with abutted back-to-back memories as in run 024
+pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid, pins and memory spacing: run 024's figure
