@@ -1,10 +1,9 @@
-# Equivalence of the synthesized netlist with the RTL, included by the root
-# Makefile after tools.mk
+# Equivalence checks, included by the root Makefile after tools.mk
 # eqcheck refuses a path through a symbolic link and inputs in the folder it
 # runs in: it runs in the real build folder, with copies one folder below.
 
 EQCHECK_THREADS = 4
-EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck
+EQUIV_DIR = $(shell realpath -m $(BUILD))/equiv
 
 # Libraries as synthesis reads them
 EQCHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -18,9 +17,17 @@ EQCHECK_MACRO_LIBS = $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeram_25
   $(EQCHECK_LIB_DIR)/$(macro).lib)
 EQCHECK_LIBS = $(strip $(EQCHECK_CELL_LIBS) $(EQCHECK_MACRO_LIBS))
 
-# $(call EQCHECK_RUN,NETLIST,STAGES_DIR,DIR): the check of NETLIST in DIR;
-# exit 0 passes, any other status (2 is no answer) fails
-define EQCHECK_RUN
+# $(call EQCHECK_JOB_RUN,DIR): the job of DIR; the status goes into DIR/status,
+# and only 0 passes (2 is no answer)
+define EQCHECK_JOB_RUN
+	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; echo $$status > status; grep -h 'Verdict' eqcheck.log; \
+	  echo "eqcheck exit $$status"; test $$status -eq 0
+endef
+
+# Synthesized netlist against the RTL
+# $(call EQUIV_RUN,NETLIST,STAGES_DIR,DIR)
+define EQUIV_RUN
 	rm -rf $(3)
 	mkdir -p $(3)/inputs
 	cp $(1) $(3)/inputs/synth.v
@@ -29,31 +36,33 @@ define EQCHECK_RUN
 	  $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  --findings $(3)/inputs/ref.findings -o $(3)/inputs/ref.v $(rtl_files) \
 	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
-	tclsh tools/eqcheck_job.tcl $(3)/job.yaml inputs/ref.v inputs/synth.v inputs/stages \
+	tclsh tools/eqcheck_job.tcl -hints inputs/stages $(3)/job.yaml inputs/ref.v inputs/synth.v \
 	  $(EQCHECK_THREADS) $(EQCHECK_LIBS)
-	cd $(3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' $(3)/eqcheck.log; \
-	  echo "eqcheck exit $$status"; test $$status -eq 0
+	$(call EQCHECK_JOB_RUN,$(3))
 endef
 
-# Stitched netlist: scan_en is held at 0, and scan_out is taken off the
-# reference and off a copy of the netlist, whose chains drive it.
-EQCHECK_SCAN_BUDGET = 1800
+# Final netlist against the synthesized one
+# Registers pair by name, and scan_en is held at 0, so every scan flop acts as
+# the flop it replaced. Both copies have scan_out as a wire, because only the
+# final netlist drives it from the chains. The scan path itself is left to the
+# shift simulation.
+EQUIV_FINAL_BUDGET = 600
 
-# $(call EQCHECK_SCAN_RUN,NETLIST,STAGES_DIR,DIR): as EQCHECK_RUN
-define EQCHECK_SCAN_RUN
+# $(call EQUIV_SCAN_OUT_WIRE,NETLIST,COPY)
+define EQUIV_SCAN_OUT_WIRE
+	sed -e '1,/;/s/\<scan_out, *//' \
+	  -e 's/^\( *\)output \[31:0\] scan_out;/\1wire [31:0] scan_out;/' $(1) > $(2)
+	@grep -q '^ *wire \[31:0\] scan_out;' $(2) && ! sed -n '1,/;/p' $(2) | grep -q scan_out || \
+	  { echo "scan_out is not a 32-bit port of $(1)"; exit 1; }
+endef
+
+# $(call EQUIV_FINAL_RUN,SYNTH_NETLIST,FINAL_NETLIST,DIR)
+define EQUIV_FINAL_RUN
 	rm -rf $(3)
 	mkdir -p $(3)/inputs
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[31:0\] scan_out;/ wire [31:0] scan_out;/' $(1) > $(3)/inputs/netlist.v
-	@grep -q '^ wire \[31:0\] scan_out;' $(3)/inputs/netlist.v || { echo "scan_out is not a port of $(1)"; exit 1; }
-	cp -r $(2) $(3)/inputs/stages
-	$(GATESYN) ref --top rse --threads $(EQCHECK_THREADS) \
-	  $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
-	  --findings $(3)/inputs/ref.findings -o $(3)/inputs/ref.v $(rtl_files) \
-	  > $(3)/ref.log 2>&1 || { tail -20 $(3)/ref.log; exit 1; }
-	tclsh tools/eqcheck_job.tcl -constant scan_en=0 -budget $(EQCHECK_SCAN_BUDGET) \
-	  $(3)/job.yaml inputs/ref.v inputs/netlist.v inputs/stages $(EQCHECK_THREADS) $(EQCHECK_LIBS)
-	cd $(3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' $(3)/eqcheck.log; \
-	  echo "eqcheck exit $$status"; test $$status -eq 0
+	$(call EQUIV_SCAN_OUT_WIRE,$(1),$(3)/inputs/synth.v)
+	$(call EQUIV_SCAN_OUT_WIRE,$(2),$(3)/inputs/final.v)
+	tclsh tools/eqcheck_job.tcl -paired -constant scan_en=0 -budget $(EQUIV_FINAL_BUDGET) \
+	  $(3)/job.yaml inputs/synth.v inputs/final.v $(EQCHECK_THREADS) $(EQCHECK_LIBS)
+	$(call EQCHECK_JOB_RUN,$(3))
 endef
