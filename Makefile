@@ -18,7 +18,7 @@ include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk
 
-.PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture equiv equiv-final model bench ci clean FORCE
 all: place
 
 # Inputs of each stage
@@ -67,9 +67,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 
 # Equivalence of the last synthesized netlist with the RTL
 # It reads the netlist as it stands and never starts synthesis.
-eqcheck:
+equiv:
 	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing"; exit 1; }
-	$(call EQCHECK_RUN,$(SYNTH_NETLIST),$(BUILD)/synth_stages,$(EQCHECK_DIR))
+	$(call EQUIV_RUN,$(SYNTH_NETLIST),$(BUILD)/synth_stages,$(EQUIV_DIR))
 
 # Floorplan: macros, pins, taps, grid and the scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -109,6 +109,14 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	  echo "final: the final report stopped (see $(BUILD)/orfs/logs/asap7/rse/base/6_report.log); the final database stands"; }
 	$(ORFS) do-gds
 	$(MAKE) def STAGE=6_final
+
+# Equivalence of the final netlist with the synthesized one, scan_en at 0
+# Like equiv, it never starts the flow.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+equiv-final:
+	@test -f $(SYNTH_NETLIST) || { echo "$(SYNTH_NETLIST) is missing"; exit 1; }
+	@test -f $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing"; exit 1; }
+	$(call EQUIV_FINAL_RUN,$(SYNTH_NETLIST),$(FINAL_NETLIST),$(EQUIV_DIR)_final)
 
 # Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
 # These read a stage as it stands and never start the flow.
@@ -169,7 +177,7 @@ ci:
 	signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	$(MAKE) reset-x reset-x-mutant
 	$(MAKE) synth
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) reset-x-netlist
 	$(MAKE) place
 	$(MAKE) scan-enable STAGE=3_place

@@ -5,7 +5,7 @@ include tools/scan.mk
 SCAN_NETLIST = $(BUILD)/$(STAGE).v
 SCAN_CHAINS = $(RESULTS)/scan_chains.txt
 
-.PHONY: scan-netlist scan-shift scan-shift-case scan-enable scan-enable-case eqcheck-scan
+.PHONY: scan-netlist scan-shift scan-shift-case scan-enable scan-enable-case equiv-final-case
 
 # Netlist of the saved stage, without taps
 scan-netlist:
@@ -36,9 +36,21 @@ scan-enable:
 	  { grep 'scan_enable:' $(LOGS)/scan_enable_$(STAGE).log; exit 1; }
 	@grep -E '^(levels|repeaters|loads|worst)' $(BUILD)/reports/scan_enable_$(STAGE).txt
 
-# Equivalence of the stitched netlist with the RTL, scan_en at 0
-eqcheck-scan: scan-netlist
-	$(call EQCHECK_SCAN_RUN,$(SCAN_NETLIST),$(BUILD)/synth_stages,$(EQCHECK_DIR)_scan)
+# The final netlist with D and SI of one scan flop swapped: with scan_en at 0
+# the flop loads from the chain, so equiv-final must find a difference
+EQUIV_CASE_DIR = $(BUILD)/equiv_final_case
+equiv-final-case:
+	@test -f $(FINAL_NETLIST) || { echo "$(FINAL_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(EQUIV_CASE_DIR)
+	sed -f tests/cases/scan_swap_data.sed $(FINAL_NETLIST) > $(EQUIV_CASE_DIR)/final.v
+	@if cmp -s $(FINAL_NETLIST) $(EQUIV_CASE_DIR)/final.v; then \
+	  echo "equiv-final-case: tests/cases/scan_swap_data.sed changes nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(EQUIV_CASE_DIR)/final.v \
+	  EQUIV_DIR=$(EQUIV_DIR)_case; then \
+	  echo "equiv-final-case: the swapped flop passed"; exit 1; fi
+	@test "$$(cat $(EQUIV_DIR)_case_final/status)" = 1 || \
+	  { echo "equiv-final-case: the check gave no difference, only a failure"; exit 1; }
+	@echo "equiv-final-case: the swapped flop failed, as it must"
 
 # The same without the tree: must fail on slew
 scan-enable-case:
