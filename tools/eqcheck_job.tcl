@@ -58,8 +58,10 @@ puts $channel "liberty_files: [quoted $libraries]"
 if {$paired} {
   # The flow copies clock gates to split their fanout (flow/cts_pre.tcl).
   # Read as enables, a copy needs no partner of its own.
+  puts $channel "mode: strict"
   puts $channel "registers: paired"
   puts $channel "clock_gates: as_enables"
+  puts $channel "no_guess: true"
 } else {
   puts $channel "mode: replace"
   puts $channel "golden_x: free"
