@@ -1,8 +1,8 @@
 Run 029: equivalence of the final netlist
 =========================================
 
-The stitched netlist had never been proved equal to the RTL. Its check
-(``make eqcheck-scan``) compared a stitched placement of run 012 with the RTL,
+The stitched netlist had never been proved equal to the RTL. Its check, a
+target now dropped, compared a stitched placement of run 012 with the RTL,
 with scan_en held at 0 and scan_out taken off both sides, and gave no answer
 after 14 min 40 s. That log was not kept, so we ran the same job again on the
 final netlist of run 028 (``6_final.v``, RTL of commit ``1208f14``), this time
@@ -33,8 +33,8 @@ gates, and 253 of the 256 it listed were ``*_copyN`` gates.
 Fix
 ---
 
-The proof is now made in two steps. ``make equiv`` (the former
-``make eqcheck``) proves the synthesized netlist equal to the RTL, as before.
+The proof is now made in two steps. ``make equiv`` (renamed by
+its step) proves the synthesized netlist equal to the RTL, as before.
 ``make equiv-final`` proves the final netlist equal to the synthesized one.
 The layout renames no register, because the scan swap only changes the master,
 so registers are paired by name. scan_en is held at 0, scan_out is a wire in
