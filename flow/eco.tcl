@@ -1,19 +1,18 @@
 # ECO on the routed layout, ahead of the fill cells (PRE_FILLCELL_TCL)
-# Timing from extracted wires; hold repair on what still fails, then
-# the changed nets are routed again and the rest keeps its wires.
+# Hold and slew are repaired on extracted wires at each corner. The changed
+# nets are then routed again, and the rest keep their wires.
+source [file join [file dirname [info script]] corner_timing.tcl]
 set ::eco_report [file join $::env(REPORTS_DIR) 5_3_eco.txt]
-
-proc ::eco_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-}
+set ::eco_spef [file join $::env(RESULTS_DIR) 5_3_eco.spef]
 
 proc ::eco_figures {label} {
-  set line [format "%s wns %.1f tns %.1f whs %.1f ths %.1f" $label \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
-  puts "eco: $line"
+  set lines [::corner_figures $label]
   set out [open $::eco_report a]
-  puts $out $line
+  puts $out [join $lines \n]
   close $out
+  foreach line $lines {
+    puts "eco: $line"
+  }
 }
 
 # Footprint and place of each instance, to find what the repair adds, moves or
@@ -45,50 +44,52 @@ if {![design_is_routed]} {
   return
 }
 
-::eco_extract
+::extract_corners $::env(RCX_RULES) $::eco_spef
 ::eco_figures before
 
 set hold_margin 0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
+set before [::eco_masters]
 
-if {[worst_slack -min] < $hold_margin} {
-  set before [::eco_masters]
+# Repair on the extracted figures, which the incremental route leaves in place.
+# Without the SPEF read, run 028 timed the layout with no wires at all, and
+# its hold repair then ran on estimates and found nothing.
+# Hold only: setup repair here resized and buffered on wires that the router
+# then laid longer, and took setup from -16.2 to -101.5 ps (run 024).
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
 
-  # Hold only: setup repair here resized and buffered on wires that the
-  # router then laid longer, and took setup from -16.2 to -101.5 ps (run 024)
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold cells are weak: one that drove 14.5 fF reached 335 ps of slew at SS
+# (run 024), so slews are repaired behind them
+repair_design -slew_margin 10
+detailed_placement
+check_placement
 
-  # Hold cells are weak: one that drove 14.5 fF reached 335 ps of slew at SS
-  # (run 024), so slews are repaired behind them
-  repair_design -slew_margin 10
-  detailed_placement
-  check_placement
-
-  # Nets of added, resized or moved cells lose their wires and are routed again
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
+# Nets of added, resized or moved cells lose their wires and are routed again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  puts "eco: [dict size $touched] nets to route again"
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
 
-  global_route -end_incremental
+if {[dict size $touched]} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -98,6 +99,6 @@ if {[worst_slack -min] < $hold_margin} {
   }
   detailed_route {*}$route_args
 
-  ::eco_extract
+  ::extract_corners $::env(RCX_RULES) $::eco_spef
   ::eco_figures after
 }
