@@ -17,6 +17,7 @@ include tools/eqcheck.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk
+include flow/timing.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
@@ -31,8 +32,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl flow/place_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl flow/route_post.tcl
-ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl
-FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON) flow/final_report.tcl
+ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl flow/corner_timing.tcl
+FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON) flow/final_report.tcl flow/final_timing.tcl flow/corner_timing.tcl
 
 # $(call stamp,FILES,COMMAND): the hash of the names and contents of FILES and
 # of the stage's command line, into the target only if it differs
@@ -105,7 +106,8 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 	@# The final report extracts parasitics, which a route with shorts stops;
 	@# the final database and DEF are written ahead of that, and sign-off
 	@# extracts and judges on its own
-	$(ORFS) PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_report.tcl do-finish || { test -f $(RESULTS)/6_final.odb && \
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_report.tcl \
+	  POST_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/final_timing.tcl do-finish || { test -f $(RESULTS)/6_final.odb && \
 	  echo "final: the final report stopped (see $(BUILD)/orfs/logs/asap7/rse/base/6_report.log); the final database stands"; }
 	$(ORFS) do-gds
 	$(MAKE) def STAGE=6_final
