@@ -35,7 +35,8 @@ routed-timing:
 	@rm -f $(TIMING_REPORT).part
 	@cat $(TIMING_REPORT)
 
-# Bad inputs: an unrouted stage, and a SPEF that lacks one net's wires
+# Bad inputs: an unrouted stage, and a SPEF that lacks one net's wires. The
+# second case removes the final stage's report, as any failed run does.
 .PHONY: routed-timing-cases
 routed-timing-cases:
 	@test -f $(BUILD)/6_final.spef || { echo "$(BUILD)/6_final.spef is missing: run make routed-timing STAGE=6_final first"; exit 1; }
@@ -43,5 +44,5 @@ routed-timing-cases:
 	awk '/^\*D_NET \*1 /{skip=1} skip&&/^\*END/{skip=0; next} !skip' $(BUILD)/6_final.spef > $(CASES)/one_net_bare.spef
 	$(call expect_failure,routed_unrouted,extraction failed,$(MAKE) routed-timing STAGE=3_place TIMING_CORNERS=SS)
 	$(call expect_failure,routed_bare_net,1 connected drivers have no parasitics,$(MAKE) routed-timing STAGE=6_final TIMING_CORNERS=SS SPEF=$(CASES)/one_net_bare.spef)
-	@test ! -f $(BUILD)/reports/routed_timing_3_place.txt || { echo "routed_unrouted: a report was left"; exit 1; }
+	@for stage in 3_place 6_final; do test ! -f $(BUILD)/reports/routed_timing_$$stage.txt || { echo "$$stage: a report was left"; exit 1; }; done
 	@echo "2 passed, 0 failed"
