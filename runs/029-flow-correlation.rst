@@ -5,10 +5,10 @@ Run 028 signs off, but the flow's own figures after routing did not agree
 with sign-off's, nor with themselves. Its ECO stage printed WNS +39.7 ps and
 WHS -30.0 ps before the repair, and -4.3 ps and +5.7 ps after it, where
 sign-off read +18.9 ps of setup at SS and +5.5 ps of hold at FF. Run 027 had
-gone the same way (+25.8 to -6.5 ps after 7 nets were routed again). Its hold
-repair found no miss. Nothing was rebuilt for this record. We read run 028's
-databases and sign-off's reports and parasitics in place, and every new run
-went into a build folder of its own at 4 threads.
+gone the same way (+25.8 to -6.5 ps after 7 nets were routed again), and in
+run 028 the hold repair found no miss. Nothing was rebuilt for this record.
+We read run 028's databases and sign-off's reports and parasitics in place,
+and every new run went into a build folder of its own at 4 threads or fewer.
 
 Cause
 -----
@@ -17,7 +17,7 @@ The router's ``extract_parasitics`` keeps its result for ``write_spef``, and
 the timer sees it only once the SPEF is read back. The ECO stage extracted and
 never read, so its first figures were those of a layout with no wires at all.
 A probe session on run 028's final database (flow constraints, both corners)
-gives exactly the ECO stage's first line:
+gives the ECO stage's first WNS and WHS to the digit:
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +207,52 @@ miss at all. ``make final`` on the first copy wrote these lines to
    final SS wns 17.59 tns 0.00 whs 19.53 ths 0.00
    final FF wns 137.87 tns 0.00 whs 5.75 ths 0.00
 
+Sign-off's slack group on that layout (``signoff run signoff/rse.toml
+--only slack -j 2 -D build=build/eco028``, 24 minutes) passes with 36 of 36
+items, and ``make routed-timing STAGE=6_final`` on it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, sign-off
+     - setup, flow
+     - hold, sign-off
+     - hold, flow
+   * - func SS
+     - +19.38
+     - +15.31
+     - +19.22
+     - +19.53
+   * - func FF
+     - +140.93
+     - +137.87
+     - +5.46
+     - +5.87
+   * - func TT
+     - +108.67
+     - +106.06
+     - +11.11
+     - +10.96
+   * - shift SS
+     - +2204.91
+     - +2209.17
+     - +19.22
+     - +19.53
+   * - shift FF
+     - +2575.74
+     - +2580.77
+     - +5.46
+     - +5.87
+   * - shift TT
+     - +2449.25
+     - +2456.46
+     - +11.11
+     - +10.96
+
+The padding did not move the worst hold endpoint at FF
+(``u_ref_fill.beat_queue[300]``, 5.46 ps at sign-off on both layouts).
+
 Checks of the target
 --------------------
 
@@ -222,8 +268,5 @@ Open points
   extraction. It errs on the safe side for setup, but hold at FF reads up to
   0.4 ps high, so an ECO at a 0 ps margin can leave that much for sign-off to
   find. A margin of 1 ps would cover it.
-- Sign-off's report of the layout the new ECO stage made (the ``eco028``
-  copy) is listed below if its run finished in time, and is otherwise not
-  compared.
 - Only run 028 was measured. The ECO change was not run through a whole
   revision from the clock tree onward.
