@@ -207,6 +207,12 @@ miss at all. ``make final`` on the first copy wrote these lines to
    final SS wns 17.59 tns 0.00 whs 19.53 ths 0.00
    final FF wns 137.87 tns 0.00 whs 5.75 ths 0.00
 
+The final stage times the constraints that the flow wrote after the clock
+tree, in which the port budgets keep the reference register of that stage
+(``u_win_out.g_entry[6].entry_beat[876]``). Its setup at SS therefore differs
+by 2.3 ps from that of the routed timing target, which reads the modes'
+constraints afresh. The target is the figure to set against sign-off's.
+
 Sign-off's slack group on that layout (``signoff run signoff/rse.toml
 --only slack -j 2 -D build=build/eco028``, 24 minutes) passes with 36 of 36
 items, and ``make routed-timing STAGE=6_final`` on it gives:
