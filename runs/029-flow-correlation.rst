@@ -209,9 +209,11 @@ miss at all. ``make final`` on the first copy wrote these lines to
 
 The final stage times the constraints that the flow wrote after the clock
 tree, in which the port budgets keep the reference register of that stage
-(``u_win_out.g_entry[6].entry_beat[876]``). Its setup at SS therefore differs
-by 2.3 ps from that of the routed timing target, which reads the modes'
-constraints afresh. The target is the figure to set against sign-off's.
+(``u_win_out.g_entry[6].entry_beat[876]``). Its setup at SS differs by 2.3 ps
+from that of the routed timing target, which reads the modes' constraints
+afresh. The routed timing script given the written constraints reads the same
+17.59 ps, with SS alone or with both corners, so the constraints account for
+the whole difference. The target is the figure to set against sign-off's.
 
 Sign-off's slack group on that layout (``signoff run signoff/rse.toml
 --only slack -j 2 -D build=build/eco028``, 24 minutes) passes with 36 of 36
