@@ -1,9 +1,13 @@
 # Saved layout as a Verilog netlist, without the cells that have no function
 read_db $::env(LAYOUT_ODB)
+
+# Taps, fill and decaps of every threshold flavour
 set physical {}
-foreach master_name {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} {
-  if {[[ord::get_db] findMaster $master_name] ne "NULL"} {
-    lappend physical $master_name
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical $::env(LAYOUT_NETLIST)
