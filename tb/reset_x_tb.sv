@@ -110,6 +110,10 @@ module tb;
   bit traffic = 0;
   string run_case;
 
+  // In a netlist with its scan chains, scan_out carries the last register of
+  // each chain, which the function leaves without reset
+  bit stitched = $test$plusargs("stitched");
+
   // Failures past the first few are only counted
   task automatic fail(input string message);
     failures++;
@@ -157,7 +161,8 @@ module tb;
     expect_known("enc_src_valid", enc_src_valid, 1);
     expect_known("enc_hint_valid", enc_hint_valid, 1);
     expect_known("enc_rel_ready", enc_rel_ready, 1);
-    expect_zero("scan_out", scan_out, 32);
+    if (!stitched)
+      expect_zero("scan_out", scan_out, 32);
     if (in_reset) begin
       expect_zero("fs_req_valid in reset", fs_req_valid, 1);
       expect_zero("fs_tready in reset", fs_tready, 1);

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Four-state reset test in the simulator, one run for each reset case
-# tests/reset_x.sh [--netlist FILE | --mutant] [both] [core] [dec]
+# tests/reset_x.sh [--netlist FILE | --stitched FILE | --mutant] [both] [core] [dec]
 #
 # --netlist runs a synthesized netlist (copied, never changed) on the kit's
-# cell models instead of the RTL. --mutant runs the RTL with the change in
-# tests/cases/reset_x_mutant.sed and passes only if every case fails.
+# cell models instead of the RTL, and --stitched a netlist with its scan
+# chains, whose scan_out is then not checked. --mutant runs the RTL with the
+# change in tests/cases/reset_x_mutant.sed and passes only if every case fails.
 set -eu
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -12,10 +13,18 @@ out=build/xprop_dev
 seed=1
 
 netlist=
+stitched=0
+flags=
 mutant=0
 case "${1:-}" in
   --netlist)
     netlist=${2:?"--netlist needs a file"}
+    shift 2
+    ;;
+  --stitched)
+    netlist=${2:?"--stitched needs a file"}
+    stitched=1
+    flags=+stitched
     shift 2
     ;;
   --mutant)
@@ -25,7 +34,9 @@ case "${1:-}" in
 esac
 cases=${*:-both core dec}
 
-if [ -n "$netlist" ]; then
+if [ "$stitched" = 1 ]; then
+  run=stitched
+elif [ -n "$netlist" ]; then
   run=netlist
 elif [ "$mutant" = 1 ]; then
   run=mutant
@@ -80,7 +91,8 @@ for name in $cases; do
   log=$dir/$name.log
   start=$(date +%s.%N)
   status=0
-  tools/simulate.sh "$list" tb "$seed" "+case=$name" > "$log" 2>&1 || status=$?
+  # shellcheck disable=SC2086
+  tools/simulate.sh "$list" tb "$seed" "+case=$name" $flags > "$log" 2>&1 || status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   checks=$(sed -n 's/^reset_x: \([0-9]* checks, [0-9]* failed\)$/\1/p' "$log")
