@@ -17,6 +17,7 @@ include tools/eqcheck.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk
+include tests/signoff.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
@@ -112,12 +113,17 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
 
 # Layouts as DEF, for OpenROAD and sign-off, and timing at SS of a saved stage
 # These read a stage as it stands and never start the flow.
+# A DEF newer than its database is kept, so that no check or sign-off run
+# reading it sees it rewritten.
 STAGE ?= 3_place
 def:
 	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(LOGS)
-	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$(STAGE).def \
-	  $(call LAYOUT_SCRIPT,flow/write_def.tcl,$(LOGS)/def_$(STAGE).log)
+	@if [ $(BUILD)/$(STAGE).def -nt $(RESULTS)/$(STAGE).odb ]; then echo "$(BUILD)/$(STAGE).def is up to date"; else \
+	  echo "writing $(BUILD)/$(STAGE).def"; \
+	  LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DEF=$(BUILD)/$(STAGE).def.new \
+	    $(call LAYOUT_SCRIPT,flow/write_def.tcl,$(LOGS)/def_$(STAGE).log) && \
+	  mv -f $(BUILD)/$(STAGE).def.new $(BUILD)/$(STAGE).def; fi
 
 place-report:
 	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
@@ -135,22 +141,30 @@ picture: def
 	    openroad -no_init -gui flow/picture.tcl > $(LOGS)/picture_$$heat.log 2>&1 || exit 1; \
 	done
 
-# Whole sign-off of a final layout, one run at a time (about an hour with -j 8)
+# Sign-off from a clean checkout, one whole sign-off run at a time (about an
+# hour with -j 8): each revision of REVISIONS is built and judged by its own
+# signoff-NAME steps (tests/signoff.mk), all steps run, and one summary line
+# a verdict follows. Any failure fails the target.
+REVISIONS = base
 signoff:
-	@test -f $(BUILD)/6_final.def || { echo "$(BUILD)/6_final.def is missing"; exit 1; }
-	signoff run signoff/rse.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff_full
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	-$(MAKE) $(addprefix signoff-,$(REVISIONS))
+	@$(MAKE) --no-print-directory signoff-summary
 
 # Constraints and taps of the placed design, in both modes
 early: def
 	signoff run signoff/rse.toml --early $(BUILD)/$(STAGE).def --out $(BUILD)/signoff_early
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed or routed design
+CHECK_STAGE ?= 3_place
 check-layout:
 	$(MAKE) def STAGE=2_floorplan
-	$(MAKE) def STAGE=3_place
-	LAYOUT_DEF=$(BUILD)/3_place.def UTIL_DEF=$(BUILD)/2_floorplan.def MAX_ROUTING_LAYER=M7 \
-	  openroad -no_init -exit flow/check_layout.tcl > $(LOGS)/check_layout.log 2>&1 || { grep FAIL $(LOGS)/check_layout.log; exit 1; }
-	@grep -c 'check_layout: ok' $(LOGS)/check_layout.log
+	$(MAKE) def STAGE=$(CHECK_STAGE)
+	LAYOUT_DEF=$(BUILD)/$(CHECK_STAGE).def UTIL_DEF=$(BUILD)/2_floorplan.def MAX_ROUTING_LAYER=M7 \
+	  openroad -no_init -exit flow/check_layout.tcl > $(LOGS)/check_layout_$(CHECK_STAGE).log 2>&1 || \
+	  { grep FAIL $(LOGS)/check_layout_$(CHECK_STAGE).log; exit 1; }
+	@grep 'check_layout: ok' $(LOGS)/check_layout_$(CHECK_STAGE).log
 
 model:
 	$(MAKE) -C model
@@ -163,21 +177,15 @@ bench:
 slack-gate: place-report
 	tests/slack_gate.sh $(BUILD)/reports/timing_$(STAGE).txt
 
-# Continuous integration: the flow goes as far as placement, the stage that
-# the layout has reached so far
+# Continuous integration: the function checks and the four-state tests beside
+# the layout at full size through the clock tree, routing, the ECO stage and the
+# final stage; then the router's faults, sign-off's layout groups and its
+# early run on the final DEF, slack at SS and FF, the scan and layout checks
+# and equivalence of the final netlist. The jobs and their order are in
+# tests/signoff.mk; -k lets every job finish and report before CI fails.
+CI_PARALLEL ?= 6
 ci:
-	signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	$(MAKE) reset-x reset-x-mutant
-	$(MAKE) synth
-	$(MAKE) eqcheck
-	$(MAKE) reset-x-netlist
-	$(MAKE) place
-	$(MAKE) scan-enable STAGE=3_place
-	$(MAKE) scan-shift STAGE=3_place
-	$(MAKE) scan-shift-case STAGE=3_place
-	$(MAKE) slack-gate STAGE=3_place
-	$(MAKE) early STAGE=3_place
-	$(MAKE) check-layout
+	$(MAKE) -k -j $(CI_PARALLEL) ci-jobs
 
 clean:
 	rm -rf $(BUILD)

@@ -7,12 +7,17 @@ SCAN_CHAINS = $(RESULTS)/scan_chains.txt
 
 .PHONY: scan-netlist scan-shift scan-shift-case scan-enable scan-enable-case eqcheck-scan
 
-# Netlist of the saved stage, without taps
+# Netlist of the saved stage, without taps, fill and decaps
+# One newer than its database is kept, so that jobs reading it side by side
+# never see it rewritten.
 scan-netlist:
 	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@mkdir -p $(LOGS)
-	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_NETLIST=$(SCAN_NETLIST) \
-	  $(call LAYOUT_SCRIPT,flow/write_netlist.tcl,$(LOGS)/netlist_$(STAGE).log)
+	@if [ $(SCAN_NETLIST) -nt $(RESULTS)/$(STAGE).odb ]; then echo "$(SCAN_NETLIST) is up to date"; else \
+	  echo "writing $(SCAN_NETLIST)"; \
+	  LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_NETLIST=$(SCAN_NETLIST).new \
+	    $(call LAYOUT_SCRIPT,flow/write_netlist.tcl,$(LOGS)/netlist_$(STAGE).log) && \
+	  mv -f $(SCAN_NETLIST).new $(SCAN_NETLIST); fi
 
 # Shift through every chain
 scan-shift: scan-netlist
