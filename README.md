@@ -82,6 +82,10 @@ modes, and the layout check of the placed design against the floorplan and
 scan targets (`flow/check_layout.tcl`). CI stops at placement, because
 the rest of the layout takes about 12 minutes with 8 threads and a whole
 sign-off run about an hour with `-j 8`, most of it in DRC (runs 024, 027 and 028).
+From a fresh clone on this shared machine, `make ci` took 27 min 50 s of wall
+time (commit `890af33`), with the final DEF ready after 8 minutes and sign-off's
+routing check of it as the longest job. The routed timing report and the two
+equivalence checks were not yet in that commit, so they are not counted.
 
 Other targets: `make final` (clock tree, routing, ECO, fill, final database,
 DEF and GDS), `make signoff` (the whole sign-off run of the final DEF, one at
