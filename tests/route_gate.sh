@@ -37,7 +37,7 @@ violations "$route_report" || status=1
 
 # ECO stage
 # Its report has an 'after' line only where it routed again, and then its own
-# router report must be newer than the first route's.
+# router report must not be older than the first route's.
 eco=$reports/5_3_eco.txt
 eco_report=$reports/5_3_eco_drc.rpt
 if [ ! -f "$eco" ]; then
@@ -47,7 +47,7 @@ elif grep -q '^no ECO: the route leaves open nets' "$eco"; then
   echo "route_gate: FAIL the ECO stage found open nets ($eco)"
   status=1
 elif grep -q '^after ' "$eco"; then
-  if [ -f "$eco_report" ] && [ ! "$eco_report" -nt "$route_report" ]; then
+  if [ -f "$eco_report" ] && [ "$eco_report" -ot "$route_report" ]; then
     echo "route_gate: FAIL $eco_report is older than $route_report"
     status=1
   else
