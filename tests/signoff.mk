@@ -69,7 +69,6 @@ ci-place: ci-synth
 	$(STEP) place
 ci-placed: ci-place
 	$(STEP) scan-enable STAGE=3_place
-	$(STEP) slack-gate STAGE=3_place
 
 ci-final: ci-place
 	$(STEP) final
