@@ -17,6 +17,7 @@ include tools/eqcheck.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk
+include flow/final.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
@@ -27,7 +28,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SYNTH_INPUTS = $(RTL_FILE_LIST) $(rtl_files) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 FLOW_COMMON = flow/config.mk flow/set_rc.tcl tools/tools.mk $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS = $(addprefix flow/,floorplan.tcl floorplan_geometry.tcl pins.tcl pdn.tcl post_floorplan.tcl scan_swap.tcl scan_rules.tcl port_regions.tcl)
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(REVISION_FLOORPLAN_INPUTS)
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl flow/place_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl flow/route_post.tcl

@@ -1,0 +1,44 @@
+# Final revision's layout, included by the root Makefile
+# make final BUILD=build/final REVISION=final lays the final netlist
+# ($(BUILD)/synth.v) out in the base's floorplan: outline, rows, tracks, pins,
+# memories, blockages and the power grid come from the base's floorplan DEF,
+# and every later stage runs as for the base.
+
+.PHONY: frozen-compare frozen-compare-case
+
+REVISION ?= base
+BASE_BUILD ?= build/flow
+MACRO_MASTERS = fakeram7_256x256,fakeram7_64x256,fakeram_256x128
+
+ifeq ($(REVISION),final)
+BASE_FLOORPLAN_DEF := $(BUILD)/base_floorplan.def
+REVISION_FLOORPLAN_INPUTS = $(BASE_FLOORPLAN_DEF) flow/base_floorplan_def.py \
+  $(addprefix flow/,final_supplies.tcl final_tracks.tcl final_macros.tcl final_pdn.tcl)
+ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= \
+  PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
+  MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
+  MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/final_macros.tcl \
+  PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl
+
+# The base's floorplan, as its own build has it
+$(BASE_BUILD)/2_floorplan.def: FORCE
+	$(MAKE) floorplan def STAGE=2_floorplan BUILD=$(BASE_BUILD) REVISION=base
+
+$(BASE_FLOORPLAN_DEF): $(BASE_BUILD)/2_floorplan.def flow/base_floorplan_def.py
+	@mkdir -p $(BUILD)
+	python3 flow/base_floorplan_def.py $< $(MACRO_MASTERS) $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endif
+
+# Outline, pins, memories and power grid of a final layout against the base's
+FROZEN_DEF ?= $(BUILD)/6_final.def
+frozen-compare:
+	python3 tests/compare_frozen.py $(BASE_BUILD)/6_final.def $(FROZEN_DEF) $(MACRO_MASTERS)
+
+# Bad input: one memory moved by one site must fail the comparison
+frozen-compare-case:
+	@mkdir -p $(BUILD)/cases
+	python3 tests/cases/move_macro.py $(FROZEN_DEF) $(BUILD)/cases/macro_moved.def
+	@if python3 tests/compare_frozen.py $(BASE_BUILD)/6_final.def $(BUILD)/cases/macro_moved.def $(MACRO_MASTERS) \
+	    > $(BUILD)/cases/macro_moved.log 2>&1; then echo "macro_moved: passed, a failure was expected"; exit 1; fi
+	@grep -F 'FAIL memory' $(BUILD)/cases/macro_moved.log
