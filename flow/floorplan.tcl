@@ -1,47 +1,38 @@
 # Macro placement hook (MACRO_PLACEMENT_TCL); needs MACRO_ROWS_HALO_X/Y equal to the halo below (2 um)
 source [file join [file dirname [info script]] floorplan_geometry.tcl]
 
-# Macros are found by master and told apart by the indices of their
-# hierarchical names, taken in order from the bracketed numbers:
-#   source ring   fakeram7_256x256  the last index, ring position 0 to 8
-#                                   (u_src_ring.g_ring[m].u_ring.u_macro)
-#   reference     fakeram7_64x256   the numbers after "row" and "col", else the last two
-#                                   indices as row bank and column bank, else one index k
-#                                   as row bank k % 6 and column bank k / 6
-#                                   (u_win_sched.g_row_bank[r].g_col_bank[c].u_bank.u_macro)
-#   vector store  fakeram_256x128   the last two indices as block-row half and macro of
-#                                   the pair, else one index k as half k / 2 and macro k % 2
-#                                   (u_mv_store.g_store[k].u_store.u_macro)
 namespace eval floorplan {
-  proc indices {inst} {
-    set name [string map {\\ {}} [$inst getName]]
-    set numbers {}
-    foreach {match number} [regexp -all -inline {\[(\d+)\]} $name] {
-      lappend numbers $number
-    }
-    return $numbers
-  }
-
-  proc named_index {inst word} {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp -nocase "${word}\[a-z_\]*\\\[(\\d+)\\\]" $name match number]} {
-      return $number
-    }
-    return ""
-  }
-
-  proc macros_of {master_name count} {
+  # Macros by hierarchical name
+  # Each memory named in places (name to x, y and orientation) is placed there.
+  # A netlist whose memories differ from these names in count or spelling stops
+  # the floorplan here, rather than have a memory placed in the wrong slot.
+  proc place_named {master_name places} {
     variable block
-    set found {}
+    set found [dict create]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq $master_name} {
-        lappend found $inst
+        dict set found [string map {\\ {}} [$inst getName]] $inst
       }
     }
-    if {[llength $found] != $count} {
-      error "floorplan: [llength $found] instances of $master_name, expected $count"
+    set missing {}
+    foreach name [dict keys $places] {
+      if {![dict exists $found $name]} {
+        lappend missing $name
+      }
     }
-    return $found
+    set unknown {}
+    foreach name [dict keys $found] {
+      if {![dict exists $places $name]} {
+        lappend unknown $name
+      }
+    }
+    if {[llength $missing] > 0 || [llength $unknown] > 0} {
+      error "floorplan: [dict size $found] instances of $master_name, expected [dict size $places];\
+        missing: [join $missing {, }]; not expected: [join $unknown {, }]"
+    }
+    dict for {name place} $places {
+      place [dict get $found $name] {*}$place
+    }
   }
 
   proc place {inst x y orient} {
@@ -57,42 +48,33 @@ namespace eval floorplan {
     odb::dbBox_create $inst $halo $halo $halo $halo
   }
 
-  # Source ring: column m / 3 from the west, row m % 3 from the north
-  foreach inst [macros_of $ring_master 9] {
-    set position [lindex [indices $inst] end]
-    set column [expr {$position / 3}]
-    set row [expr {$position % 3}]
-    place $inst [lindex $ring_col_x $column] [lindex $ring_rows_y $row] [lindex $ring_col_orient $column]
+  # Source ring: macro m in column m / 3 from the west, row m % 3 from the north
+  set places [dict create]
+  for {set m 0} {$m < 9} {incr m} {
+    set column [expr {$m / 3}]
+    dict set places "u_src_ring.g_ring\[$m\].u_ring.u_macro" [list [lindex $ring_col_x $column] \
+      [lindex $ring_rows_y [expr {$m % 3}]] [lindex $ring_col_orient $column]]
   }
+  place_named $ring_master $places
 
   # Reference array: row bank 0 at the top of each column
-  foreach inst [macros_of $ref_master 12] {
-    set numbers [indices $inst]
-    set row_bank [named_index $inst row]
-    set column_bank [named_index $inst col]
-    if {$row_bank eq "" || $column_bank eq ""} {
-      if {[llength $numbers] >= 2} {
-        lassign [lrange $numbers end-1 end] row_bank column_bank
-      } else {
-        set row_bank [expr {[lindex $numbers end] % 6}]
-        set column_bank [expr {[lindex $numbers end] / 6}]
-      }
+  set places [dict create]
+  for {set row_bank 0} {$row_bank < 6} {incr row_bank} {
+    for {set column_bank 0} {$column_bank < 2} {incr column_bank} {
+      dict set places "u_win_sched.g_row_bank\[$row_bank\].g_col_bank\[$column_bank\].u_bank.u_macro" \
+        [list [lindex $ref_col_x $column_bank] [lindex $ref_rows_y $row_bank] [lindex $ref_col_orient $column_bank]]
     }
-    place $inst [lindex $ref_col_x $column_bank] [lindex $ref_rows_y $row_bank] [lindex $ref_col_orient $column_bank]
   }
+  place_named $ref_master $places
 
-  # Vector store: one pair per block-row half, facing its channel
-  foreach inst [macros_of $vector_master 4] {
-    set numbers [indices $inst]
-    if {[llength $numbers] >= 2} {
-      lassign [lrange $numbers end-1 end] half member
-    } else {
-      set half [expr {[lindex $numbers end] / 2}]
-      set member [expr {[lindex $numbers end] % 2}]
-    }
-    set slot [expr {2 * $half + $member}]
-    place $inst [lindex $vector_x $slot] $vector_y0 [lindex $vector_orient $slot]
+  # Vector store: macros 0 and 1 hold one block-row half, 2 and 3 the other,
+  # each pair facing its channel
+  set places [dict create]
+  for {set k 0} {$k < 4} {incr k} {
+    dict set places "u_mv_store.g_store\[$k\].u_store.u_macro" \
+      [list [lindex $vector_x $k] $vector_y0 [lindex $vector_orient $k]]
   }
+  place_named $vector_master $places
 
   # Rows beside the macros, and none in channels too narrow for taps. A
   # hard blockage there would cover the end caps that tapcell still puts
