@@ -790,48 +790,160 @@ their test enable on ``scan_en``. The reset synchronizers' flops stay out of
 the chains. Shift paths are timed and repaired in ``shift``. ``scan_out`` is
 tied to 0 in the RTL until scan is inserted.
 
-Estimated size
---------------
+Size by unit
+------------
 
-The figures below are the planned estimate, not a synthesis result.
+The plan estimated the size of each unit before any RTL existed. The measured
+columns count the RTL of commit 1208f14 (RTL freeze, ``LANES`` = 5) in a
+synthesis run that keeps each unit as a module of its own
+(``tools/synth_units.tcl``, whose notes in ``tools/README.rst`` give the
+command). That run is made for these counts only. Apart from the kept module
+borders it is the synthesis of the layout, with the same libraries,
+constraints and register policy, and the delivered netlist stays flat. Flops
+are the DFF and SDF cells. Cells include flops, clock gates and buffers and
+leave out the 25 memories. The synthesis buffers and kept registers that the
+plan counted apart are inside each unit's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 12 12 18 18
 
    * - unit
-     - flops
-     - cells
-   * - window lanes, crossbar and aligners (6 lanes)
+     - planned flops
+     - planned cells
+     - flops at 1208f14
+     - cells at 1208f14
+   * - window lanes, crossbar and aligners (6 lanes planned, 5 built)
      - 4,600
      - 22,000
-   * - output buffer, 12 beats of 1,536 bits
+     - 4,300
+     - 24,623
+   * - output buffer (12 beats of 1,536 bits planned, 13 of 1,285 built)
      - 18,400
      - 27,000
+     - 18,603
+     - 31,324
    * - reference refill, scheduler, tokens
      - 2,000
      - 6,000
+     - 3,422
+     - 13,131
    * - source ring and intake
      - 2,000
      - 6,000
+     - 3,358
+     - 9,712
    * - crossing FIFOs and synchronizers
      - 1,500
      - 3,000
+     - 2,310
+     - 8,250
    * - vector store, hint unit, configuration
      - 2,000
      - 9,000
+     - 1,427
+     - 6,772
    * - synthesis buffers and kept registers
      - 
      - 8,000
+     - 
+     - 
    * - total
      - 30,500
      - 81,000
+     - 33,420
+     - 93,812
 
-Cells are counted at the first synthesis, and ``LANES`` is then set within 2
-to 6 to come nearest to the planned 82,000. If six lanes still fall short,
-the planned size is corrected and nothing is padded. The sign-off command
-fits about 110,000 synthesized cells in one level on this machine, which
-leaves room for the final drop.
+By module the same run gives the following. The top level holds the seven
+reset synchronizers and a few buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - module
+     - copies
+     - cells
+     - flops
+     - clock gates
+   * - ``win_lane``
+     - 5
+     - 24,623
+     - 4,300
+     - 10
+   * - ``win_out``
+     - 1
+     - 31,324
+     - 18,603
+     - 14
+   * - ``ref_fill``
+     - 1
+     - 9,484
+     - 2,457
+     - 0
+   * - ``win_sched``
+     - 1
+     - 3,237
+     - 871
+     - 0
+   * - ``token_throttle``
+     - 1
+     - 410
+     - 94
+     - 0
+   * - ``src_ring``
+     - 1
+     - 8,899
+     - 3,145
+     - 9
+   * - ``dec_ingress``
+     - 1
+     - 813
+     - 213
+     - 0
+   * - ``cdc_fifo``
+     - 2
+     - 8,181
+     - 2,296
+     - 0
+   * - ``rse`` (top level)
+     - 1
+     - 69
+     - 14
+     - 0
+   * - ``mv_store``
+     - 1
+     - 1,316
+     - 153
+     - 0
+   * - ``hint_unit``
+     - 1
+     - 4,300
+     - 983
+     - 0
+   * - ``cfg_regs``
+     - 1
+     - 1,156
+     - 291
+     - 0
+
+The flat synthesis of the same RTL, which run 028 laid out, has 91,650 cells
+and 33,300 flops, so the kept borders cost 2.4% of cells. Counted by register
+name in that flat netlist, every unit has the flops given above except
+``cfg_regs`` (219 flat) and ``win_sched`` (823 flat).
+
+At the first synthesis ``LANES`` was set within 2 to 6 to come nearest to the
+planned 82,000 cells, and five lanes gave 81,464. The port and pipeline
+registers that placement called for then brought the base to its present
+size, about 12% over the plan. Nothing was padded or removed to approach the
+estimate. The sign-off command fits about 110,000 synthesized cells in one
+level on this machine, which leaves room for the final drop.
+
+The final drop's logic goes into the hint unit and the configuration. Its
+size is checked by the same run on the drop's RTL, against these rows. Note
+that 8% of the base's 93,812 cells is about 7,500 cells, while the base hint
+unit has 4,300 and the configuration 1,156, so the drop's count shows whether
+the 8% of the requirements is met as a share of the block.
 
 Final RTL drop
 --------------
