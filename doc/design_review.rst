@@ -116,8 +116,15 @@ First reading
      - serious
      - The trunk runs on M6 and M7 to a tap at or southwest of the core
        centre, with an H-tree from there. The longest path is about 700 um,
-       about 350 ps.
-     - clock tree run with the project's insertion and skew script at SS
+       about 350 ps. As built, the tap is at (125.2, 203.3), 20 um west of
+       the centre, behind four SLVT trunk buffers over 320 um, and each SRAM
+       clock pin has its own buffer ahead of the tree, so that the builder
+       balances the memories with the registers.
+     - clock tree run with the project's insertion and skew script at SS. In
+       run 028 the registers arrive at 360.6 to 399.9 ps (skew 39.4 ps) and
+       the SRAM clock pins at 334.6 to 411.9 ps. The latest registers are
+       now refill and scheduler registers, not the northwest ones, but the
+       380 ps limit is still missed by 19.9 ps and stays open.
    * - R10
      - Every one of the 3,072 SRAM read bits reaches all six lanes, so about
        3,400 vertical wires cross any cut of the crossbar channel. A 35 um

@@ -775,7 +775,51 @@ delay was 502 to 542 ps (run 024), and the gates were clocked about 190 ps
 ahead of their registers, which was too early for the encoder's ready at the
 output head's gates.
 
-SRAM clock pins are connected to the register tree after the tree is built.
+The SRAM clock pins are loads of the register tree. Before the tree is built,
+each of the 25 pins is taken off ``clk`` and given a buffer of its own
+(``BUFx6f``, SLVT) at the free point nearest the pin (``flow/cts_pre.tcl``).
+The tree builder then sees these buffers as 25 more sinks among the registers
+and balances them with the registers. We do it this way because the builder
+would otherwise treat the memories apart from the registers, and a pin joined
+to the tree only after it is built is not balanced at all. Its arrival would
+then depend on whichever leaf it joined. Every memory input needs 50 ps of
+hold after the memory's clock edge (in the memories' views), so a memory
+clocked late against the registers that drive it costs hold buffers.
+
+The memory clock pins of run 028 arrive as follows, by the project's clock
+report (``make clock-report CLOCK_STAGE=6_final`` with sign-off's SS
+parasitics). Arrivals are late, at SS, with the constraints' derates. The
+30,823 register clock pins arrive at 360.6 to 399.9 ps, with a mean of
+375.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - clock arrival
+     - against the register mean
+   * - source ring
+     - 9
+     - 334.6 to 411.9 ps
+     - -40.9 to +36.4 ps
+   * - reference window
+     - 12
+     - 387.9 to 403.8 ps
+     - +12.4 to +28.3 ps
+   * - vector store
+     - 4
+     - 385.6 to 389.1 ps
+     - +10.1 to +13.6 ps
+
+The spread lies in the source ring. Its west column (macros 0 to 2) is clocked
+34 to 41 ps ahead of the mean and its east column (macros 6 to 8) 17 to 36 ps
+after it. The skew limit of 60 ps is set for the registers, and counted with
+the memories the spread is 77.3 ps. The latest memory pin, at 411.9 ps, is
+also past the insertion limit of 380 ps, which the registers already miss.
+Timing is judged with these arrivals as built, and run 028 meets setup and hold
+at every corner (sign-off, setup +18.9 ps at SS and hold +5.5 ps at FF).
+
 Registers on port paths must arrive within 30 ps of the mean. No more than 35%
 of instances may be SLVT, clock buffers included.
 
