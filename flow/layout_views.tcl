@@ -3,7 +3,7 @@ namespace eval layout_views {
   variable platform $::env(FLOW_HOME)/platforms/asap7
   variable macros {fakeram7_256x256 fakeram7_64x256 fakeram_256x128}
 
-  proc read_layout {def} {
+  proc read_lefs {} {
     variable platform
     variable macros
     read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,23 +13,31 @@ namespace eval layout_views {
     foreach macro $macros {
       read_lef $platform/lef/$macro.lef
     }
+  }
+
+  proc read_layout {def} {
+    read_lefs
     read_def $def
   }
 
-  # SS views; the memories have a typical view only
-  proc read_slow_liberty {} {
+  # Cell views at one corner (SS, TT or FF); the memories have a typical view only
+  proc read_corner_liberty {corner} {
     variable platform
     variable macros
     set lib_dir $platform/lib/NLDM
     foreach vt {LVT RVT SLVT} {
-      foreach group [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                          AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
-                          SEQ_${vt}_SS_nldm_220123.lib] {
+      foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                          AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${corner}_nldm_220123.lib] {
         read_liberty $lib_dir/asap7sc7p5t_$group
       }
     }
     foreach macro $macros {
       read_liberty $lib_dir/$macro.lib
     }
+  }
+
+  proc read_slow_liberty {} {
+    read_corner_liberty SS
   }
 }
