@@ -17,6 +17,7 @@ include tools/eqcheck.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk
+include flow/views.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture eqcheck model bench ci clean FORCE
 all: place
