@@ -1,0 +1,432 @@
+Row-synchronization engine: integration notes
+=============================================
+
+The engine ``rse`` is handed to chip integration as one hard block of
+290.412 by 406.62 um, placed beside its encoder core with the east edge facing
+the core. It routes signals on M1 to M7 only, and its supply pins are
+horizontal M8 straps across the whole core. The parent may route over it on M9
+and nowhere else. What the block does at its ports is given in
+*Row-synchronization engine: interface*, and how it is built in
+*Row-synchronization engine: specification*. This page gives what the parent
+needs to place, clock, power and time it.
+
+Every figure here comes from run 028, the signed-off base layout, unless
+another run is named. The views were built with ``make views`` from a copy of
+run 028's routed database and read back with ``make views-check``, as
+described under Views below. The figures will change with the next layout,
+so each table names its source.
+
+Pins
+----
+
+Pins are placed on the die edge, on the layers below. Positions
+are pin centres along the edge, in um from the southwest corner (y for the
+west and east edges, x for the north and south edges). Buses alternate between
+their two layers bit by bit. The full list, with each pin's layer and centre,
+is ``rse_pins.txt`` among the views.
+
+.. list-table:: Pin map of run 028 (``rse_pins.txt``)
+   :header-rows: 1
+   :widths: 9 44 12 20 15
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - ``mv_data``, ``mv_ready``, ``mv_valid``
+     - 130
+     - M4, M6
+     - 88.3 to 123.8
+   * - west
+     - ``dec_clk``
+     - 1
+     - M6
+     - 123.9
+   * - west
+     - ``luma_tdata``, ``luma_tlast``, ``luma_tready``, ``luma_tuser``,
+       ``luma_tvalid``
+     - 92
+     - M4, M6
+     - 124.0 to 149.1
+   * - north
+     - ``sib_pic``, ``sib_ready``, ``sib_rows``, ``sib_valid``
+     - 22
+     - M5, M7
+     - 112.5 to 131.3
+   * - north
+     - ``fs_req_*`` (request out)
+     - 41
+     - M5, M7
+     - 132.2 to 160.8
+   * - north
+     - ``fs_tdata``, ``fs_tid``, ``fs_tlast``, ``fs_tready``, ``fs_tuser``,
+       ``fs_tvalid`` (refill in)
+     - 136
+     - M5, M7
+     - 161.5 to 258.0
+   * - east
+     - ``enc_src_*``
+     - 131
+     - M4, M6
+     - 4.3 to 46.9
+   * - east
+     - ``enc_rel_*``
+     - 22
+     - M4, M6
+     - 47.2 to 54.1
+   * - east
+     - ``enc_hint_*``
+     - 51
+     - M4, M6
+     - 54.4 to 70.7
+   * - east
+     - ``enc_done_*``, ``enc_req_*``
+     - 28
+     - M4, M6
+     - 71.1 to 79.9
+   * - east
+     - ``enc_win_data`` (1,280 bits), with ``enc_win_valid``, ``enc_win_ready``,
+       ``enc_win_last``, ``enc_win_rows`` and ``enc_win_error`` in its middle
+     - 1,287
+     - M4, M6
+     - 82.2 to 366.3 (handshake at 223.6 to 224.9)
+   * - south
+     - ``clk``
+     - 1
+     - M7
+     - 5.0
+   * - south
+     - ``rst_n``, ``dec_rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - M5, M7
+     - 23.1 to 29.1
+   * - south
+     - ``scan_in`` (M5) and ``scan_out`` (M7), interleaved
+     - 64
+     - M5, M7
+     - 34.0 to 284.4
+
+Each port has a register within a few microns of its pin (the
+specification, Ports and budgets), so the block's part of every port path is
+short and fixed. Valid and ready outputs pass one gate after their register,
+which holds them low in reset.
+
+Clock
+-----
+
+``clk`` enters on the south edge 5.0 um from the southwest corner, where the
+encoder core's clock spine is expected. Inside, a trunk on M7 and M6 with
+double width and spacing runs to a tap 20 um west of the core centre, and a
+balanced tree serves the 30,823 ``clk`` registers and the 25 memories from
+there. ``dec_clk`` enters on the west edge between the two decoder streams and
+drives a small tree of its own.
+
+The port budgets of the specification count from the mean clock arrival at our
+registers, so the encoder core should see its own clock edge at the same time
+as our mean. That is the insertion delay to balance against. By the project's
+clock report with sign-off's parasitics (``make clock-report
+CLOCK_STAGE=6_final`` on run 028):
+
+.. list-table:: ``clk`` insertion delay at SS, run 028 (clock report)
+   :header-rows: 1
+
+   * - sinks
+     - earliest
+     - mean
+     - latest
+   * - 30,823 registers
+     - 360.6 ps
+     - 375.5 ps
+     - 399.9 ps
+   * - 25 memories
+     - 334.6 ps
+     - 
+     - 411.9 ps
+
+These are late arrivals with the constraints' 5% derate. The specification's
+limit is 380 ps, and the latest register is 19.9 ps over it, which is still
+open. Skew over the registers is 39.4 ps against 60 ps. ``dec_clk`` reaches
+its 2,477 registers at 103.5 to 107.0 ps.
+
+The Liberty models carry the tree as clock tree path tables on the clock pin.
+At the smallest input slew they give the following. The tables carry no
+derate (a model written with every derate set to 1 has the same tables),
+which is why the latest path at SS, 379.0 ps, sits about 5% under the clock
+report's 399.9 ps. Only ``minimum_period`` includes the constraints' derates,
+and without them it reads 649.9 ps at SS.
+
+.. list-table:: ``clk`` tree in the Liberty models of run 028 (rise, smallest input slew)
+   :header-rows: 1
+
+   * - corner
+     - min_clock_tree_path
+     - max_clock_tree_path
+     - minimum_period
+   * - SS
+     - 295.6 ps
+     - 379.0 ps
+     - 689.8 ps
+   * - TT
+     - 245.1 ps
+     - 303.6 ps
+     - 602.2 ps
+   * - FF
+     - 218.1 ps
+     - 263.7 ps
+     - 571.3 ps
+
+A parent flow that balances its own tree against the model will therefore aim
+at these values and apply its own derates on top. We suggest balancing the
+encoder core's registers to our mean arrival, 375.5 ps at SS with the 5%
+derate (about 358 ps without it).
+
+Resets
+------
+
+Both resets are active low and asynchronous to both clocks. Each is
+synchronized on assertion and on release by two plain flops in every domain
+that it reaches, so the parent may drive them from any clock or none. They are
+constrained only by a maximum delay of one period to the synchronizers. The
+interface specification gives their full behaviour and the resume rules for
+the decoder.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - reset
+     - alone, it clears
+     - ports held off
+     - minimum length
+   * - ``dec_rst_n``
+     - the decoder-side input logic, and keeps every accepted beat and record,
+       the FIFOs, the source ring, the vector store and all counts
+     - ``luma_tready``, ``mv_ready``
+     - 16 cycles of the slower running clock: 14.6 ns in functional operation
+       (16 x 909 ps), 64 ns in shift
+   * - ``rst_n``
+     - all core state, both crossing FIFOs and the decoder-side logic
+     - every valid and ready output
+     - the same
+
+A port can still transfer at the first two edges of its clock after its reset
+falls and transfers again from the third edge after it rises. With
+``test_mode`` at 1 the synchronizers are bypassed, so that the tester drives
+the reset directly.
+
+Scan
+----
+
+Scan is for ATE shift only. ``scan_en`` selects shift and enables every clock
+gate through its test enable, and ``test_mode`` bypasses the reset
+synchronizers. In functional operation the parent must tie both to 0. Shift runs both clocks at
+250 MHz (4.0 ns), and the scan ports are budgeted a quarter of that period
+outside the block.
+
+.. list-table:: Scan chains of run 028 (the stitch's chain list)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+     - inverting
+   * - 0 and 1
+     - ``dec_clk``
+     - 824
+     - no
+   * - 2
+     - ``dec_clk``
+     - 825
+     - yes
+   * - 14 of 3 to 31
+     - ``clk``
+     - 1,062
+     - no
+   * - 15 of 3 to 31
+     - ``clk``
+     - 1,063
+     - yes
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
+only an inverted output, so a chain with an odd number of inversions delivers
+the complement of what was shifted in, and the pattern generator must know
+which chains do. The shift simulation of all 32 chains passes on the placed
+netlist in CI (``make scan-shift``). The 14 flops of the seven reset
+synchronizers are left out of the chains.
+
+Power
+-----
+
+The block has one supply, 0.63 V at SS. Its pins are 75 horizontal straps on
+M8, each 1.6 um wide and running the whole core width from x = 2.052 to
+288.36 um: 37 for ``VDD`` with centres at y = 6.76 + 10.8 k um and 38 for
+``VSS`` at y = 4.16 + 10.8 k um, so each ``VDD`` strap sits 1 um above a
+``VSS`` strap. The parent's grid must connect from M9 with V8 vias onto these
+straps, ideally on every strap and at several points along each, because the
+block's own analysis assumed every strap held at the supply along its whole
+length.
+
+The requirements allow a static drop of 3% per rail, and in a hierarchy the
+levels' drops add. The block's own drop, measured by sign-off with its M8 pins
+as ideal sources and the specification's memory powers, is:
+
+.. list-table:: Static drop at SS, run 028 (sign-off)
+   :header-rows: 1
+
+   * - rail
+     - block's own drop
+     - left for the parent's grid within 3% (18.9 mV)
+   * - ``VDD``
+     - 2.39% (15.1 mV)
+     - 0.61% (3.8 mV)
+   * - ``VSS``
+     - 2.12% (13.4 mV)
+     - 0.88% (5.5 mV)
+
+The worst drop lies at a reference bank in the east half. Sign-off's workload
+power at SS is 271.8 mW, about 430 mA at 0.63 V. If the chip's budget for this
+block is divided differently, the parent must hold its own grid to what is left
+after these figures.
+
+Timing at the boundary
+----------------------
+
+The abstract was timed in a top that holds only the block, with both clocks
+ideal at the block's pins and no outside delay (``make views-check``). The
+figures are the block's own part of each port path:
+
+.. list-table:: Abstract timing of run 028's views
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` to output, latest
+     - ``clk`` to output, earliest
+     - input hold after the ``clk`` edge, largest
+     - ``dec_clk`` to output, latest
+   * - SS
+     - 658.3 ps (``enc_win_data``)
+     - 439.5 ps
+     - 266.5 ps (``fs_req_ready``)
+     - 296.5 ps (``luma_tready``)
+   * - TT
+     - 495.0 ps
+     - 337.2 ps
+     - 219.5 ps
+     - 217.4 ps
+   * - FF
+     - 418.2 ps
+     - 281.5 ps
+     - 200.2 ps
+     - 173.5 ps
+
+All of these include the block's clock tree and carry no derate. For example,
+with the encoder core clocked at our mean arrival (about 358 ps at SS without
+derate), the latest window data reaches our pin about 300 ps after the core's
+edge, within the 403.2 ps that the 285 ps budget leaves us, and an input must
+hold only until about 90 ps before the core's edge, which any register in the
+core does. The parent applies its own derates to these arcs, as for any
+cell.
+
+Flat timing of the views' netlist, SPEF and SDC in OpenROAD reads a setup
+slack of 13.4 ps and a hold slack of 19.5 ps at SS in ``func``. With
+sign-off's own SS parasitics in place of the views' SPEF, the same session
+reads 19.0 ps and 19.2 ps, against sign-off's 18.9 ps and 19.2 ps. The
+views' SPEF comes from the flow's extraction with the kit's rules and is about
+5.6 ps more pessimistic on the worst setup path than sign-off's.
+
+Figures on typical-only memory views
+------------------------------------
+
+The three memories have one typical view, which the flow, sign-off and these
+views use at every corner under a 10% derate. The following therefore rest on
+that view and are estimates:
+
+- every arc through a memory in the TT and FF Liberty models, and the memory
+  paths in their ``minimum_period``;
+- hold at FF on every path that starts or ends at a memory (each memory
+  input needs 50 ps after its clock edge in the view), where run 028's worst
+  hold slack over all paths is 5.5 ps;
+- the memory clock pins' arrivals above, whose pin loads come from the same
+  view.
+
+The static drop uses the specification's fixed memory powers (6 mW for each
+256x256, 4 mW for each 256x128, 3 mW for each 64x256), not a view, and is an
+estimate in the same sense. The memories are empty cells in the GDS, so DRC
+and LVS of the parent see only their LEF pins and obstructions.
+
+Views
+-----
+
+``make views BUILD=build/NAME`` writes the views of a routed build from its
+``6_final.odb`` and ``6_final.gds`` into ``build/NAME/views``, which is never
+committed. Each kind of view and each Liberty corner is written in a session
+of its own (``flow/views.tcl``), about two minutes in all with 4 threads.
+``make views-check BUILD=build/NAME`` reads them back.
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``rse.gds``
+     - a copy of the flow's GDS, top cell ``rse``
+   * - ``rse.lef``
+     - abstract: every signal pin, ``VDD`` and ``VSS`` as M8 pins, and
+       M1 to M8 and the threshold layers obstructed over the whole block
+   * - ``rse_SS.lib``, ``rse_TT.lib``, ``rse_FF.lib``
+     - timing models (library ``rse_SS`` and so on, cell ``rse``), ps and fF,
+       from the functional constraints without a driving cell on the clock
+       ports
+   * - ``rse.v``
+     - netlist without taps, fill and other cells that have no signal pin
+   * - ``rse_SS.spef``, ``rse_TT.spef``, ``rse_FF.spef``
+     - parasitics of the routed block; the kit has one set of extraction
+       rules, so the three files are the same extraction
+   * - ``rse_func.sdc``, ``rse_shift.sdc``
+     - the constraints of each mode as read on the routed block, in ps and fF,
+       with port delays against the register that sits at the mean clock
+       arrival (``-reference_pin``)
+   * - ``rse_pins.txt``
+     - each pin's edge, layer and centre
+
+The Liberty models are written with the functional constraints, and their
+clock ports carry no driving cell, because such a cell's delay could otherwise
+enter every arc. For run 028 a model written with the driving cell came out
+the same, so the precaution costs nothing here. The models leave out path
+exceptions with ``-through`` or ``-to`` points. Here those are the bounds
+between the two clocks, which lie inside the block and reach no port.
+
+``make views-check`` reads each view back and fails on any of these:
+
+- the GDS in KLayout must have one top cell named ``rse`` and no top-level
+  shape past the die (``flow/views_gds.py``);
+- the abstract and each corner's model, read in OpenROAD, must link into a top
+  and time (``flow/views_check.tcl``), and the abstract must have ``VDD`` and
+  ``VSS`` pins;
+- the detailed router must find an access point on every pin of the abstract
+  placed in such a top;
+- the netlist with the SS parasitics and each mode's constraints must time,
+  with parasitics on every net that has a load.
+
+On run 028's views every check passes but the first. Its GDS carries the
+placement regions that hold the port registers by their pins as two boxes on
+layer 32/0, which is not a layer of the kit's map, and one of them, along the
+east edge at the southeast corner, reaches 7.68 um below the die. Sign-off's DRC does
+not read that layer. The regions should be left out of the GDS, and until
+then the parent must remove layer 32/0 from the block's GDS before merging;
+a copy without it passes the check.
+
+Each check was seen to fail on a bad input. An abstract written with the
+default obstructions (shapes grown around the block's wiring) left
+``enc_src_data[12]`` without an access point, which is why the views block
+whole layers instead. An abstract without its ``VDD`` pin failed for the
+missing power pin. A copy of the SPEF without one net (``*D_NET *500``)
+failed with one loaded driver without parasitics. The GDS check fails on run
+028's own GDS, as described above, and passes on a copy without layer 32/0.
+The models' own timing was not given a bad input.
+
+Not checked here: routing a parent against the abstract, power analysis of a
+parent grid, and the views of any layout other than run 028.
