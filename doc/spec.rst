@@ -228,7 +228,8 @@ Data flow and units
 SRAMs, clock gates, synchronizers and reset synchronizers are used only
 through the wrappers ``sram_256x256``, ``sram_64x256``, ``sram_256x128``,
 ``clock_gate``, ``sync_cell`` and ``reset_sync``. The package ``rse_pkg``
-holds ``LANES`` (6, accepted 2 to 6) and the record formats.
+holds ``LANES`` (5 since the first synthesis, accepted 2 to 6) and the record
+formats.
 
 To follow one picture through the engine, take a 3840 by 2160 picture. Its
 configuration packet arrives first on the record stream and enters the queue
@@ -362,8 +363,8 @@ Window path and pipeline
 
 A window request gives the top-left pixel (x, y) of a 32 by 32 window. Its
 rows are read ``LANES`` at a time, so lane ``i`` of beat ``k`` reads row
-``y + k x LANES + i``, and the window takes ``ceil(32 / LANES)`` beats, six at
-six lanes.
+``y + k x LANES + i``, and the window takes ``ceil(32 / LANES)`` beats, seven
+at the design's five lanes.
 
 .. list-table::
    :header-rows: 1
