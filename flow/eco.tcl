@@ -59,12 +59,34 @@ set before [::eco_masters]
 # Hold only: setup repair here resized and buffered on wires that the router
 # then laid longer, and took setup from -16.2 to -101.5 ps (run 024).
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Registers and memories keep their masters: a resized register takes its
+# clock leaf with it into the new route, and the tree's balance with it
+set_dont_touch [all_registers -cells]
 
 # Hold cells are weak: one that drove 14.5 fF reached 335 ps of slew at SS
-# (run 024), so slews are repaired behind them
+# (run 024), so slews are repaired behind them. Slew repair may also swap a
+# cell to a faster flavour, which took a memory input 8.7 ps under hold at FF
+# (final revision on the base netlist), so hold is repaired again after it.
+repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin 10
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_dont_touch [all_registers -cells]
+
+# Cells from before the repair hold their places, so that legalizing the new
+# and resized ones moves no clock buffer and takes up no other wire
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [::eco_footprint $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Nets of added, resized or moved cells lose their wires and are routed again
@@ -86,7 +108,8 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+set clock_nets [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
+puts "eco: [dict size $touched] nets to route again, [llength $clock_nets] of them clock nets ([lrange $clock_nets 0 4])"
 global_route -end_incremental
 
 if {[dict size $touched]} {
