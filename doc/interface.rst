@@ -205,7 +205,8 @@ Ports
    * - ``enc_hint_index``
      - out
      - 3
-     - candidate number within the block, from 0
+     - candidate number within the block, from 0 (0 to 5 in the base, 0 to
+       7 in the final drop)
    * - ``enc_hint_range``
      - out
      - 6
@@ -284,9 +285,11 @@ block 1 (right) in bits 115 to 58, with bits 127 to 116 at 0.
    * - 51 to 44
      - ``dist_l0``: first-list reference distance (recorded, not used)
    * - 63 to 52
-     - ``scale_l1``: second-list scale factor (reserved for the final revision)
+     - ``scale_l1``: second-list scale factor, unsigned, 8 fraction bits
+       (used by the final drop, ignored by the base)
    * - 71 to 64
-     - ``dist_l1``: second-list reference distance (reserved)
+     - ``dist_l1``: second-list reference distance, 0 for a picture without
+       a second-list reference (used by the final drop, ignored by the base)
    * - 126 to 72
      - 0
 
@@ -416,8 +419,9 @@ Motion hints
 
 For each block (in raster order, block ``j`` of block row ``b``, with
 ``X = 16j``, ``Y = 16b`` and pair ``q = j / 2``) the hint unit emits up to six
-candidates, one a beat, the last with ``enc_hint_last`` = 1. Block row ``b``
-starts once all its records are stored and its ``R`` is at least 16.
+candidates in the base and up to eight in the final drop, one a beat, the
+last with ``enc_hint_last`` = 1. Block row ``b`` starts once all its records
+are stored and its ``R`` is at least 16.
 
 The candidate list is built from first-list vectors of the block's own block
 row, in this order: the four co-located 8 by 8 blocks (top left, top right,
@@ -441,6 +445,152 @@ so every hinted window lies inside the rows and columns that the window side
 holds for that block and can be served. In a picture without reference each
 block gets one hint, the zero vector with ``R`` = 0 and origin
 ``(clamp(X - 8, 0, W - 32), clamp(Y - 8, 0, H - 32))``.
+
+Second-list candidates (final drop)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final drop appends up to two second-list candidates to the list above, so
+a block gets up to eight hints and ``enc_hint_index`` runs from 0 to 7. The
+first part of the list, the first-list candidates and then the zero vector
+when fewer than six have been emitted, is formed exactly as in the base. The
+second-list candidates follow it. A picture whose configuration has
+``has_ref`` = 0 or ``dist_l1`` = 0 gets no second-list candidates, and its
+hints are the base's.
+
+The sources are the second-list vectors of the four co-located 8 by 8 blocks,
+in the order top left, top right, bottom left, bottom right. The neighbours'
+second-list vectors are not used. A source is skipped when its block has
+``l1_valid`` = 0, and its candidate is skipped when it equals one already
+emitted for the block, the zero vector included. The first two candidates
+that are not skipped are emitted and later sources are ignored, so a block
+has at most 6 + 2 = 8 candidates.
+
+Each component ``v`` of a second-list vector (14 bits, quarter pixels, two's
+complement, -8192 to 8191) becomes a candidate component in four steps:
+
+1. ``n = -v`` in 15 bits (-8191 to 8192), so -8192 becomes +8192;
+2. ``p = n x scale_l1`` in 27 bits, signed;
+3. ``m = (p + 512) >>> 10``, an arithmetic shift, so a half rounds toward
+   plus infinity;
+4. ``mvx = clamp(m, -96, 96)`` and ``mvy = clamp(m, -R, R)``.
+
+Negation comes before the product and the rounding, so a second-list vector
+``v`` gives the same candidate as a first-list vector ``-v`` at the same scale.
+Its window origin follows the formulas above. At ``scale_l1`` = 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``v``
+     - ``n``
+     - ``m``
+     - note
+   * - -8192
+     - 8192
+     - 2048
+     - ``mvx`` = 96, and ``mvy`` = ``R``
+   * - 8191
+     - -8191
+     - -2048
+     - ``mvx`` = -96, and ``mvy`` = ``-R``
+   * - 3
+     - -3
+     - -1
+     - 
+   * - 2
+     - -2
+     - 0
+     - (-512 + 512) >>> 10; a zero candidate equals the zero vector if that
+       was emitted, and is then skipped
+   * - -2
+     - 2
+     - 1
+     - 
+
+The examples below are block ``j`` = 16 of block row ``b`` = 10 in a 3840 by
+2160 picture (``X`` = 256, ``Y`` = 160, ``q`` = 8) with ``R`` = 40,
+``scale_l0`` = 256, ``scale_l1`` = 512 and ``dist_l1`` = 1. Window origins
+are then clamped to ``wx`` from 160 to 352 and ``wy`` from 120 to 184.
+Vectors are given as (x, y) in quarter pixels, and every first-list source
+has ``l0_valid`` = 1.
+
+.. list-table:: Records of the examples
+   :header-rows: 1
+
+   * - source
+     - eight hints
+     - seven hints
+     - six hints
+   * - top left
+     - l0 (16, 8), l1 (-6, -4)
+     - l0 (16, 8), l1 (-6, -4)
+     - l0 (16, 8), l1 (1, 0)
+   * - top right
+     - l0 (20, 8), l1 (10, 0)
+     - l0 (20, 8), ``l1_valid`` = 0
+     - l0 (16, 8), l1 (-6, -4)
+   * - bottom left
+     - l0 (16, 12), ``l1_valid`` = 0
+     - l0 (16, 12), ``l1_valid`` = 0
+     - l0 (16, 8), l1 (10, 0)
+   * - bottom right
+     - l0 (-40, 0), ``l1_valid`` = 0
+     - l0 (-40, 0), ``l1_valid`` = 0
+     - ``l0_valid`` = 0, l1 (40, 40)
+   * - left neighbour
+     - l0 (100, -20)
+     - l0 (100, -20)
+     - l0 (100, -20)
+   * - right neighbour
+     - l0 (0, 0)
+     - l0 (0, 0)
+     - l0 (8, -8)
+
+.. list-table:: Hint beats of the examples (``mvx``, ``mvy``, ``wx``, ``wy``)
+   :header-rows: 1
+
+   * - index
+     - eight hints
+     - seven hints
+     - six hints
+   * - 0
+     - 4, 2, 252, 154
+     - 4, 2, 252, 154
+     - 4, 2, 252, 154
+   * - 1
+     - 5, 2, 253, 154
+     - 5, 2, 253, 154
+     - 25, -5, 273, 147
+   * - 2
+     - 4, 3, 252, 155
+     - 4, 3, 252, 155
+     - 2, -2, 250, 150
+   * - 3
+     - -10, 0, 238, 152
+     - -10, 0, 238, 152
+     - 0, 0, 248, 152 (zero vector)
+   * - 4
+     - 25, -5, 273, 147
+     - 25, -5, 273, 147
+     - 3, 2, 251, 154 (second list)
+   * - 5
+     - 0, 0, 248, 152
+     - 0, 0, 248, 152
+     - -5, 0, 243, 152 (second list, last)
+   * - 6
+     - 3, 2, 251, 154 (second list)
+     - 3, 2, 251, 154 (second list, last)
+     - 
+   * - 7
+     - -5, 0, 243, 152 (second list, last)
+     - 
+     - 
+
+In the six-hint example the top-left second-list vector (1, 0) scales to
+(0, 0), which equals the zero vector at index 3 and is skipped. The top-right
+and bottom-left vectors give the two second-list candidates, so the
+bottom-right one is ignored. Every beat of a block carries the same
+``enc_hint_range``.
 
 Resets
 ------

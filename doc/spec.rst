@@ -201,8 +201,9 @@ Data flow and units
      - writes vector records into the four vector SRAMs, two block rows deep
      - ``clk``
    * - ``hint_unit``
-     - forms up to six candidates a block, scales and clamps them, removes
-       duplicates and gives each a window origin that can be served
+     - forms up to six candidates a block (eight in the final drop), scales
+       and clamps them, removes duplicates and gives each a window origin
+       that can be served
      - ``clk``
    * - ``token_throttle``
      - takes sibling tokens, gives the rows present and the vertical range R
@@ -838,14 +839,98 @@ Final RTL drop
 
 The final drop adds the second-list vector of bi-predicted and
 backward-predicted blocks, negated and scaled by its reference distance, as
-up to two more candidates a block, and uses the second-list scale and
-distance of the configuration, for about 8% more logic. The base already
-carries both lists in every vector record, reserves those fields in the
-configuration packet and gives each hint a 3-bit candidate index, so the drop
-changes no port. Its RTL is a patch in ``eco/`` that make applies to a copy
-of the base RTL. Its layout starts from the base's floorplan database and
-keeps the outline, pins, macro places and power grid. A project script
-compares its pins and macros with the base's.
+up to two more candidates a block, so the encoder gets up to eight hints a
+block. They follow the base's list, which is the first-list candidates and
+then the zero vector while fewer than six have been emitted, and take indices
+up to 7. The interface specification gives the rule in full (Motion hints,
+Second-list candidates): the sources and their order, the negation in 15
+bits, the product with ``scale_l1`` and its rounding, the clamp, the
+duplicate rule and examples of six, seven and eight hints. A picture whose
+configuration has ``dist_l1`` = 0, or which has no reference, gets exactly
+the base's hints.
+
+The drop changes no port. The vector records already carry both lists, the
+configuration packet already holds ``scale_l1`` and ``dist_l1``, and
+``enc_hint_index`` already has 3 bits. Only ``hint_unit`` changes, and
+``rse`` passes it the second-list fields of the applied configuration. The
+RTL is a patch in ``eco/`` that make applies to a copy of the base RTL, so
+the base still builds from its own sources.
+
+Hint unit
+~~~~~~~~~
+
+The scan of a block now goes through eleven entries in place of seven: the
+six first-list sources, the zero vector, and the second-list vectors of the
+four co-located 8 by 8 blocks. A second-list entry is negated in the select
+stage, into 15 bits so that -8192 becomes +8192, and then goes through the
+same three registered product stages as the first list (four partial
+products of three scale bits, two partial sums, the full product). The
+largest product is 8192 x 4095 = 33,546,240, under 2^25, so the 27-bit sum
+holds it with the rounding constant and nothing saturates before the clamp.
+
+We negate before the product and the rounding. A second-list vector ``v``
+then gives exactly the candidate of a first-list vector ``-v``, and halves
+round toward plus infinity on both lists. For example, ``v`` = +2 quarter
+pixels at ``scale_l1`` = 256 gives (-512 + 512) >>> 10 = 0, which equals
+the zero vector when that was emitted and is skipped. Scaling first would
+have given -1.
+
+The candidate count is 4 bits with a cap of 8. With the base's 3-bit count
+the eighth candidate would wrap it to 0, and the duplicate compare would then
+see an empty list. A second count stops the second-list entries after two
+candidates, and the zero vector is still taken only while fewer than six
+candidates stand, as in the base. The index on the port stays 3 bits.
+
+The eleven entries take four more cycles of scan a block, so a block takes at
+most 6 + 16 + 8 + 1 = 31 cycles of the hint unit with the encoder ready,
+against 25 in the base.
+
+Request rate
+~~~~~~~~~~~~
+
+With eight candidates the encoder can request up to eight windows a block in
+place of six. Without contention windows follow one another with no idle
+cycle, ``ceil(32 / LANES)`` = 7 cycles each at five lanes (``window_cycles``
+7.000 in the workload run of run 028), so eight windows take 56 cycles of the
+window path a block, against 42. Even if one core had to encode a whole 3840
+by 2160 picture (32,400 blocks) in one period of 120 Hz, which is more than
+its share of the four cores, it would have 8.33 ms, 11.75 million cycles at
+1.41 GHz, or 362 cycles a block. Eight windows use 15% of that. The hint unit
+(31 cycles a block) and the source blocks (16 beats a block) run beside the
+windows on ports of their own. The window scheduler therefore keeps up with
+more than six times to spare.
+
+What the window path guarantees for each request is unchanged: the first row
+on the port within 7 cycles and no idle cycle between windows without
+contention, and a wait only for rows that the sibling has yet to report and
+for the column ahead. A second-list candidate's window is placed by the same
+rule as any other, inside the rows and columns held for its block, so every
+hinted window can still be served. The output buffer's depth comes from the
+credit loop of one window and does not depend on the windows a block.
+
+Size and utilization of the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is counted as for the base, on the netlist after synthesis and
+scan, over the core of the frozen outline. The layout check takes the core
+area from the floorplan DEF, 286.308 by 402.3 um, which is 115,182 um2. The
+base reads 59.14% there, so its cells after scan take about 18,690 um2. With
+about 8% more cells the drop reads (20,190 + 49,428) / 115,182 = 60.4%, and
+the limit of 64% allows 0.64 x 115,182 - 49,428 = 24,288 um2 of cells, 30%
+more than the base. Any check on the drop takes its limit from this outline.
+The figures in the planned core (109,760 um2), 59.8% and 20,818 um2, no
+longer apply.
+
+Layout of the drop
+~~~~~~~~~~~~~~~~~~
+
+The drop's layout reads the drop's own netlist. From the base's floorplan
+database it takes the die, rows, tracks, pins, fixed macros and the grid's
+special nets, so outline, pinout, macro places and power grid stay as frozen
+while the logic laid out is the drop's. The project's compare script holds
+the drop's pins, macros, straps and vias to the base's. The drop is built on
+the base's clock tree scripts once the base's insertion delay is closed, so
+it inherits that fix and is judged by the same clock report.
 
 Sign-off and own checks
 -----------------------
