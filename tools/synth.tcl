@@ -6,7 +6,12 @@ lassign $argv netlist file_list sdc_file stages_dir reports_dir
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
-set_thread_count 8
+# The netlist does not depend on the thread count
+if {[info exists env(SYNTH_THREADS)]} {
+  set_thread_count $env(SYNTH_THREADS)
+} else {
+  set_thread_count 8
+}
 
 # Standard cells at SS, LVT first
 # The first library sets the units (ps, fF); the fakeram views are in ns and pF.
