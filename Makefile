@@ -183,3 +183,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Final drop
+include eco/final.mk
