@@ -283,3 +283,97 @@ cases in the plan and the interface specification.
        a later revision.
      - G-stage model (the seeded plan map fails it). Still open: a directed
        testbench case at W = 1920 and 1440 across a row turn.
+
+Final drop
+----------
+
+The specification and interface of the final drop were read against the
+requirements and the base RTL's widths before its RTL was written. The
+cases below were then tried on the patched RTL, or stand for the drop's
+layout stage, which is not built yet. The directed hint test is the
+testbench ``tb/hint_unit_tb.sv`` that ``eco/hint_tb.patch`` adds. Its
+mutants are the patches in ``eco/mutants/``, and ``make final-hint-mutants``
+checks that each of them fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - D1
+     - A backward-predicted block with the second-list x at -8192, the
+       14-bit minimum. Negated in 14 bits it stays -8192, so the candidate
+       comes out at -96 where +96 is meant, its window lands 192 pixels off,
+       and a genuine -96 candidate then drops it as a duplicate. The same
+       holds for y.
+     - serious
+     - Fixed. The vector is negated into 15 bits, so -8192 becomes +8192,
+       and the 27-bit product holds 8192 x 4095 without saturation
+       (interface specification, Second-list candidates).
+     - directed hint test, blocks with second-list vectors at -8192 and
+       8191 on both axes. With negation in 14 bits (mutant
+       ``negate_in_14_bits``) those blocks give two hints in place of three.
+   * - D2
+     - The base's floorplan database holds the base netlist. A drop layout
+       that opens it and goes on lays out the base, and equivalence then
+       fails against the patched RTL, or passes against the base RTL without
+       second-list hints. Only pins and macros were to be compared, so a
+       changed grid would pass.
+     - serious
+     - The drop's layout reads the drop's own netlist and restores die,
+       rows, tracks, pins, fixed macros and the grid's special nets from the
+       base, and the compare script covers straps and vias as well as pins
+       and macros (specification, Layout of the drop). The premise was
+       checked: the base netlist against the patched RTL is not equivalent,
+       with the first difference at ``enc_hint_last``. Not built yet.
+     - equivalence of the drop's final netlist with the patched RTL; the
+       compare script and its bad input
+   * - D3
+     - The drop keeps the base's clock trunk and tree. With the base at
+       360.6 to 399.9 ps of insertion delay against 380 ps (run 028), the
+       drop lands near 400 ps too, and the target is missed in both
+       revisions.
+     - serious
+     - The tree is closed in the base first, and the drop is built on the
+       same clock scripts, so it inherits the fix. Still open, with the
+       base's miss.
+     - the clock report on both revisions
+   * - D4
+     - Negating before scaling and scaling before negating round
+       differently. At ``scale_l1`` = 256 a second-list x of +2 gives
+       (-512 + 512) >>> 10 = 0 one way, a duplicate of the zero vector that
+       is skipped, and -1 the other way. A model and the RTL could each
+       pick one.
+     - minor
+     - Fixed in the interface specification, which gives the formula with
+       its widths, negation before the product, the rounding, the order
+       after the base list, the cap of 8 and the zero-vector rule, with
+       worked examples.
+     - directed hint test, the six-hint example and a block with
+       second-list x of +2 and -2. Scaling first (mutant
+       ``scale_then_negate``) fails both.
+   * - D5
+     - The candidate count is 3 bits with a cap of 6. With a cap of 8 the
+       eighth candidate wraps the count to 0 and the list is lost.
+     - minor
+     - Fixed. The count is 4 bits with a cap of 8, and a second count
+       stops the second list at two candidates. The port's index stays
+       3 bits. With a 3-bit count (mutant ``count_in_3_bits``) the block
+       never ends, its beats run past index 7 without a last flag, and the
+       hint unit's assertion on an empty list fails.
+     - directed hint test, the eight-hint example and every block of its
+       random pictures with eight candidates
+   * - D6
+     - The drop's utilization in the specification (59.8%, 20,818 um2 of
+       cells allowed) was worked on the planned core of 109,760 um2, not on
+       the frozen one.
+     - minor
+     - Fixed. On the frozen core of 115,182 um2 the limit of 64% allows
+       24,288 um2 of cells. The drop's netlist estimates 59.35% after scan
+       (specification, Size and utilization of the drop).
+     - synthesis of the drop; the layout check on the drop's floorplan,
+       not run yet

@@ -883,7 +883,17 @@ candidates stand, as in the base. The index on the port stays 3 bits.
 
 The eleven entries take four more cycles of scan a block, so a block takes at
 most 6 + 16 + 8 + 1 = 31 cycles of the hint unit with the encoder ready,
-against 25 in the base.
+against 25 in the base. The directed hint test measures 23 cycles plus one
+for each hint, 31 for a block of eight.
+
+Only the co-located blocks' second-list vectors are used. The neighbours'
+second-list vectors would need two more entries in the scan and are left
+out, as are the bottom-left and bottom-right second-list vectors once two
+candidates stand. The product stages are those of the base, so the hint
+unit's arithmetic stays behind registers. In the synthesis estimate of the
+drop its worst path (``s0_x`` to the partial products) has 2.4 ps of slack,
+where the base's worst hint path (the partial sums to the full product) had
+1.4 ps, and neither is the worst path of its netlist.
 
 Request rate
 ~~~~~~~~~~~~
@@ -920,6 +930,78 @@ the limit of 64% allows 0.64 x 115,182 - 49,428 = 24,288 um2 of cells, 30%
 more than the base. Any check on the drop takes its limit from this outline.
 The figures in the planned core (109,760 um2), 59.8% and 20,818 um2, no
 longer apply.
+
+The drop turned out smaller than the 8% of the plan, and nothing was added
+to approach it. Synthesis of the patched RTL gives the figures below, next
+to those of the base netlist of run 028. The scan swap added 3,460 um2 to the
+base (15,229 um2 of cells after synthesis, 18,689 um2 in the floorplan DEF by
+the layout check), about 0.104 um2 a register. Scaled by the drop's
+registers, the drop's cells after scan come to about 18,930 um2, 59.35% of
+the frozen core. That figure is an estimate until the drop's floorplan is
+built and checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 028)
+     - final drop
+   * - cells after synthesis
+     - 91,675
+     - 93,325 (+1.8%)
+   * - registers
+     - 33,300
+     - 33,575
+   * - registers of the hint unit
+     - 983
+     - 1,218
+   * - cell area after synthesis
+     - 15,229 um2
+     - 15,441 um2
+   * - utilization after scan
+     - 59.14% (layout check)
+     - 59.35% (estimate)
+
+Checks of the drop's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make targets in ``eco/final.mk`` apply the patches in ``eco/`` to a copy
+of the sources under the build folder and work on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it does, and its result on the first patch
+   * - ``final-hint-test``
+     - runs the directed hint test: eight pictures, 2,392 blocks, each
+       compared with a model of the interface specification, seven of them
+       also with fixed vectors (the interface's three examples and the edge
+       cases of D1 and D4). It passes.
+   * - ``final-hint-mutants``
+     - runs the same test on three mutants of the patched hint unit
+       (negation in 14 bits, a 3-bit count, scaling before negation). Each
+       fails it, as it must.
+   * - ``final-synth``
+     - synthesizes the patched RTL with the base's synthesis script:
+       93,325 cells, as in the table above.
+   * - ``final-eqcheck``
+     - proves the drop's netlist equivalent to the patched RTL. It passes.
+       Given the base netlist in place of the drop's, it fails with the
+       first difference at ``enc_hint_last``.
+   * - ``final-bench-base``
+     - runs the base's testbench, with its twelve runs and seeds, on the
+       patched RTL with every picture's ``dist_l1`` at 0. All twelve pass,
+       with ``first_row_cycles`` 7 and ``window_cycles`` 7.000 in the
+       workload run, so the drop keeps the base's behaviour when the second
+       list is off. With ``dist_l1`` left as the testbench sets it, the
+       workload run fails on the extra hints, as it must.
+
+The drop's own testbench and reference model, which exercise the second
+list at the top level, are not part of this patch. The directed hint test
+runs in the four-state simulator only, and not in Verilator. Sign-off has
+not been run on the drop, and its layout is not built.
 
 Layout of the drop
 ~~~~~~~~~~~~~~~~~~
