@@ -999,9 +999,10 @@ of the sources under the build folder and work on that copy.
        workload run fails on the extra hints, as it must.
 
 The drop's own testbench and reference model, which exercise the second
-list at the top level, are not part of this patch. The directed hint test
-runs in the four-state simulator only, and not in Verilator. Sign-off has
-not been run on the drop, and its layout is not built.
+list at the top level, are not part of this patch. The make target runs the
+directed hint test in the four-state simulator, and a build of it in
+Verilator, made by hand, passes as well. Sign-off has not been run on the
+drop, and its layout is not built.
 
 Layout of the drop
 ~~~~~~~~~~~~~~~~~~
