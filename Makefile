@@ -203,3 +203,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Final drop
+include eco/final.mk
