@@ -20,6 +20,7 @@ include flow/measure.mk
 include flow/timing.mk
 include tests/signoff.mk
 include flow/final.mk
+include eco/final.mk
 include flow/views.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture equiv equiv-final model bench ci clean FORCE
@@ -203,6 +204,3 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
-
-# Final drop
-include eco/final.mk

@@ -138,3 +138,23 @@ signoff-summary:
 	@test -s $(SIGNOFF_SUMMARY) || { echo "FAIL  no step gave a verdict"; exit 1; }
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# The final revision from the same checkout, in its own build beside the
+# base's and laid out in the base's floorplan (flow/final.mk). Its steps add
+# the comparison of outline, pins, memories and grid with the base's layout.
+FINAL_BUILD_DIR ?= build/final
+.PHONY: signoff-final signoff-final-steps
+signoff-final:
+	$(MAKE) signoff-final-steps BUILD=$(FINAL_BUILD_DIR) REVISION=final BASE_BUILD=$(BUILD) \
+	  SIGNOFF_SUMMARY=$(abspath $(SIGNOFF_SUMMARY))
+
+signoff-final-steps:
+	@rm -f $(SIGNOFF_LOGS)/final_*.log
+	$(call verdict,final_layout,$(STEP) final)
+	$(call verdict,final_signoff,signoff run signoff/rse_final.toml -j 8 -D build=$(BUILD) -D base=$(BASE_BUILD) \
+	  --out $(BUILD)/signoff_full && grep '^SIGNOFF ' $(SIGNOFF_LOGS)/final_signoff.log | tail -1 | grep -q '^SIGNOFF PASS')
+	$(call verdict,final_frozen,$(STEP) frozen-compare)
+	$(call verdict,final_clock_report,$(STEP) clock-report CLOCK_STAGE=$(FINAL_STAGE) SPEF=$(BUILD)/signoff_full/parasitics/SS.spef)
+	$(call verdict,final_layout_check,$(STEP) check-layout CHECK_STAGE=$(FINAL_STAGE))
+	$(call verdict,final_scan_shift,$(STEP) scan-shift STAGE=$(FINAL_STAGE))
+	$(call verdict,final_reset_x,$(STEP) reset-x-final)
