@@ -28,3 +28,8 @@ run,rtl,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,note
 026,1208f14,detailed route,91675,,-5.3,-12.7,1.9,,50,M6 straps back to 0.288 um and three-cut rail vias; global route 3214 tracks over; sign-off --only: IR 2.25%; 50 router faults (M8 pair spacing and abutted memories)
 027,1208f14,detailed route,91675,,17.8,0.0,6.7,,0,M8 pair 1 um apart and memories 0.2 um apart; whole sign-off: 27 groups pass and DRC fails on M7.W.2 (30); clk 369-411 ps by the clock report
 028,1208f14,detailed route,91675,,18.9,0.0,5.5,,0,M7 edge straps at the reference banks back to 0.544 um; whole sign-off: SIGNOFF PASS (28 groups); clk 361-400 ps by the clock report; placed WNS -56.6 ps
+029a,1208f14,clock tree,91675,,-77.7,,,,0,run 028 placement; gate copies within one 40 um leaf cluster; clock wire at extracted RC; one 375 um BUFx24 trunk span at 0.544 um; routed and extracted: clk 383.7-424.3 ps by the clock report
+029b,1208f14,clock tree,91675,,-79.8,,,,0,as 029a with BUFx24 every 125 um; clk 359.5-397.7 ps by the clock report; 4429 hold buffers at the tree
+029c,1208f14,clock tree,91675,,-80.4,,,,0,as 029b with four INVx13; the builder adds a root buffer behind the inverter tap; clk 363.2-414.7 ps by the clock report
+029d,1208f14,clock tree,91675,,,,,,,as 029 with -max_skew 30; builder latency 377.3-404.0 ps and skew 26.7 ps; stopped in detailed route
+029,1208f14,detailed route,91675,,,,,,0,trunk INVx13 pair and BUFx16f with a BUFx24 tap; 986 gate copies; clk 348.2-390.2 ps skew 42.0 ps on sign-off's SS parasitics; sign-off slack not run
