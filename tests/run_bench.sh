@@ -18,7 +18,10 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 CELLS
 models="tb/models/fakeram7_256x256.v tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+
+# Verilator's DFG pass alone takes over ten minutes on this design, and the
+# runs are hardly slower without it
+verilator --binary --timing -j 2 -fno-dfg -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module rse_tb -Irtl --Mdir "$out/obj" -o rse_tb \
   $files "$out/kit_cells.v" $models tb/rse_model_pkg.sv tb/rse_tb.sv > "$out/build.log" 2>&1 || {
   tail -40 "$out/build.log"
