@@ -66,11 +66,11 @@
       "+test=errors +seed=3",
       "+test=full_height +seed=4",
       "+test=range +seed=5",
-      "+test=distance +seed=6",
+      "+test=row_turn +seed=6",
       "+test=core_reset +seed=7",
       "+test=dec_reset +seed=8",
       "+test=both_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_pending +seed=10",
+      "+test=flush_reset +seed=10",
       "+test=stress +seed=11",
       "+test=release +seed=15"
     ]

@@ -173,6 +173,7 @@ module rse_tb;
     bit measure;
     bit burst;
     bit late_rows;
+    int turn;
   } request_t;
 
   typedef struct {
@@ -226,6 +227,11 @@ module rse_tb;
   int measure_block_row = 0;
   int measure_pair = 0;
   bit require_range_cover = 0;
+  int turn_pairs = 0;
+  bit require_turns = 0;
+  int trail_seq = -1;
+  int trail_rows = 0;
+  int skip_rows = 0;
   bit scenario_done = 0;
   bit trace = 0;
 
@@ -349,6 +355,19 @@ module rse_tb;
   longint fs_idle_since = 0;
   longint fs_requests = 0;
   longint fs_stale_sent = 0;
+  longint fs_flush_cycle = 0;
+  longint fs_flush_take_cycle = 0;
+  longint fs_dropped = 0;
+  longint fs_acks_sent = 0;
+  longint fs_old_acks_sent = 0;
+  longint fs_old_acks_at_reset = 0;
+  int fs_refills_since_flush = 0;
+  int fs_flush_wait_max = 24;
+  bit fs_withdraw = 0;
+  bit fs_keep_on_flush = 0;
+  bit fs_hold_ack = 0;
+  bit fs_hold_data = 0;
+  bit fs_req_block = 0;
 
   // Encoder: source blocks
   int src_seq = 0;
@@ -397,6 +416,11 @@ module rse_tb;
   longint burst_last = -1;
   int burst_windows = 0;
   real window_cycles = 0.0;
+  int turn_seen[int];
+  longint turn_windows = 0;
+  bit trail_cap = 1;
+  bit trail_started = 0;
+  bit trail_reached = 0;
   bit window_ready_override = 0;
   longint last_request_cycle = -10;
   longint fs_beats_after_reset = 0;
@@ -707,6 +731,8 @@ module rse_tb;
     if (sib_started && picture_after(sib_own_pic, target_pic))
       return;
     target_rows = sib_full ? height : min2(height, 16 * front_row + sib_margin);
+    if ((front_seq == trail_seq) && trail_cap)
+      target_rows = min2(target_rows, trail_rows);
     if (cycle - sib_last_offer < sib_interval)
       return;
     if (!sib_started || (sib_own_pic != target_pic)) begin
@@ -743,12 +769,42 @@ module rse_tb;
     return 0;
   endfunction
 
-  // Frame store: in-order responses, tags, flush acknowledge, stale beats
+  // Frame store: in-order responses, tags, flush acknowledge, stale beats.
+  // Taking a flush drops every response still held, the beat on offer
+  // included, and from then on only that flush's acknowledge is offered.
   task automatic frame_store_step();
     refill_t request;
     bit transfer;
+    bit flush_answered;
     int present;
     int tag;
+
+    // data
+    flush_answered = 0;
+    transfer = fs_tvalid && fs_tready;
+    if (transfer) begin
+      if (fs_stale_beat) begin
+        fs_stale_beat = 0;
+      end
+      else begin
+        if (fs_queue[0].epoch != fs_epoch)
+          fs_beats_after_reset++;
+        if (fs_queue[0].flush)
+          fs_acks_sent++;
+        if (trace && fs_queue[0].flush)
+          $display("%0.3f ns: flush acknowledge sent (tag %0d, %s)", $realtime, fs_queue[0].tag,
+                   (fs_queue[0].epoch == fs_epoch) ? "this reset" : "an earlier reset");
+        if (fs_queue[0].flush && (fs_queue[0].epoch != fs_epoch))
+          fs_old_acks_sent++;
+        fs_beat++;
+        if (fs_queue[0].flush || (fs_beat == 2 * fs_queue[0].count)) begin
+          if (fs_queue[0].flush && (fs_queue[0].epoch == fs_epoch))
+            flush_answered = 1;
+          void'(fs_queue.pop_front());
+          fs_beat = 0;
+        end
+      end
+    end
 
     // requests
     if (fs_req_valid && fs_req_ready) begin
@@ -761,18 +817,25 @@ module rse_tb;
       request.epoch = fs_epoch;
       request.ready_cycle = cycle + fs_latency_min + random_below(fs_latency_max - fs_latency_min + 1);
       fs_requests++;
+      if (trace)
+        $display("%0.3f ns: %s request taken, tag %0d column %0d rows %0d to %0d", $realtime,
+                 fs_req_flush ? "flush" : "refill", fs_req_tag, fs_req_col, fs_req_row, fs_req_row + fs_req_count - 1);
       if (fs_checking) begin
         if (fs_expect_flush) begin
-          if (!fs_req_flush || (fs_req_pic != 0) || (fs_req_col != 0) || (fs_req_row != 0) || (fs_req_count != 0))
-            fail($sformatf("first request after reset is not a flush: flush %0b pic %0d col %0d row %0d count %0d",
-                           fs_req_flush, fs_req_pic, fs_req_col, fs_req_row, fs_req_count));
+          if (!fs_req_flush || (fs_req_pic != 0) || (fs_req_col != 0) || (fs_req_row != 0) || (fs_req_count != 0) ||
+              (fs_req_tag != 0))
+            fail($sformatf("first request after reset is not a flush with tag 0: flush %0b pic %0d col %0d row %0d count %0d tag %0d",
+                           fs_req_flush, fs_req_pic, fs_req_col, fs_req_row, fs_req_count, fs_req_tag));
           fs_expect_flush = 0;
           fs_flush_pending = 1;
+          fs_flush_cycle = cycle;
           fs_next_tag = (fs_req_tag + 1) & 15;
         end
         else begin
           if (fs_flush_pending)
-            fail("refill request before the flush acknowledge");
+            fail($sformatf("refill request (tag %0d, column %0d, rows %0d to %0d) taken at cycle %0d, before the acknowledge of the flush taken at cycle %0d; %0d acknowledges of flushes from before the last core reset were sent since that reset",
+                           fs_req_tag, fs_req_col, fs_req_row, fs_req_row + fs_req_count - 1, cycle, fs_flush_cycle,
+                           fs_old_acks_sent - fs_old_acks_at_reset));
           if (fs_req_tag != fs_next_tag)
             fail($sformatf("refill tag %0d, expected %0d", fs_req_tag, fs_next_tag));
           fs_next_tag = (fs_req_tag + 1) & 15;
@@ -793,38 +856,34 @@ module rse_tb;
           end
         end
       end
+      if (fs_req_flush && !fs_keep_on_flush) begin
+        fs_dropped += fs_queue.size();
+        fs_queue.delete();
+        fs_beat = 0;
+        fs_withdraw = 1;
+      end
+      if (!fs_req_flush)
+        fs_refills_since_flush++;
+      else
+        fs_refills_since_flush = 0;
       fs_queue.push_back(request);
     end
-
-    // data
-    transfer = fs_tvalid && fs_tready;
-    if (transfer) begin
-      if (fs_stale_beat) begin
-        fs_stale_beat = 0;
-      end
-      else begin
-        if (fs_queue[0].epoch != fs_epoch)
-          fs_beats_after_reset++;
-        fs_beat++;
-        if (fs_queue[0].flush || (fs_beat == 2 * fs_queue[0].count)) begin
-          if (fs_queue[0].flush && (fs_queue[0].epoch == fs_epoch))
-            fs_flush_pending = 0;
-          void'(fs_queue.pop_front());
-          fs_beat = 0;
-        end
-      end
-    end
+    if (flush_answered)
+      fs_flush_pending = 0;
     if (fs_queue.size() != 0)
       fs_idle_since = cycle;
 
-    fs_req_ready <= models_on && chance(fs_req_ready_rate);
-    if (fs_tvalid && !transfer)
+    // the flush after a core reset waits a little, so that older answers still arrive
+    fs_req_ready <= models_on && !fs_req_block && (!fs_expect_flush || (cycle >= fs_flush_take_cycle)) &&
+                    chance(fs_req_ready_rate);
+    if (fs_tvalid && !transfer && !fs_withdraw)
       return;
+    fs_withdraw = 0;
     if (!models_on) begin
       fs_tvalid <= 0;
       return;
     end
-    if (chance(fs_stale_rate)) begin
+    if (!fs_flush_pending && chance(fs_stale_rate)) begin
       // a beat with a tag that no awaited request has
       tag = (fs_queue.size() != 0) ? fs_queue[0].tag : fs_next_tag;
       tag = (tag + 1 + random_below(14)) & 15;
@@ -837,7 +896,9 @@ module rse_tb;
       fs_tuser <= 0;
       return;
     end
-    if ((fs_queue.size() == 0) || (cycle < fs_queue[0].ready_cycle) || !chance(fs_data_rate)) begin
+    fs_stale_beat = 0;
+    if ((fs_queue.size() == 0) || (cycle < fs_queue[0].ready_cycle) || !chance(fs_data_rate) ||
+        (fs_queue[0].flush && fs_hold_ack) || (!fs_queue[0].flush && fs_hold_data)) begin
       fs_tvalid <= 0;
       fs_tdata <= {random32(), random32(), random32(), random32()};
       fs_tid <= 4'(random32());
@@ -1055,6 +1116,15 @@ module rse_tb;
     enc_hint_ready <= models_on && chance(hint_ready_rate);
   endtask
 
+  // Whether a block's hints come before a given block
+  function automatic bit block_before(input block_hints_t entry, input int seq, input int block_row, input int block);
+    if (entry.seq != seq)
+      return entry.seq < seq;
+    if (entry.block_row != block_row)
+      return entry.block_row < block_row;
+    return entry.block < block;
+  endfunction
+
   // Request for the current pair
   function automatic request_t make_request(input int x, input int y);
     request_t r;
@@ -1068,6 +1138,7 @@ module rse_tb;
     r.measure = 0;
     r.burst = 0;
     r.late_rows = 0;
+    r.turn = 0;
     return r;
   endfunction
 
@@ -1145,6 +1216,35 @@ module rse_tb;
     end
     for (int n = 0; n < directed_per_pair; n++)
       request_queue.push_back(directed_request());
+    if (turn_pairs > 0)
+      queue_turn_requests();
+  endtask
+
+  // Near both ends of a block row: one window across each two adjacent
+  // columns held, and one across the last column and the column ahead
+  task automatic queue_turn_requests();
+    picture_t p;
+    request_t r;
+    int columns;
+    int kind;
+    int y_low;
+    int y_high;
+    p = pics[pair_seq];
+    columns = p.width / 32;
+    kind = 0;
+    if ((pair_index >= columns - turn_pairs) && (pair_row < p.height / 16 - 1))
+      kind = 1;
+    if ((pair_index < turn_pairs) && (pair_row > 0))
+      kind = 2;
+    if (kind == 0)
+      return;
+    y_low = max2(0, 16 * pair_row - BAND_ABOVE);
+    y_high = min2(p.height, 16 * pair_row + 16 + BAND_BELOW) - 32;
+    for (int c = max2(0, pair_index - 3); c <= pair_index + 3; c++) begin
+      r = make_request(32 * c + 1 + random_below(31), y_low + random_below(y_high - y_low + 1));
+      r.turn = kind;
+      request_queue.push_back(r);
+    end
   endtask
 
   // Measured requests go alone, and the pair's own wait until they are done
@@ -1214,6 +1314,10 @@ module rse_tb;
                            expected.last));
           if (expected.last || enc_win_last) begin
             windows_served++;
+            if ((r.turn != 0) && (r.x % 32 != 0)) begin
+              turn_windows++;
+              turn_seen[r.seq] = turn_seen.exists(r.seq) ? (turn_seen[r.seq] | r.turn) : r.turn;
+            end
             if (r.late_rows)
               windows_late++;
             if (r.burst) begin
@@ -1269,12 +1373,37 @@ module rse_tb;
         pair_index++;
       end
       pair_state = (pair_seq > last_seq) ? PAIR_FINISHED : PAIR_HINTS;
+      if ((pair_seq == trail_seq) && (pair_row == skip_rows) && (pair_index == 0)) begin
+        p = pics[pair_seq];
+        present = present_rows(p.ref_pic, p.height);
+        if (present < 16 * skip_rows - BAND_ABOVE)
+          trail_reached = 1;
+        else
+          fail($sformatf("window side entered block row %0d with %0d reference rows present, not fewer than the top of its band",
+                         skip_rows, present));
+        $display("window side at block row %0d of picture %0d with %0d reference rows present at %0.3f ns", skip_rows,
+                 p.pic, present, $realtime);
+        trail_cap = 0;
+      end
     end
 
     if (models_on && synced) begin
       case (pair_state)
         PAIR_HINTS: begin
-          if (hint_queue.size() >= 2) begin
+          // hints of pairs that were passed without them
+          while ((hint_queue.size() != 0) && block_before(hint_queue[0], pair_seq, pair_row, 2 * pair_index))
+            void'(hint_queue.pop_front());
+          // Done tokens need no hints, so the encoder can pass the first block
+          // rows of this picture and lead the reference by a whole band
+          if ((pair_seq == trail_seq) && (pair_row < skip_rows)) begin
+            p = pics[pair_seq];
+            if (!trail_started && (present_rows(p.ref_pic, p.height) >= trail_rows) && (fs_queue.size() == 0) &&
+                (cycle - fs_idle_since > 100))
+              trail_started = 1;
+            if (trail_started)
+              pair_state = PAIR_DONE;
+          end
+          else if (hint_queue.size() >= 2) begin
             first = hint_queue.pop_front();
             second = hint_queue.pop_front();
             if ((first.seq != pair_seq) || (first.block_row != pair_row) || (first.block != 2 * pair_index) ||
@@ -1379,6 +1508,8 @@ module rse_tb;
     fs_flush_pending = 0;
     fs_checking = 1;
     fs_epoch++;
+    fs_old_acks_at_reset = fs_old_acks_sent;
+    fs_flush_take_cycle = cycle + random_below(fs_flush_wait_max + 1);
   endtask
 
   always @(posedge clk) begin
@@ -1491,18 +1622,27 @@ module rse_tb;
         hint_ready_rate = 90;
         require_range_cover = 1;
       end
-      "distance": begin
-        pics.push_back(make_picture(0, 128, 64, 1, 1, 256));
-        pics.push_back(make_picture(1, 128, 64, 1, 2, 512));
-        pics.push_back(make_picture(2, 128, 64, 1, 1, 128));
-        pics.push_back(make_picture(3, 128, 64, 1, 3, 768));
-        pics.push_back(make_picture(4, 128, 64, 1, 1, 200));
+      "row_turn": begin
+        // widths that are not a multiple of 256, each picture with its own
+        // distance, and a narrow picture whose reference trails the window side
+        pics.push_back(make_picture(0, 1920, 32, 1, 1, 256));
+        pics.push_back(make_picture(1, 1920, 32, 1, 2, 512));
+        pics.push_back(make_picture(2, 1440, 32, 1, 1, 128));
+        pics.push_back(make_picture(3, 1440, 32, 1, 3, 768));
+        pics.push_back(make_picture(4, 224, 128, 1, 1, 200));
         hint_ready_rate = 40;
-        directed_per_pair = 1;
+        hint_request_rate = 50;
+        directed_per_pair = 0;
+        turn_pairs = 4;
+        require_turns = 1;
+        trail_seq = 4;
+        trail_rows = 40;
+        skip_rows = 6;
       end
       "core_reset": begin
         add_pictures(20, 128, 64);
         fs_latency_max = 60;
+        fs_flush_wait_max = 150;
       end
       "dec_reset": begin
         add_pictures(10, 128, 64);
@@ -1512,12 +1652,12 @@ module rse_tb;
         add_pictures(6, 64, 32);
       end
       "both_reset": begin
-        add_pictures(60, 64, 32);
+        add_pictures(90, 64, 32);
         directed_per_pair = 1;
       end
-      "reset_pending": begin
-        add_pictures(12, 128, 64);
-        directed_per_pair = 1;
+      "flush_reset": begin
+        add_pictures(16, 128, 64);
+        fs_latency_max = 60;
       end
       "stress": begin
         for (int i = 0; i < 8; i++)
@@ -1544,6 +1684,10 @@ module rse_tb;
         add_pictures(1, 64, 32);
       end
     endcase
+    // stimulus changes that the checks must notice
+    fs_keep_on_flush = $test$plusargs("fs_keep_on_flush");
+    void'($value$plusargs("turn_pairs=%d", turn_pairs));
+    void'($value$plusargs("trail_rows=%d", trail_rows));
     last_seq = pics.size() - 1;
     n = 0;
     foreach (pics[i])
@@ -1663,6 +1807,91 @@ module rse_tb;
     $display("core reset just before a refill commit edge at %0.3f ns", $realtime);
     assert_core(RESET_MIN_NS);
     wait_recovered(20);
+  endtask
+
+  task automatic wait_flush_taken();
+    while (!fs_expect_flush)
+      @(posedge clk);
+    while (fs_expect_flush)
+      @(posedge clk);
+  endtask
+
+  // Core resets in quick succession while the frame store holds back its
+  // answers: a second reset while the engine waits for the flush acknowledge,
+  // and a third after its first refill request
+  task automatic back_to_back_run();
+    longint acks;
+    wait_recovered(20);
+
+    // first reset, with refill answers held
+    fs_hold_data = 1;
+    while (!((fs_queue.size() != 0) && !fs_queue[0].flush))
+      @(posedge clk);
+    wait_clk(10);
+    fs_hold_ack = 1;
+    dropping_reset("core reset with a refill answer held", "the flush after the first reset found no refill answer to drop");
+    wait_clk(40);
+    if ((fs_queue.size() != 1) || !fs_queue[0].flush || !fs_flush_pending)
+      fail("the frame store does not hold the flush acknowledge alone before the second reset");
+
+    // second reset while the engine waits for that acknowledge
+    dropping_reset("second core reset with the flush acknowledge held",
+                   "the flush after the second reset did not drop the earlier acknowledge");
+    fs_hold_ack = 0;
+    while (!((fs_refills_since_flush != 0) && !fs_flush_pending))
+      @(posedge clk);
+    wait_clk(10);
+
+    // third reset after the first refill request
+    dropping_reset("third core reset with the first refill answer held",
+                   "the flush after the third reset found no refill answer to drop");
+    fs_hold_data = 0;
+    wait_recovered(20);
+
+    // An acknowledge held for the flush before a reset may still be sent
+    // until the frame store takes the new flush, and must not end it
+    fs_hold_ack = 1;
+    between_clk_edges();
+    $display("core reset with the flush acknowledge to be held at %0.3f ns", $realtime);
+    assert_core(RESET_MIN_NS);
+    wait_flush_taken();
+    wait_clk(40);
+    fs_req_block = 1;
+    between_clk_edges();
+    $display("core reset, the earlier acknowledge sent before the new flush is taken, at %0.3f ns", $realtime);
+    assert_core(RESET_MIN_NS);
+    while (!(fs_req_valid && fs_req_flush))
+      @(posedge clk);
+    acks = fs_acks_sent;
+    fs_hold_ack = 0;
+    while (fs_acks_sent == acks)
+      @(posedge clk);
+    $display("acknowledge of the earlier flush sent at cycle %0d, the new flush waiting on the request port", cycle);
+    fs_hold_ack = 1;
+    wait_clk(20);
+    if (!fs_expect_flush)
+      fail("the frame store took the flush before the earlier acknowledge was sent");
+    fs_req_block = 0;
+    wait_flush_taken();
+
+    // its own acknowledge comes late, once the engine could ask for refills
+    while (!synced)
+      @(posedge clk);
+    wait_clk(300);
+    fs_hold_ack = 0;
+    wait_recovered(20);
+  endtask
+
+  // A core reset whose flush must find something held to drop
+  task automatic dropping_reset(input string what, input string nothing_dropped);
+    longint dropped;
+    dropped = fs_dropped;
+    between_clk_edges();
+    $display("%s at %0.3f ns", what, $realtime);
+    assert_core(RESET_MIN_NS);
+    wait_flush_taken();
+    if (fs_dropped == dropped)
+      fail(nothing_dropped);
   endtask
 
   // Decoder reset alone: in mid-row, with beats in the crossing, with the last
@@ -1891,6 +2120,8 @@ module rse_tb;
              windows_late, fs_requests, fs_stale_sent, core_resets, dec_resets);
     $display("hints at R = 16: %0d, at R = 40: %0d, at the range edge: %0d; ranges fixed exactly: %0d; refill beats from before a reset: %0d",
              hints_at_floor, hints_at_full, hints_at_edge, hint_range_exact, fs_beats_after_reset);
+    $display("responses dropped by a flush: %0d, flush acknowledges sent: %0d, of them after a later reset: %0d; windows across a row turn: %0d",
+             fs_dropped, fs_acks_sent, fs_old_acks_sent, turn_windows);
     if (measure_seq >= 0) begin
       if (!measured || (burst_windows < 64) || (first_row_max < 0)) begin
         fail("workload measurement did not run");
@@ -1909,6 +2140,13 @@ module rse_tb;
       if ((hints_at_floor == 0) || (hints_at_full == 0) || (hints_at_edge == 0) || (windows_late == 0))
         fail("range run did not reach R = 16, R = 40, a candidate at the range edge and a late window");
     end
+    if (require_turns)
+      foreach (pics[i])
+        if ((pics[i].height > 16) && (!turn_seen.exists(i) || (turn_seen[i] != 3)))
+          fail($sformatf("no window across two columns at both sides of a block-row turn of picture %0d (%0d wide)",
+                         pics[i].pic, pics[i].width));
+    if ((trail_seq >= 0) && !trail_reached)
+      fail("the window side never led the reference by a whole band");
     if ((errors == 0) && !scenario_done)
       fail("the run ended before its resets were all applied");
     if ((errors == 0) && (windows_served == 0))
@@ -1946,8 +2184,11 @@ module rse_tb;
     case (test_name)
       "core_reset": core_reset_run();
       "dec_reset": dec_reset_run();
-      "both_reset": both_reset_run();
-      "reset_pending": reset_pending_run();
+      "both_reset": begin
+        both_reset_run();
+        reset_pending_run();
+      end
+      "flush_reset": back_to_back_run();
       "range": range_run();
       "release": release_run();
       default: begin
