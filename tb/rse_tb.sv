@@ -421,6 +421,7 @@ module rse_tb;
   bit trail_cap = 1;
   bit trail_started = 0;
   bit trail_reached = 0;
+  int trail_refills = 0;
   bit window_ready_override = 0;
   longint last_request_cycle = -10;
   longint fs_beats_after_reset = 0;
@@ -862,6 +863,8 @@ module rse_tb;
         fs_beat = 0;
         fs_withdraw = 1;
       end
+      if (!fs_req_flush && (trail_seq >= 0) && (fs_req_pic == pics[trail_seq].ref_pic))
+        trail_refills++;
       if (!fs_req_flush)
         fs_refills_since_flush++;
       else
@@ -1397,8 +1400,8 @@ module rse_tb;
           // rows of this picture and lead the reference by a whole band
           if ((pair_seq == trail_seq) && (pair_row < skip_rows)) begin
             p = pics[pair_seq];
-            if (!trail_started && (present_rows(p.ref_pic, p.height) >= trail_rows) && (fs_queue.size() == 0) &&
-                (cycle - fs_idle_since > 100))
+            if (!trail_started && (present_rows(p.ref_pic, p.height) >= trail_rows) &&
+                (trail_refills >= min2(p.width / 32, 5)) && (fs_queue.size() == 0) && (cycle - fs_idle_since > 100))
               trail_started = 1;
             if (trail_started)
               pair_state = PAIR_DONE;
