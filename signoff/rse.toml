@@ -94,6 +94,16 @@ module = "hint_unit"
 text = ["default: begin"]
 reason = "the state register holds one of its six codes from reset on, so codes 6 and 7 and the case default are never reached"
 
+[[coverage.exclude]]
+module = "src_ring"
+text = ["else if (beat_start && row_open)"]
+reason = "a start of picture would have to reach the packer inside an open row: every row ends with its luma_tlast beat before the next row starts, a lone decoder reset puts its abort entry into the FIFO ahead of any new beat and that entry closes the open row, and a core reset clears row_open and then drops luma up to a start of picture"
+
+[[coverage.exclude]]
+module = "src_ring"
+text = ["cur_pic <= beat_start ? beat_pic : row_pic"]
+reason = "the start beat would have to be the last beat of its row, a row of one beat, but a row is W / 8 beats with W at least 64 and luma_tuser[0] marks only the first beat of row 0"
+
 # Inputs that the function never reads
 [[allow]]
 what = "unread_input"
