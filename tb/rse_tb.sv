@@ -364,6 +364,7 @@ module rse_tb;
   int fs_refills_since_flush = 0;
   int fs_flush_wait_max = 24;
   bit fs_withdraw = 0;
+  bit fs_order_failed = 0;
   bit fs_keep_on_flush = 0;
   bit fs_hold_ack = 0;
   bit fs_hold_data = 0;
@@ -833,10 +834,12 @@ module rse_tb;
           fs_next_tag = (fs_req_tag + 1) & 15;
         end
         else begin
-          if (fs_flush_pending)
+          if (fs_flush_pending && !fs_order_failed) begin
+            fs_order_failed = 1;
             fail($sformatf("refill request (tag %0d, column %0d, rows %0d to %0d) taken at cycle %0d, before the acknowledge of the flush taken at cycle %0d; %0d acknowledges of flushes from before the last core reset were sent since that reset",
                            fs_req_tag, fs_req_col, fs_req_row, fs_req_row + fs_req_count - 1, cycle, fs_flush_cycle,
                            fs_old_acks_sent - fs_old_acks_at_reset));
+          end
           if (fs_req_tag != fs_next_tag)
             fail($sformatf("refill tag %0d, expected %0d", fs_req_tag, fs_next_tag));
           fs_next_tag = (fs_req_tag + 1) & 15;
@@ -1512,6 +1515,7 @@ module rse_tb;
     fs_checking = 1;
     fs_epoch++;
     fs_old_acks_at_reset = fs_old_acks_sent;
+    fs_order_failed = 0;
     fs_flush_take_cycle = cycle + random_below(fs_flush_wait_max + 1);
   endtask
 
@@ -1659,7 +1663,7 @@ module rse_tb;
         directed_per_pair = 1;
       end
       "flush_reset": begin
-        add_pictures(16, 128, 64);
+        add_pictures(24, 128, 64);
         fs_latency_max = 60;
       end
       "stress": begin
@@ -1823,7 +1827,6 @@ module rse_tb;
   // answers: a second reset while the engine waits for the flush acknowledge,
   // and a third after its first refill request
   task automatic back_to_back_run();
-    longint acks;
     wait_recovered(20);
 
     // first reset, with refill answers held
@@ -1854,14 +1857,59 @@ module rse_tb;
     // An acknowledge held for the flush before a reset may still be sent
     // until the frame store takes the new flush, and must not end it
     fs_hold_ack = 1;
+    holding_reset("core reset with the flush acknowledge to be held");
+    early_acknowledge("core reset, the earlier acknowledge sent before the new flush is taken");
+    fs_req_block = 0;
+    wait_flush_taken();
+
+    // its own acknowledge comes late, once the engine could ask for refills
+    while (!synced)
+      @(posedge clk);
+    wait_clk(300);
+    fs_hold_ack = 0;
+    wait_recovered(20);
+
+    // The same twice with refill answers held: after the second reset the
+    // answers to the first run's requests are sent before the new flush is
+    // taken, and every one of them must be dropped
+    fs_hold_ack = 1;
+    fs_hold_data = 1;
+    holding_reset("core reset with the flush acknowledge and refill answers to be held");
+    early_acknowledge("core reset, the earlier acknowledge sent before the new flush is taken");
+    fs_req_block = 0;
+    wait_flush_taken();
+    while (fs_refills_since_flush == 0)
+      @(posedge clk);
+    wait_clk(30);
+    early_acknowledge("core reset with refill answers held, the earlier acknowledge sent before the new flush is taken");
+    while (!synced)
+      @(posedge clk);
+    wait_clk(300);
+    $display("answers held from before the reset sent from cycle %0d, the new flush still waiting", cycle);
+    fs_hold_data = 0;
+    wait_clk(400);
+    fs_req_block = 0;
+    wait_flush_taken();
+    fs_hold_ack = 0;
+    wait_recovered(40);
+  endtask
+
+  // A core reset after which the frame store takes the flush and holds its acknowledge
+  task automatic holding_reset(input string what);
     between_clk_edges();
-    $display("core reset with the flush acknowledge to be held at %0.3f ns", $realtime);
+    $display("%s at %0.3f ns", what, $realtime);
     assert_core(RESET_MIN_NS);
     wait_flush_taken();
     wait_clk(40);
+  endtask
+
+  // A core reset whose flush waits on the request port while the frame store
+  // sends the acknowledge that it holds for the flush before
+  task automatic early_acknowledge(input string what);
+    longint acks;
     fs_req_block = 1;
     between_clk_edges();
-    $display("core reset, the earlier acknowledge sent before the new flush is taken, at %0.3f ns", $realtime);
+    $display("%s at %0.3f ns", what, $realtime);
     assert_core(RESET_MIN_NS);
     while (!(fs_req_valid && fs_req_flush))
       @(posedge clk);
@@ -1874,15 +1922,6 @@ module rse_tb;
     wait_clk(20);
     if (!fs_expect_flush)
       fail("the frame store took the flush before the earlier acknowledge was sent");
-    fs_req_block = 0;
-    wait_flush_taken();
-
-    // its own acknowledge comes late, once the engine could ask for refills
-    while (!synced)
-      @(posedge clk);
-    wait_clk(300);
-    fs_hold_ack = 0;
-    wait_recovered(20);
   endtask
 
   // A core reset whose flush must find something held to drop
