@@ -45,12 +45,13 @@ The interface specification (Frame store refill) makes the frame store drop
 every response it still holds when it takes a flush, earlier acknowledges
 included. The bench's frame store now does so in every run. From the edge
 that takes the flush it offers only that flush's acknowledge, so it
-withdraws a beat that was on offer. That beat breaks the hold rule of the
-conventions, but it is the only reading under which nothing from before the
-flush can follow it. After a core reset the frame store takes the new flush
+withdraws a beat that was on offer. Withdrawing it breaks the hold rule of
+the interface's conventions, but it is the only reading of the two rules
+under which nothing from before the flush can follow it. After a core reset the frame store takes the new flush
 up to 24 cycles late (150 in ``core_reset``), so that older answers still
-reach the engine and are dropped there. ``core_reset`` now counts 114 such
-beats, against 842 when the frame store answered everything in order. The
+reach the engine and are dropped there. In ``tests/run_bench.sh``,
+``core_reset`` now counts 114 such beats, against 842 when the frame store
+answered everything in order. The
 first request after a reset must also carry tag 0.
 
 Back-to-back core resets (M1)
