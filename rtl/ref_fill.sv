@@ -568,13 +568,22 @@ module ref_fill (
   assign head_done = word_load && (head.count == 7'd1);
   assign pending_pop = head_done;
 
+  // The wait for the flush's acknowledge starts when the frame store takes
+  // the flush at the port, not when the flush enters the output buffer. Every
+  // beat that crossed the pins up to that edge is older than the flush, an
+  // acknowledge held from before a core reset too, and is dropped.
+  logic flush_sent;
+  logic [2:0] stale_count;
+
+  assign flush_sent = out_send && out_head.flush;
+
   always_comb begin
     mode_next = mode;
-    if ((mode == FLUSH_SEND) && request_accept) begin
+    if ((mode == FLUSH_SEND) && flush_sent) begin
       mode_next = FLUSH_WAIT;
     end
     // the flush took tag 0
-    if ((mode == FLUSH_WAIT) && beat_take && in_beat.user && (in_beat.tid == '0)) begin
+    if ((mode == FLUSH_WAIT) && beat_take && (stale_count == '0) && in_beat.user && (in_beat.tid == '0)) begin
       mode_next = RUN;
     end
     half_next = beat_match ? !half : half;
@@ -592,6 +601,7 @@ module ref_fill (
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= FLUSH_SEND;
+      stale_count <= '0;
       tag <= '0;
       half <= 1'b0;
       word_full <= 1'b0;
@@ -608,6 +618,12 @@ module ref_fill (
         tag <= tag + 1'b1;
       end
       mode <= mode_next;
+      if ((mode == FLUSH_SEND) && flush_sent) begin
+        stale_count <= beat_count_next + 3'(fs_tvalid && fs_tready);
+      end
+      else if (beat_take && (stale_count != '0)) begin
+        stale_count <= stale_count - 3'd1;
+      end
       half <= half_next;
       word_full <= word_full_next;
       take_room <= (mode_next != RUN) || !half_next || !word_full_next;
