@@ -20,7 +20,16 @@
    } hint_t;
  
    typedef hint_t hint_list_t[$];
-@@ -167,12 +171,144 @@
+@@ -164,15 +168,153 @@
+     end
+     v.l1_mvx = MVW'(h >> 7);
+     v.l1_mvy = MVW'(h >> 17);
++    // one block in eight has second-list components at the limits and the
++    // rounding steps, so that every run meets them
++    if (((h >> 24) & 7) == 0) begin
++      v.l1_mvx = MVW'(extreme_component((h >> 7) & 7));
++      v.l1_mvy = MVW'(extreme_component((h >> 11) & 7));
++    end
      return v;
    endfunction
  
@@ -168,7 +177,7 @@
      return record;
    endfunction
  
-@@ -213,6 +349,10 @@
+@@ -213,6 +355,10 @@
      return min2(BAND_BELOW, max2(0, present - 16 * block_row - 16));
    endfunction
  
@@ -179,7 +188,7 @@
    // Candidate scaling: quarter pixels to whole pixels
    function automatic int scale_vector(input int v, input int scale);
      return shift_floor(v * scale + 512, 10);
-@@ -226,20 +366,42 @@
+@@ -226,20 +372,42 @@
      return int'($signed(v.l0_mvy));
    endfunction
  
@@ -229,7 +238,7 @@
      int X;
      int Y;
      int low;
-@@ -256,55 +418,56 @@
+@@ -256,55 +424,56 @@
        h.mvy = 0;
        h.x = clamp(X - 8, 0, p.width - 32);
        h.y = clamp(Y - 8, 0, p.height - 32);
@@ -243,7 +252,8 @@
 -    // co-located, left and right neighbours
 -    x0 = 2 * block;
 -    y0 = 2 * block_row;
--    for (int i = 0; i < 6; i++) begin
++    // first list: co-located, left and right neighbours
+     for (int i = 0; i < 6; i++) begin
 -      int cx;
 -      int cy;
 -      case (i)
@@ -264,8 +274,7 @@
 -    end
 -
 -    zero_seen = 0;
-+    // first list: co-located, left and right neighbours
-     for (int i = 0; i < 6; i++) begin
+-    for (int i = 0; i < 6; i++) begin
 -      if (present[i]) begin
 -        duplicate = 0;
 -        foreach (list[k])

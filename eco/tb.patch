@@ -158,9 +158,12 @@
            if (hint_beat + 1 < hint_expected.size())
              fail($sformatf("hint list of picture %0d block row %0d block %0d ends after %0d of %0d candidates",
                             p.pic, hint_row, hint_block, hint_beat + 1, hint_expected.size()));
-@@ -1422,6 +1541,7 @@
+@@ -1420,8 +1539,9 @@
+     p.height = height;
+     p.scale_l0 = scale;
      p.dist_l0 = distance;
-     p.scale_l1 = 4095 - scale;
+-    p.scale_l1 = 4095 - scale;
++    p.scale_l1 = scale;
      p.dist_l1 = distance + 1;
 +    p.vectors = VECTORS_HASHED;
      return p;
