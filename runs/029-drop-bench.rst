@@ -225,7 +225,8 @@ minutes at -j 2, 20.4 s of RTL simulation for all fifteen runs):
      - 18
      - 18
 
-The bench of commit 4b12b6b gave the same figures. The hint unit's state
+The same configuration with ``--only design`` passes its 14 items on the
+copy's design file. The bench of commit 4b12b6b gave the same figures. The hint unit's state
 default is still the one excluded point, and the
 exclusion's reason now speaks of the unused codes in general. The three
 points left are the base's (``ref_fill.sv`` line 721 and ``src_ring.sv``
