@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The final drop's design file, pointing into its patched copy (eco/design_final.py build/flow/final)."""
+"""The final drop's design file, pointing into its patched copy (eco/design_final.py build/final/src)."""
 import json
 import os
 import sys

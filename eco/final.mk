@@ -19,13 +19,14 @@ endif
 # Patched copy
 # Patches must apply exactly (no fuzz), so a change in the base stops here.
 final-sources: $(FINAL_SRC)/files.f
-$(FINAL_SRC)/files.f: $(FINAL_PATCHES) $(FINAL_BASE_FILES)
+$(FINAL_SRC)/files.f: $(FINAL_PATCHES) $(FINAL_BASE_FILES) eco/design_final.py design.json
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)/logs
 	cp -r rtl tb model $(FINAL_SRC)/
 	for patch in $(FINAL_PATCHES); do \
 	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL_SRC) < $$patch || exit 1; \
 	done
+	python3 eco/design_final.py $(FINAL_SRC)
 	sed -e 's:#.*$$::' -e 's:^ *::' -e '/^$$/d' -e 's:^:$(FINAL_ROOT)/:' $(FINAL_SRC)/rtl/files.f > $@
 
 # Directed test of the hint unit

@@ -1,15 +1,15 @@
 --- a/tb/rse_tb.sv
 +++ b/tb/rse_tb.sv
-@@ -226,6 +226,8 @@
+@@ -227,6 +227,8 @@
    int measure_block_row = 0;
    int measure_pair = 0;
    bit require_range_cover = 0;
 +  int example_block_row = -1;
 +  int example_block = -1;
-   bit scenario_done = 0;
-   bit trace = 0;
- 
-@@ -377,6 +379,28 @@
+   int turn_pairs = 0;
+   bit require_turns = 0;
+   int trail_seq = -1;
+@@ -397,6 +399,28 @@
    longint hints_at_full = 0;
    longint hints_at_edge = 0;
  
@@ -38,7 +38,7 @@
    // Encoder: windows
    int pair_state = PAIR_IDLE;
    int pair_seq = 0;
-@@ -658,7 +682,7 @@
+@@ -684,7 +708,7 @@
      if (mv_index == 0)
        mv_data <= config_packet(p);
      else
@@ -47,7 +47,7 @@
    endtask
  
    // Sibling core: reports rows of the reference that the hint side needs next
-@@ -941,6 +965,94 @@
+@@ -1008,6 +1032,94 @@
      end
    endtask
  
@@ -142,7 +142,7 @@
    // Encoder: hints, checked against the model at the range that the engine reports
    task automatic hint_step();
      picture_t p;
-@@ -1018,8 +1130,15 @@
+@@ -1085,8 +1197,15 @@
                             hint_beat == hint_expected.size() - 1));
            if (p.has_ref && (hint_range > 0) && ((mvy == hint_range) || (mvy == -hint_range)))
              hints_at_edge++;
@@ -158,7 +158,7 @@
            if (hint_beat + 1 < hint_expected.size())
              fail($sformatf("hint list of picture %0d block row %0d block %0d ends after %0d of %0d candidates",
                             p.pic, hint_row, hint_block, hint_beat + 1, hint_expected.size()));
-@@ -1420,8 +1539,9 @@
+@@ -1558,8 +1677,9 @@
      p.height = height;
      p.scale_l0 = scale;
      p.dist_l0 = distance;
@@ -169,7 +169,7 @@
      return p;
    endfunction
  
-@@ -1430,6 +1550,81 @@
+@@ -1568,6 +1688,81 @@
        pics.push_back(make_picture(pics.size(), width, height, 1, 1, 256));
    endtask
  
@@ -251,9 +251,9 @@
    task automatic configure();
      int n;
      void'($value$plusargs("test=%s", test_name));
-@@ -1519,6 +1714,57 @@
-         add_pictures(12, 128, 64);
-         directed_per_pair = 1;
+@@ -1666,6 +1861,57 @@
+         add_pictures(24, 128, 64);
+         fs_latency_max = 60;
        end
 +      "second_list": begin
 +        // directed vectors at the largest and smallest scales, a picture
@@ -309,7 +309,7 @@
        "stress": begin
          for (int i = 0; i < 8; i++)
            pics.push_back(make_picture(i, 64 * (1 + random_below(4)), 64, (i % 3) != 2, 1 + random_below(3),
-@@ -1882,6 +2128,20 @@
+@@ -2153,6 +2399,20 @@
      sib_margin = 96;
    endtask
  
@@ -330,7 +330,7 @@
    task automatic finish_run();
      if (finishing)
        return;
-@@ -1903,8 +2163,29 @@
+@@ -2176,8 +2436,29 @@
            fail($sformatf("first row after %0d cycles, limit 7", first_row_max));
          if (window_cycles > real'(WIN_BEATS))
            fail($sformatf("%0.3f cycles a window back to back, expected %0d", window_cycles, WIN_BEATS));
@@ -360,9 +360,9 @@
      if ((errors == 0) && require_range_cover) begin
        if ((hints_at_floor == 0) || (hints_at_full == 0) || (hints_at_edge == 0) || (windows_late == 0))
          fail("range run did not reach R = 16, R = 40, a candidate at the range edge and a late window");
-@@ -1949,6 +2230,7 @@
-       "both_reset": both_reset_run();
-       "reset_pending": reset_pending_run();
+@@ -2232,6 +2513,7 @@
+       end
+       "flush_reset": back_to_back_run();
        "range": range_run();
 +      "second_list": second_list_run();
        "release": release_run();

@@ -1,33 +1,37 @@
-include = "signoff/rse.limits.toml"
-design = "$build/final/design.json"
+include = ["signoff/rse.limits.toml", "signoff/rse_common.toml"]
+design = "$build/src/design.json"
 
-# The flow's build folder, whose final/ holds the patched copy of rtl/ and tb/
-# and its design file (eco/design_final.py); -D build=... judges another
+# The final revision's build folder, whose src/ holds the patched copy of
+# rtl/, tb/ and model/ with its design file, and the base's build folder,
+# whose final layout the frozen comparison reads; -D build=... -D base=...
+# judge others
 [vars]
-build = "build/flow"
+build = "build/final"
+base = "build/flow"
 
-# Memories, with the project's models (as for the base)
-[[macro]]
-name = "fakeram7_256x256"
-model = ["$build/final/tb/models/fakeram7_256x256.v"]
+[files]
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/orfs/results/asap7/rse/base/6_final.gds"
 
-[[macro]]
-name = "fakeram7_64x256"
-model = ["$build/final/tb/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["$build/final/tb/models/fakeram_256x128.v"]
+# Outline and pinout as the base's, and the top supply layer untouched: M8
+# and the vias under it carry only the grid, which the final revision reads
+# from the base's floorplan
+[frozen]
+start = "$base/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["M8", "V7"]
+reason = "the final revision ships in the base's outline and pinout, with the base's macro places and power grid"
 
 # Second-list runs of the drop's testbench, beside the base's twelve
 [[extra_bench]]
 top = "rse_tb"
 files = [
-  "$build/final/tb/models/fakeram7_256x256.v",
-  "$build/final/tb/models/fakeram_256x128.v",
-  "$build/final/tb/models/fakeram7_64x256.v",
-  "$build/final/tb/rse_model_pkg.sv",
-  "$build/final/tb/rse_tb.sv",
+  "$build/src/tb/models/fakeram7_256x256.v",
+  "$build/src/tb/models/fakeram_256x128.v",
+  "$build/src/tb/models/fakeram7_64x256.v",
+  "$build/src/tb/rse_model_pkg.sv",
+  "$build/src/tb/rse_tb.sv",
 ]
 plusargs = [
   "+test=second_list +seed=16",
@@ -35,18 +39,13 @@ plusargs = [
   "+test=examples +seed=18",
 ]
 
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after the first placement"
-
 # Coverage
 [[coverage.exclude]]
 module = "hint_unit"
 text = ["default: begin"]
 reason = "the state register holds one of its codes from reset on, so the unused codes and the case default are never reached"
 
-# The layout part (files, modes, ports, crossings, the [frozen] table against
-# the base layout) follows with the drop's layout.
+# The drop's own figure: a block with every second-list source takes eight hints
+[[goal]]
+figure = "bench_hint_candidates_max"
+min = 8
