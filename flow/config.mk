@@ -76,10 +76,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 # The clk trunk, copies of large clock gates and a buffer at each memory clock
 # pin come first; skew is bounded, leaves are large and slews short. The tree
 # is built of SLVT buffers: with the RVT ones that it picked by itself the
-# insertion delay was 502 to 542 ps at SS (run 024). The clock gates are copied
-# until each copy's registers fit one leaf cluster of this size and span.
+# insertion delay was 502 to 542 ps at SS (run 024).
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
-export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 40 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Routing
 # The crossbar between the reference columns asks for up to 145% of what the

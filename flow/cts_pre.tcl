@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Core and macro outlines
+# Tap: the free point nearest the core centre on its southwest side
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set macro_boxes {}
@@ -25,138 +25,65 @@ proc ::cts_clear_of_macros {x y margin boxes core} {
   }
   return 1
 }
-
-# Clock sinks of clk: register and memory clock pins, through the clock gates
-set clock_sinks {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm GCLK] getNet]
-    } else {
-      set box [$pin getBBox]
-      lappend clock_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-}
-
-# Tap
-# The tap goes to the centroid of the sinks weighted by the square of their
-# distance from the plain centroid, so that the far sinks pull it towards
-# them. On run 028's placement that is 14 um from the point with the least
-# largest distance to a register, and 48 um east of the core centre.
-set sum_x 0.0
-set sum_y 0.0
-foreach sink $clock_sinks {
-  set sum_x [expr {$sum_x + [lindex $sink 0]}]
-  set sum_y [expr {$sum_y + [lindex $sink 1]}]
-}
-set mean_x [expr {$sum_x / [llength $clock_sinks]}]
-set mean_y [expr {$sum_y / [llength $clock_sinks]}]
-set weight_sum 0.0
-set sum_x 0.0
-set sum_y 0.0
-foreach sink $clock_sinks {
-  lassign $sink x y
-  set weight [expr {pow(abs($x - $mean_x) + abs($y - $mean_y), 2)}]
-  set weight_sum [expr {$weight_sum + $weight}]
-  set sum_x [expr {$sum_x + $weight * $x}]
-  set sum_y [expr {$sum_y + $weight * $y}]
-}
-set target_x [expr {round($sum_x / $weight_sum)}]
-set target_y [expr {round($sum_y / $weight_sum)}]
-
-# Nearest free point to the target, clear of the macros
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set step [expr {2 * $dbu}]
 set margin [expr {5 * $dbu}]
 set tap {}
 for {set distance 0} {$distance < 400 * $dbu && $tap eq ""} {incr distance $step} {
-  for {set along 0} {$along <= $distance && $tap eq ""} {incr along $step} {
-    set across [expr {$distance - $along}]
-    foreach {dx dy} [list -$along -$across $along -$across -$along $across $along $across] {
-      if {[::cts_clear_of_macros [expr {$target_x + $dx}] [expr {$target_y + $dy}] $margin $macro_boxes $core_box]} {
-        set tap [list [expr {$target_x + $dx}] [expr {$target_y + $dy}]]
-        break
-      }
+  for {set west 0} {$west <= $distance} {incr west $step} {
+    set x [expr {$centre_x - $west}]
+    set y [expr {$centre_y - ($distance - $west)}]
+    if {[::cts_clear_of_macros $x $y $margin $macro_boxes $core_box]} {
+      set tap [list $x $y]
+      break
     }
   }
 }
 lassign $tap tap_x tap_y
 
-# Trunk: north from the pin on M7, then east or west on M6 to the tap, with a
-# stage at the pin, at the tap and every 130 um between. Sign-off's extraction
-# rules hold one width for each layer, so the trunk is extracted at about
-# 13.5 ohm/um and 0.13 fF/um whatever its width, and a stage drives about
-# 23 fF. There an SLVT INVx13 takes 13 to 16 ps at SS and a BUFx16f 25 to
-# 27 ps, so the trunk is made of inverter pairs, and the tap and the stage
-# before it are buffers. The tap is a BUFx24: behind an INVx13 or a BUFx16f
-# tap the tree builder put a root buffer of its own, one more level on every
-# path (runs 028 and 029). With a stage delay of about 15 ps the best span on
-# such a line is near sqrt(2 * 15 ps / (13.5 ohm/um * 0.13 fF/um)) = 131 um.
+# Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
+# at the pin and at most 125 um between buffers
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
 set start_y [expr {[$core yMin] + $dbu}]
 set rise [expr {$tap_y - $start_y}]
 set run [expr {$tap_x - $start_x}]
 set length [expr {abs($rise) + abs($run)}]
-set segments [expr {int(ceil(double($length) / (130 * $dbu)))}]
-set inverters [expr {($segments - 1) / 2 * 2}]
-set net [[$block findBTerm clk] getNet]
+set segments [expr {int(ceil(double($length) / (125 * $dbu)))}]
+set net_name clk
 set ::cts_trunk_cells {}
-set ::cts_trunk_nets {}
 for {set index 0} {$index <= $segments} {incr index} {
   set along [expr {double($length) * $index / $segments}]
   if {$along <= abs($rise)} {
     set x $start_x
-    set y [expr {round($start_y + ($rise < 0 ? -$along : $along))}]
+    set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
   } else {
-    set x [expr {round($start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise)))}]
+    set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
     set y $tap_y
   }
   set name [expr {$index == $segments ? "clk_tap" : "clk_trunk_$index"}]
-  set master [expr {$index < $inverters ? "INVx13_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
-  if {$index == $segments} {
-    set master BUFx24_ASAP7_75t_SL
-  }
-
-  # The stage takes over every load of the net before it. Its output net gets
-  # a name of its own: where a net and a cell share one, the SPEF reader
-  # finds no parasitics for the net.
-  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set stage_net [odb::dbNet_create $block ${name}_out]
-  $stage_net setSigType CLOCK
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin disconnect
-      $pin connect $stage_net
-    }
-  }
-  [$stage findITerm A] connect $net
-  [$stage findITerm Y] connect $stage_net
-  $stage setLocation $x $y
-  $stage setPlacementStatus PLACED
-  lappend ::cts_trunk_cells $name
-  lappend ::cts_trunk_nets [$net getName]
-  set net $stage_net
+  set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name $name]
+  lappend ::cts_trunk_cells [get_full_name $cell]
+  set net_name [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+  set net_name [$net_name getName]
 }
 
-# The tap's own net is the root of the tree
-set ::cts_tap_net [$net getName]
-puts [format "cts_pre: trunk of %d stages over %.0f um to the tap at (%.1f, %.1f), aimed at (%.1f, %.1f) from %d sinks" \
-  [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] \
-  [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] [llength $clock_sinks]]
+# The wires into each trunk buffer, from the pin; the tap's own net is the
+# root of the tree
+set ::cts_trunk_nets {}
+foreach cell_name $::cts_trunk_cells {
+  lappend ::cts_trunk_nets [[[[$block findInst $cell_name] findITerm A] getNet] getName]
+}
+set ::cts_tap_net $net_name
+puts [format "cts_pre: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
+  [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 
-# Trunk wires on M6 and M7 at 0.544 um, the widest entry of the layers' width
-# tables (the deck's limit is 0.64 um, and widths off the table leave the
-# router drawing the wire at its least width, as 0.064 um did up to run 028)
+# Trunk wires on M6 and M7 at double width and spacing, and kept by the repairs
 set_net_routing -layers M6-M7 [get_nets $::cts_trunk_nets]
-create_ndr -name clock_trunk -spacing {M6:M7 0.128} -width {M6:M7 0.544}
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
 foreach net $::cts_trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
@@ -165,29 +92,25 @@ set_dont_touch [get_nets $::cts_trunk_nets]
 
 # Clock gates
 # A gate in front of a whole output buffer entry (1,536 registers) needs five
-# levels of tree behind it, which set the insertion delay. Each large gate is
-# copied, one copy for each group of registers by place (halves along the
-# longer side), until every group fits one leaf cluster of the tree builder in
-# count and in span, so that each copy needs a single buffer level behind it.
-# Groups of 64 by count alone still spread over up to ~100 um, and the builder
-# put two levels behind such a copy (run 028). The copies share the gate's
-# clock, enable and test enable. Gates are SLVT, as are the tree's buffers.
-regexp {sink_clustering_size\s+(\d+)} $::env(CTS_ARGS) match cluster_size
-regexp {sink_clustering_max_diameter\s+(\d+)} $::env(CTS_ARGS) match cluster_span
-set cluster_span [expr {$cluster_span * $dbu}]
-proc ::cts_halves {sinks limit span_limit} {
-  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
-  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $sinks] <= $limit && $width + $height <= $span_limit} {
+# levels of tree behind it, which set the insertion delay. Each gate with more
+# than 64 registers is copied, one copy for each group of registers by place
+# (halves along the longer side until a group fits), so that the copies sit
+# among their registers and the shared tree reaches far. The copies share the
+# gate's clock, enable and test enable. With groups of 192 each copy needed two
+# levels behind it, and the gates came 190 ps ahead of their registers, too
+# early for the encoder's ready at the output head (run 024). Gates are SLVT,
+# as are the tree's buffers.
+proc ::cts_halves {sinks limit} {
+  if {[llength $sinks] <= $limit} {
     return [list $sinks]
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [::cts_halves [lrange $sorted 0 [expr {$middle - 1}]] $limit $span_limit] \
-                 [::cts_halves [lrange $sorted $middle end] $limit $span_limit]]
+  return [concat [::cts_halves [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+                 [::cts_halves [lrange $sorted $middle end] $limit]]
 }
 
 set gates {}
@@ -208,7 +131,7 @@ foreach gate $gates {
       lappend sinks [list $x $y $pin]
     }
   }
-  set groups [::cts_halves $sinks $cluster_size $cluster_span]
+  set groups [::cts_halves $sinks 64]
   if {[llength $groups] < 2} {
     continue
   }

@@ -213,3 +213,56 @@ detailed routing without extraction.
 Not tried here: a clock pin nearer the register mass (the pin order is the
 floorplan's) and a pre-built H-tree of strong buffers to four quadrant
 taps. Sign-off's DRC and the rest of its checks were not run on run 029.
+
+After the refill correction
+---------------------------
+
+The refill logic was then corrected at the cause of the fault that the
+directed run ``flush_reset`` found (commit 92e9b71), and synthesis of the
+corrected RTL gives 92,674 cells where 1208f14 gave 91,675. We laid the new
+netlist out twice with the same flow, once with run 029's tree (run 034) and
+once with run 028's (run 035), both at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - clk insertion at SS
+     - skew
+     - setup SS, flow's extraction
+     - hold FF, flow's extraction
+   * - 034
+     - run 029's
+     - 361.9 to 408.5 ps (sign-off's SS parasitics)
+     - 46.5 ps
+     - +9.8 ps
+     - +7.0 ps
+   * - 035
+     - run 028's
+     - 360.4 to 402.5 ps (the flow's extraction, which read run 028's tree
+       4 ps later than sign-off's)
+     - 42.1 ps
+     - +8.3 ps
+     - +6.5 ps
+
+On the corrected netlist run 029's tree is no longer the better one: its
+latest register is 6 ps later and its skew 4 ps larger, so the 10 ps that it
+gained on run 028's placement lay within the spread that a new netlist
+brings. The flow's own extraction does not see the wide trunk as sign-off
+does (it read run 034's tree 393.4 to 440.2 ps, 32 ps above sign-off's), so
+run 035's figure stands until sign-off reads it. The hand-off layout keeps
+run 028's tree scripts, and run 029's changes stay in this record and in the
+history of flow/cts_pre.tcl.
+
+The insertion limit is missed after three recorded attempts (runs 025 to
+028, run 029, and this comparison). What limits it is the trunk from the
+clock pin at the southwest corner to a tap near the middle of the core (137
+to 164 ps at SS, extracted at the kit's one width a layer however wide the
+wire is drawn) and four to five levels of tree behind the tap.
+
+A try with setup repair aiming 10 ps above zero after the tree and hold
+repair 2 ps above zero in the ECO stage (run 033) came out at -55.9 ps at SS
+from fs_req_ready into the refill request buffer, through four hold buffers,
+where runs 034 and 035 with both margins at zero met setup; both margins stay
+at zero.
