@@ -1869,29 +1869,118 @@ module rse_tb;
     fs_hold_ack = 0;
     wait_recovered(20);
 
-    // The same twice with refill answers held: after the second reset the
-    // answers to the first run's requests are sent before the new flush is
-    // taken, and every one of them must be dropped
+    // Answers to refill requests from before a reset, sent while the new
+    // flush waits on the request port: first all of them before the flush is
+    // taken, then only some, so that the flush is taken with beats still in
+    // the engine's input. The engine must drop every one and may ask for no
+    // refill until its own acknowledge, which is held past the restart.
+    released_answers_reset("core reset with refill answers held, all sent before the new flush is taken", 1);
+    released_answers_reset("core reset with refill answers held, the new flush taken while they are sent", 0);
+    wait_recovered(20);
+
+    // An earlier acknowledge that crosses the pins one edge before the new
+    // flush is taken is still inside the engine when its wait begins
     fs_hold_ack = 1;
-    fs_hold_data = 1;
-    holding_reset("core reset with the flush acknowledge and refill answers to be held");
-    early_acknowledge("core reset, the earlier acknowledge sent before the new flush is taken");
+    holding_reset("core reset with the flush acknowledge to be held");
+    acknowledge_at_take("core reset, the earlier acknowledge sent one edge before the new flush is taken");
+    wait_recovered(40);
+  endtask
+
+  // A core reset whose flush waits on the request port until the edge after
+  // the one that carries the acknowledge held for the flush before
+  task automatic acknowledge_at_take(input string what);
+    longint acks;
+    longint ack_cycle;
+    int ready_rate;
+    blocked_reset(what);
+    wait_clk(20);
+
+    // the request port opens as the acknowledge is offered, so the frame
+    // store's ready rises just after the edge that takes the acknowledge
+    acks = fs_acks_sent;
+    ready_rate = fs_req_ready_rate;
+    fs_req_ready_rate = 100;
+    @(posedge clk);
+    #1ps;
+    fs_hold_ack = 0;
+    forever begin
+      @(posedge clk);
+      #1ps;
+      if (fs_tvalid && fs_tuser)
+        break;
+    end
     fs_req_block = 0;
+    fs_hold_ack = 1;
+    while (fs_acks_sent == acks)
+      @(posedge clk);
+    ack_cycle = cycle;
     wait_flush_taken();
-    while (fs_refills_since_flush == 0)
+    fs_req_ready_rate = ready_rate;
+    $display("acknowledge of the earlier flush sent at cycle %0d, the new flush taken at cycle %0d", ack_cycle,
+             fs_flush_cycle);
+    if (fs_flush_cycle - ack_cycle != 1)
+      fail($sformatf("the earlier acknowledge crossed at cycle %0d, not one edge before the flush taken at cycle %0d",
+                     ack_cycle, fs_flush_cycle));
+
+    late_acknowledge();
+  endtask
+
+  // A core reset while the frame store holds answers to refill requests,
+  // which it sends while the new flush waits on the request port
+  task automatic released_answers_reset(input string what, input bit all_sent);
+    longint beats;
+    longint dropped;
+    int held;
+    fs_hold_data = 1;
+    while (!((fs_queue.size() != 0) && !fs_queue[0].flush))
       @(posedge clk);
     wait_clk(30);
-    early_acknowledge("core reset with refill answers held, the earlier acknowledge sent before the new flush is taken");
+    fs_hold_ack = 1;
+    blocked_reset(what);
+    held = fs_queue.size();
+    beats = fs_beats_after_reset;
+    fs_hold_data = 0;
+    if (all_sent) begin
+      while (fs_queue.size() != 0)
+        @(posedge clk);
+      wait_clk(20);
+    end
+    else begin
+      while (fs_beats_after_reset < beats + 3)
+        @(posedge clk);
+    end
+    $display("%0d refill beats from before the reset sent by cycle %0d, %0d answers held, the new flush waiting on the request port",
+             fs_beats_after_reset - beats, cycle, held);
+    if (fs_beats_after_reset == beats)
+      fail("no answer held from before the reset was sent while the new flush waited");
+    if (!fs_expect_flush)
+      fail("the frame store took the flush before the held answers were sent");
+    dropped = fs_dropped;
+    fs_req_block = 0;
+    wait_flush_taken();
+    if (!all_sent && (fs_dropped == dropped))
+      fail("the new flush was taken with no held answer left to drop");
+
+    late_acknowledge();
+    wait_recovered(20);
+  endtask
+
+  // A core reset whose flush waits on the request port
+  task automatic blocked_reset(input string what);
+    fs_req_block = 1;
+    between_clk_edges();
+    $display("%s at %0.3f ns", what, $realtime);
+    assert_core(RESET_MIN_NS);
+    while (!(fs_req_valid && fs_req_flush))
+      @(posedge clk);
+  endtask
+
+  // The flush's own acknowledge, held until the engine could ask for refills
+  task automatic late_acknowledge();
     while (!synced)
       @(posedge clk);
     wait_clk(300);
-    $display("answers held from before the reset sent from cycle %0d, the new flush still waiting", cycle);
-    fs_hold_data = 0;
-    wait_clk(400);
-    fs_req_block = 0;
-    wait_flush_taken();
     fs_hold_ack = 0;
-    wait_recovered(40);
   endtask
 
   // A core reset after which the frame store takes the flush and holds its acknowledge
@@ -1907,12 +1996,7 @@ module rse_tb;
   // sends the acknowledge that it holds for the flush before
   task automatic early_acknowledge(input string what);
     longint acks;
-    fs_req_block = 1;
-    between_clk_edges();
-    $display("%s at %0.3f ns", what, $realtime);
-    assert_core(RESET_MIN_NS);
-    while (!(fs_req_valid && fs_req_flush))
-      @(posedge clk);
+    blocked_reset(what);
     acks = fs_acks_sent;
     fs_hold_ack = 0;
     while (fs_acks_sent == acks)
