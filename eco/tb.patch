@@ -309,7 +309,7 @@
        "stress": begin
          for (int i = 0; i < 8; i++)
            pics.push_back(make_picture(i, 64 * (1 + random_below(4)), 64, (i % 3) != 2, 1 + random_below(3),
-@@ -2153,6 +2399,20 @@
+@@ -2237,6 +2483,20 @@
      sib_margin = 96;
    endtask
  
@@ -330,7 +330,7 @@
    task automatic finish_run();
      if (finishing)
        return;
-@@ -2176,8 +2436,29 @@
+@@ -2260,8 +2520,29 @@
            fail($sformatf("first row after %0d cycles, limit 7", first_row_max));
          if (window_cycles > real'(WIN_BEATS))
            fail($sformatf("%0.3f cycles a window back to back, expected %0d", window_cycles, WIN_BEATS));
@@ -360,7 +360,7 @@
      if ((errors == 0) && require_range_cover) begin
        if ((hints_at_floor == 0) || (hints_at_full == 0) || (hints_at_edge == 0) || (windows_late == 0))
          fail("range run did not reach R = 16, R = 40, a candidate at the range edge and a late window");
-@@ -2232,6 +2513,7 @@
+@@ -2316,6 +2597,7 @@
        end
        "flush_reset": back_to_back_run();
        "range": range_run();
