@@ -158,7 +158,7 @@ picture: def
 # hour with -j 8): each revision of REVISIONS is built and judged by its own
 # signoff-NAME steps (tests/signoff.mk), all steps run, and one summary line
 # a verdict follows. Any failure fails the target.
-REVISIONS = base
+REVISIONS = base final
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)

@@ -14,7 +14,7 @@ ifeq ($(REVISION),final)
 RTL_FILE_LIST := $(FINAL_SRC)/files.f
 endif
 
-.PHONY: final-sources final-hint-test final-hint-mutants final-bench-base
+.PHONY: final-sources final-hint-test final-hint-mutants final-bench-base final-bench
 
 # Patched copy
 # Patches must apply exactly (no fuzz), so a change in the base stops here.
@@ -67,3 +67,13 @@ final-bench-base: $(FINAL_SRC)/files.f
 	grep -q 'p.dist_l1 = distance + 1;' $(BUILD)/base_bench/tb/rse_tb.sv || { echo "the testbench's dist_l1 line has moved"; exit 1; }
 	sed -i 's/p.dist_l1 = distance + 1;/p.dist_l1 = 0;/' $(BUILD)/base_bench/tb/rse_tb.sv
 	$(BUILD)/base_bench/tests/run_bench.sh $(BENCH_FILTER)
+
+# The drop's testbench on the drop's RTL: the base's runs and the second-list
+# runs that the final revision's sign-off configuration adds
+final-bench: $(FINAL_SRC)/files.f
+	rm -rf $(BUILD)/bench
+	mkdir -p $(BUILD)/bench/tests
+	cp -r $(FINAL_SRC)/rtl $(FINAL_SRC)/tb $(BUILD)/bench/
+	cp tests/run_bench.sh $(BUILD)/bench/tests/
+	python3 eco/bench_runs.py design.json signoff/rse_final.toml > $(BUILD)/bench/design.json
+	$(BUILD)/bench/tests/run_bench.sh $(BENCH_FILTER)

@@ -47,7 +47,7 @@ gate-cases:
 # function checks and the four-state tests run beside the layout.
 CI_JOBS = ci-function ci-reset ci-equiv ci-reset-netlist ci-placed ci-route-gate ci-layout-signoff \
           ci-early ci-routed-slack ci-scan-shift ci-scan-case ci-reset-final ci-equiv-final ci-check-layout \
-          ci-gate-cases
+          ci-gate-cases ci-final-equiv ci-final-bench ci-final-hint ci-final-gates
 .PHONY: ci-jobs ci-synth ci-place ci-final ci-final-netlist $(CI_JOBS)
 ci-jobs: $(CI_JOBS)
 
@@ -97,6 +97,20 @@ ci-reset-final: ci-final-netlist ci-reset-netlist
 	$(STEP) reset-x-final
 ci-equiv-final: ci-final-netlist ci-equiv
 	$(STEP) equiv-final
+
+# The final revision: the patches applied, its synthesis and equivalence,
+# its bench and the hint unit's directed test and mutants beside the base's
+# jobs, then its layout in the base's floorplan once the base is placed, with
+# the frozen comparison and the router and slack gates
+FINAL_CI = $(STEP) BUILD=$(FINAL_BUILD_DIR) REVISION=final BASE_BUILD=$(BUILD)
+ci-final-equiv:
+	$(FINAL_CI) synth equiv
+ci-final-bench:
+	$(FINAL_CI) final-bench
+ci-final-hint:
+	$(FINAL_CI) final-hint-test final-hint-mutants
+ci-final-gates: ci-final-equiv ci-final
+	$(FINAL_CI) final frozen-compare route-gate routed-slack-gate
 
 # Sign-off steps
 # $(call verdict,NAME,COMMAND): runs COMMAND with its output in
