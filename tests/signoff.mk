@@ -131,12 +131,13 @@ endef
 # The base revision from a clean checkout: synthesis, layout through the ECO
 # and final stages to GDS, the whole sign-off run, then the project's own
 # scripts on the final layout. The clock report reads the SS parasitics that
-# the sign-off run extracted.
+# the sign-off run extracted. The whole runs record their figures in
+# runs/signoff.csv, which a release commits.
 .PHONY: signoff-base signoff-base-scripts signoff-summary
 signoff-base:
 	@rm -f $(SIGNOFF_LOGS)/base_*.log
 	$(call verdict,base_layout,$(STEP) final)
-	$(call verdict,base_signoff,signoff run signoff/rse.toml -j 8 -D build=$(BUILD) --out $(BUILD)/signoff_full && \
+	$(call verdict,base_signoff,signoff run signoff/rse.toml -j 8 --record -D build=$(BUILD) --out $(BUILD)/signoff_full && \
 	  grep '^SIGNOFF ' $(SIGNOFF_LOGS)/base_signoff.log | tail -1 | grep -q '^SIGNOFF PASS')
 	$(MAKE) signoff-base-scripts
 
@@ -165,7 +166,7 @@ signoff-final:
 signoff-final-steps:
 	@rm -f $(SIGNOFF_LOGS)/final_*.log
 	$(call verdict,final_layout,$(STEP) final)
-	$(call verdict,final_signoff,signoff run signoff/rse_final.toml -j 8 -D build=$(BUILD) -D base=$(BASE_BUILD) \
+	$(call verdict,final_signoff,signoff run signoff/rse_final.toml -j 8 --record -D build=$(BUILD) -D base=$(BASE_BUILD) \
 	  --out $(BUILD)/signoff_full && grep '^SIGNOFF ' $(SIGNOFF_LOGS)/final_signoff.log | tail -1 | grep -q '^SIGNOFF PASS')
 	$(call verdict,final_frozen,$(STEP) frozen-compare)
 	$(call verdict,final_clock_report,$(STEP) clock-report CLOCK_STAGE=$(FINAL_STAGE) SPEF=$(BUILD)/signoff_full/parasitics/SS.spef)
