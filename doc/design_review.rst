@@ -336,7 +336,11 @@ checks that each of them fails it.
        base, and the compare script covers straps and vias as well as pins
        and macros (specification, Layout of the drop). The premise was
        checked: the base netlist against the patched RTL is not equivalent,
-       with the first difference at ``enc_hint_last``. Not built yet.
+       with the first difference at ``enc_hint_last``. Built: ``make final
+       REVISION=final`` reads the base's floorplan DEF without its cells and
+       nets, and with the base netlist as a stand-in the restored floorplan
+       matched run 028's in pins, memories, 150,186 supply wires, rows,
+       tracks and taps.
      - equivalence of the drop's final netlist with the patched RTL; the
        compare script and its bad input
    * - D3
@@ -345,9 +349,10 @@ checks that each of them fails it.
        drop lands near 400 ps too, and the target is missed in both
        revisions.
      - serious
-     - The tree is closed in the base first, and the drop is built on the
-       same clock scripts, so it inherits the fix. Still open, with the
-       base's miss.
+     - The drop is built on the base's clock scripts, so it gets whatever
+       the base's tree gets. Three recorded attempts did not bring the
+       base under 380 ps (runs 025 to 029), so the miss stands in both
+       revisions and is listed for each.
      - the clock report on both revisions
    * - D4
      - Negating before scaling and scaling before negating round
@@ -380,7 +385,7 @@ checks that each of them fails it.
        the frozen one.
      - minor
      - Fixed. On the frozen core of 115,182 um2 the limit of 64% allows
-       24,288 um2 of cells. The drop's netlist estimates 59.35% after scan
-       (specification, Size and utilization of the drop).
-     - synthesis of the drop; the layout check on the drop's floorplan,
-       not run yet
+       24,288 um2 of cells. The drop's netlist reads 59.28% after scan on
+       the frozen core (layout check of the drop's floorplan, RTL of commit
+       92e9b71 with the patch).
+     - synthesis of the drop; the layout check on the drop's floorplan
