@@ -710,12 +710,12 @@ With about 15,000 um2 of cells (the output buffer alone is 18,432 scan flops
 of 0.3645 um2, about 6,700 um2), the core at 59% is
 (15,000 + 49,428) / 0.59 = 109,200 um2. At 1.4 to 1 that is 279.3 um wide
 and 391.0 um tall, about 280 by 392 um (109,760 um2), where the base reads
-58.7%. The outline is fixed at RTL freeze from the synthesized cell area. In
-that outline the final drop, with about 8% more logic, reads
-(16,200 + 49,428) / 109,760 = 59.8%, and the limit of 64% allows up to
-20,818 um2 of cells. Both revisions also report the routed figure, which the
-clock tree, repair and taps raise by a few points. These figures are
-estimates until the first synthesis.
+58.7%. These figures were the plan's estimate before the first synthesis.
+The outline was fixed at RTL freeze from the synthesized cell area, with a
+core of 286.308 by 402.3 um (115,182 um2), and the final drop's figures on
+that core are in the section Size and utilization of the drop. Both
+revisions also report the routed figure, which the clock tree, repair and
+taps raise by a few points.
 
 Across the block, where the source ring and the reference array lie side by
 side, the ring (3 x 33.25 = 99.75 um), the array with its channel
