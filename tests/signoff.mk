@@ -48,7 +48,7 @@ gate-cases:
 CI_JOBS = ci-function ci-reset ci-equiv ci-reset-netlist ci-placed ci-route-gate ci-layout-signoff \
           ci-early ci-routed-slack ci-scan-shift ci-scan-case ci-reset-final ci-equiv-final ci-check-layout \
           ci-gate-cases ci-final-equiv ci-final-bench ci-final-hint ci-final-gates
-.PHONY: ci-jobs ci-synth ci-place ci-final ci-final-netlist $(CI_JOBS)
+.PHONY: ci-jobs ci-synth ci-place ci-final ci-final-netlist ci-final-sources $(CI_JOBS)
 ci-jobs: $(CI_JOBS)
 
 ci-function:
@@ -103,11 +103,13 @@ ci-equiv-final: ci-final-netlist ci-equiv
 # jobs, then its layout in the base's floorplan once the base is placed, with
 # the frozen comparison and the router and slack gates
 FINAL_CI = $(STEP) BUILD=$(FINAL_BUILD_DIR) REVISION=final BASE_BUILD=$(BUILD)
-ci-final-equiv:
+ci-final-sources:
+	$(FINAL_CI) final-sources
+ci-final-equiv: ci-final-sources
 	$(FINAL_CI) synth equiv
-ci-final-bench:
+ci-final-bench: ci-final-sources
 	$(FINAL_CI) final-bench
-ci-final-hint:
+ci-final-hint: ci-final-sources
 	$(FINAL_CI) final-hint-test final-hint-mutants
 ci-final-gates: ci-final-equiv ci-final
 	$(FINAL_CI) final frozen-compare route-gate routed-slack-gate
