@@ -1941,12 +1941,12 @@ module rse_tb;
     beats = fs_beats_after_reset;
     fs_hold_data = 0;
     if (all_sent) begin
-      while (fs_queue.size() != 0)
+      while ((fs_queue.size() != 0) && !fs_queue[0].flush)
         @(posedge clk);
       wait_clk(20);
     end
     else begin
-      while (fs_beats_after_reset < beats + 3)
+      while ((fs_beats_after_reset < beats + 3) && fs_expect_flush)
         @(posedge clk);
     end
     $display("%0d refill beats from before the reset sent by cycle %0d, %0d answers held, the new flush waiting on the request port",
