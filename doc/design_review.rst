@@ -272,11 +272,12 @@ cases in the plan and the interface specification.
      - serious
      - Fixed in the interface specification. When the frame store takes a
        flush it drops every response it still holds for the engine, earlier
-       acknowledges included.
-     - message model with core resets. Still open: a directed testbench case
-       with the acknowledge held back across a second reset is not written,
-       and the testbench's frame store does not yet drop held responses on a
-       flush.
+       acknowledges included. The frozen RTL's refill logic had the same
+       fault and was corrected, so its wait for the acknowledge now starts
+       when the frame store takes the flush.
+     - message model with core resets, and the testbench run
+       ``flush_reset`` (run 029), which fails on the frozen RTL and passes
+       on the corrected one.
    * - M2
      - With word column ``c`` in slot ``c mod 8``, the next block row's
        first columns map onto slots still in use whenever the width in word
@@ -288,8 +289,9 @@ cases in the plan and the interface specification.
        waits longer at such widths. Counting columns on across block rows
        (slot ``(b x Wc + c) mod 8``) would remove the wait and is left for
        a later revision.
-     - G-stage model (the seeded plan map fails it). Still open: a directed
-       testbench case at W = 1920 and 1440 across a row turn.
+     - G-stage model (the seeded plan map fails it), and the testbench run
+       ``row_turn``, which checks windows on both sides of every row turn at
+       W = 1920 and 1440 against the reference model and passes (run 029).
 
 Final drop
 ----------
