@@ -218,3 +218,153 @@ Not run: the mutants, which need every run to pass and took 51 minutes at
 ``-j 8`` in run 028, and the gate-level runs. So whether the changed run list
 still catches the mutants of run 028 is not known. The exclusions rest on
 reasoning from the RTL and the interface specification, not on a proof.
+
+Refill correction and the changed flush_reset
+---------------------------------------------
+
+The fault that ``flush_reset`` found lay in ``ref_fill``. The engine began
+to wait for its flush's acknowledge as soon as the flush entered the request
+output buffer, so an acknowledge held from before a core reset, sent while
+the new flush still waited on the request port with ``fs_req_ready`` low,
+ended the wait. The engine then asked for refills before its own
+acknowledge and could write an answer from before the reset into the
+reference window.
+
+Commit ``92e9b71`` corrects the design at the cause. The wait now starts at
+the edge where the frame store takes the flush, and every beat that crossed
+the pins up to that edge, including those still in the engine's input
+buffer, is dropped. This matches the interface specification (Frame store
+refill), under which nothing that the frame store sent before taking the
+flush can belong to it.
+
+On the corrected RTL the last part of ``flush_reset`` ended on the watchdog
+(no progress for 40,000 cycles after cycle 14222). That part held the new
+flush's own acknowledge and then waited for refill requests, which only the
+faulty engine sends before its acknowledge, so the stimulus had been written
+around the fault. Its second early acknowledge also needed an acknowledge
+from before the reset with refill answers behind it, which the frame store
+can only hold when the engine has asked for refills before its own
+acknowledge. Since the frame store drops all it holds
+when it takes a flush, answers from before a reset can reach the engine
+after it only while the new flush waits on the port. We rewrote that part
+around this case, and left the first part and the first early acknowledge
+as they were. The new part has three core resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - stimulus
+     - checked
+   * - 1
+     - refill answers held during normal operation, the request port closed
+       at the reset, all held answers sent while the flush waits
+     - beats were sent and the flush was still waiting
+   * - 2
+     - the same, but the port opens after the first three beats, so the
+       flush is taken while answers are being sent
+     - the flush found answers left to drop
+   * - 3
+     - acknowledge of the flush before held, the port opened as it is
+       offered, with the frame store's ready rate at 100%
+     - the acknowledge crossed exactly one edge before the flush was taken
+
+After each reset the new flush's own acknowledge is held until 300 cycles
+after both decoder streams have restarted, so the check that no refill
+request goes out before it has room to fire. Every window served is still
+checked against the reference model. The third reset is the case for which
+the engine counts the beats that crossed up to the take edge. Without that
+count (a copy of the corrected RTL that ignores it), the run fails there::
+
+    acknowledge of the earlier flush sent at cycle 28111, the new flush taken at cycle 28112
+    ERROR 22650.714 ns: refill request (tag 1, column 0, rows 0 to 7) taken at cycle 31947,
+      before the acknowledge of the flush taken at cycle 28112; 1 acknowledges of flushes
+      from before the last core reset were sent since that reset
+
+The run still catches the original fault. We built the bench of this
+change on a copy of the tree whose ``rtl/ref_fill.sv`` was taken from the
+parent of ``92e9b71`` (``git show 92e9b71^:rtl/ref_fill.sv``) and ran
+``tests/run_bench.sh flush_reset`` there. It fails twice, at the first early
+acknowledge as before (refill request at cycle 12693, flush taken at cycle
+9217) and at the third reset of the new part (refill request at cycle
+31898, flush taken at cycle 28077). The first two resets of the new part
+pass on the frozen RTL too, because held data beats carry ``fs_tuser`` 0 and
+never end the wait there.
+
+The new checks were made to fail on copies of the bench of this change
+(commits ``9bd38d4`` and ``6cd7c22``), each changed as below, built apart and
+not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - answers from before the reset are sent while the new flush waits
+     - copy that releases the held answers only once the flush is taken
+     - fails at both resets (10830.975 ns and 15326.035 ns)
+   * - the new flush still waits once the held answers are sent
+     - copy whose request port stays open at these resets
+     - fails at 10846.573 ns, then on the watchdog
+   * - the second flush is taken with answers left to drop
+     - copy that sends every held answer at the second reset as well
+     - fails at 15696.133 ns
+   * - the earlier acknowledge crosses exactly one edge before the take
+     - copy that opens the port one edge later
+     - fails, acknowledge at cycle 28072 and flush taken at cycle 28074
+   * - no refill request before the flush's own acknowledge, third reset
+     - corrected RTL without the count of crossed beats
+     - fails at cycle 31947, as above
+
+The figures below come from ``tests/run_bench.sh`` and from
+``signoff run signoff/rse.toml --only bench,coverage -j 2 --out
+build/signoff_bench`` on this change (bench of commit ``6cd7c22``, RTL of
+``92e9b71``). The before column is the bench of ``aabe4f4`` on the frozen RTL,
+as in the results above, except for the first row, which is that bench on
+the corrected RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``flush_reset``, corrected RTL
+     - fails on the watchdog after cycle 14222
+     - passes, 10 core resets, 1,435 windows served, 19 responses dropped
+       by a flush, 476 beats from before a reset
+   * - ``flush_reset``, frozen RTL
+     - fails at cycle 12693, then with window data from before the reset
+     - fails at cycles 12693 and 31898
+   * - bench runs passing
+     - 11 of 12
+     - 12 of 12
+   * - workload figures
+     - first row 7 cycles, 7.000 cycles a window, 5 lanes
+     - the same
+   * - sign-off bench
+     - FAIL, 15 of 16 items
+     - PASS, 16 of 16 items
+   * - coverage, lines
+     - not judged
+     - 100% (1,351 of 1,351)
+   * - coverage, branches
+     - not judged
+     - 100% (563 of 563)
+
+Sign-off's verdict on ``--only bench,coverage`` is SIGNOFF PARTIAL, which
+names the checks not run. Both checks that ran pass, the four coverage
+exclusions match 1, 2 and 1 points, and the runs simulated for 22.9 s. An
+earlier attempt of the same command ended in error, because the bench's
+compile stopped with make's error 1 and no message while the machine was
+briefly out of resources. It passed unchanged when run again.
+
+Some weaknesses remain. The first two resets of the new part pass on the
+frozen RTL as well, since the frozen engine also drops data beats while it
+waits, and the window corruption that the old last part showed on the frozen
+RTL is no longer produced. With an engine that asks for nothing before its
+acknowledge, the frame store never holds an older acknowledge together with
+older data. The third reset puts only the acknowledge in flight at the take
+edge, never that acknowledge behind several data beats. Each case runs at
+one seed. The mutants and the gate-level runs were not run.
