@@ -354,11 +354,12 @@ the corrected RTL.
      - 100% (563 of 563)
 
 Sign-off's verdict on ``--only bench,coverage`` is SIGNOFF PARTIAL, which
-names the checks not run. Both checks that ran pass, the four coverage
+names the checks not run. Both checks that ran pass, the three coverage
 exclusions match 1, 2 and 1 points, and the runs simulated for 22.9 s. An
 earlier attempt of the same command ended in error, because the bench's
-compile stopped with make's error 1 and no message while the machine was
-briefly out of resources. It passed unchanged when run again.
+C++ compile stopped with make's error 1 and no compiler message. The cause
+was not found, and the same command passed when run again on the same
+files.
 
 Some weaknesses remain. The first two resets of the new part pass on the
 frozen RTL as well, since the frozen engine also drops data beats while it
