@@ -38,3 +38,8 @@ pw-pins,1208f14,placement,120971,,-75.8,-1022,25.6,,,as pw-head with run 024's p
 pw-grid,1208f14,placement,120166,,-4.1,-11,25.8,,,as pw-head with run 024's power grid
 pw-gap,1208f14,placement,118080,,-24.7,-229,23.9,,,as pw-head with abutted back-to-back memories as in run 024
 pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid, pins and memory spacing: run 024's figure
+031,1208f14,detailed route,91675,,18.0,0.0,5.75,,0,run 028's flow with the ECO timed on extracted wires at each corner; flow figures at SS and FF after the ECO
+033,92e9b71,detailed route,92674,,-44.3,-1809,6.7,,0,corrected refill logic with run 029's tree; setup repaired 10 ps above zero after the tree and hold 2 ps above zero in the ECO; one M6 short routed again by route_post; both margins dropped
+034,92e9b71,detailed route,92674,,9.8,0.0,7.3,,0,corrected refill logic with run 029's tree; clk 361.9-408.5 ps on sign-off's SS parasitics
+035,92e9b71,detailed route,92674,,9.5,0.0,6.2,,0,corrected refill logic with run 028's tree; clk 360.4-402.5 ps by the flow's extraction; the tree kept for the hand-off
+036,92e9b71,detailed route,92674,,9.5,0.0,6.2,,0,run 035 from main (same layout); final revision laid out in its floorplan as final036
