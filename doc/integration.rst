@@ -10,11 +10,16 @@ and nowhere else. What the block does at its ports is given in
 *Row-synchronization engine: specification*. This page gives what the parent
 needs to place, clock, power and time it.
 
-Every figure here comes from run 028, the signed-off base layout, unless
-another run is named. The views were built with ``make views`` from a copy of
-run 028's routed database and read back with ``make views-check``, as
-described under Views below. The figures will change with the next layout,
-so each table names its source.
+Every figure here comes from run 028, the base layout signed off before the
+refill logic was corrected, unless another run is named. The views were built
+with ``make views`` from a copy of run 028's routed database and read back
+with ``make views-check``, as described under Views below. The hand-off
+layout is now run 037 (commit 5161673, SIGNOFF PASS), whose views were not
+built here: its clk insertion delay at SS is 364.5 to 406.2 ps (mean 384.7
+ps, skew 41.7 ps) and its static drop 2.37% on VDD and 2.10% on VSS, and the
+other tables still give run 028's figures. The final revision keeps the same
+pins, outline and grid, so the pin map and supply connections hold for both
+revisions.
 
 Pins
 ----
@@ -417,7 +422,9 @@ layer 32/0, which is not a layer of the kit's map, and one of them, along the
 east edge at the southeast corner, reaches 7.68 um below the die. Sign-off's DRC does
 not read that layer. The regions should be left out of the GDS, and until
 then the parent must remove layer 32/0 from the block's GDS before merging;
-a copy without it passes the check.
+a copy without it passes the check. Since commit 8bdb797 the final stage
+removes the regions from the final database, so run 037's GDS carries no such
+box; its views were not checked with ``make views-check``.
 
 Each check was seen to fail on a bad input. An abstract written with the
 default obstructions (shapes grown around the block's wiring) left

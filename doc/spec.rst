@@ -1216,9 +1216,20 @@ once the reference array moved 10 um east (run 024). Whole sign-off runs in
 both modes have completed on routed layouts (runs 024, 027 and 028). Since
 run 027, with the power grid, pin order and clock tree described above,
 setup and hold are met at SS, TT and FF, and static drop is within 3%, and
-run 028 signs off (SIGNOFF PASS). The clock tree's insertion delay is still
-over its 380 ps limit by the project's clock report (360.6 to 399.9 ps in run
-028); the run records give the figures and paths. Other figures on this page are arithmetic on the planned sizes and the
+run 028 signs off (SIGNOFF PASS).
+
+One RTL change followed the freeze. The directed bench run for the protocol
+models' case M1 found that the refill logic took a flush acknowledge held from
+before a core reset, sent while its own flush still waited on the request
+port, as its own. The wait for the acknowledge now starts when the frame
+store takes the flush, and every beat that crossed the pins up to that edge
+is dropped (commit 92e9b71). The corrected netlist has 92,649 cells. Built
+from a fresh clone with ``make signoff`` (run 037), the base signs off again
+(SIGNOFF PASS). The clock tree's insertion delay stays over its 380 ps limit
+by the project's clock report (364.5 to 406.2 ps in run 037) after three
+recorded attempts; the run records give the figures and paths. The final drop
+is built and laid out in this outline and floorplan, and its whole sign-off
+is still to be run. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

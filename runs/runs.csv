@@ -43,3 +43,4 @@ pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid,
 034,92e9b71,detailed route,92674,,9.8,0.0,7.3,,0,corrected refill logic with run 029's tree; clk 361.9-408.5 ps on sign-off's SS parasitics
 035,92e9b71,detailed route,92674,,9.5,0.0,6.2,,0,corrected refill logic with run 028's tree; clk 360.4-402.5 ps by the flow's extraction; the tree kept for the hand-off
 036,92e9b71,detailed route,92674,,9.5,0.0,6.2,,0,run 035 from main (same layout); final revision laid out in its floorplan as final036
+037,92e9b71,sign-off,92649,20657,12.1,0.0,6.2,,0,make signoff REVISIONS=base from a fresh clone of 5161673: SIGNOFF PASS (28 groups); clk 364.5-406.2 ps; 69 min 56 s
