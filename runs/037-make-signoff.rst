@@ -56,3 +56,16 @@ one whole sign-off at a time, and nothing else large beside it.
 Not run here: the final revision's steps (``make signoff`` with both
 revisions), which would add its layout, its whole sign-off run and its own
 scripts, about another 70 minutes. Its state is in ``doc/final_drop.rst``.
+
+DRC with another sample
+-----------------------
+
+Sign-off's DRC reads 246 of the die's 1,230 windows. On run 037's final
+layout the drc group was run once more with another draw of windows
+(``signoff run signoff/rse.toml --only drc --seed 2 -j 14 -D build=build/flow``,
+958 s): PASS, 3 of 3 items, 258 rules on 246 windows, no judged marker; the
+GDS holds every wire, via and pin of the database. The markers that the deck
+leaves unjudged (rules that stock blocks break too) were 177,322 in 14 rules,
+against 178,137 in 15 rules in the whole run's sample. How far the two draws
+of windows overlap was not counted. The final revision's layout has had no
+DRC run.

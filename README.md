@@ -46,7 +46,7 @@ BUILD=build/final REVISION=final`, 8 threads) and the runs named.
 | clk skew at SS | <= 60 ps | 41.7 ps | not measured |
 | port registers against the mean clock arrival | <= 30 ps | -17.4 to +6.8 ps | not measured |
 | routing, signals on M1 to M7 | no violation, open or short | router 0 violations; sign-off routing passes | router 0 violations |
-| DRC (sign-off's sample of windows), LVS | pass | pass | not run |
+| DRC (sign-off's sample of windows), LVS | pass | pass; DRC passes on a second draw of windows too (`--seed 2`) | not run |
 | slew, capacitance | <= 320 ps | worst 288.5 ps | not run |
 | static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | not run |
 | equivalence | proved | final netlist (sign-off) and synthesized netlist against the RTL | synthesized netlist against the patched RTL (CI) |
