@@ -159,6 +159,8 @@ signoff-summary:
 # The final revision from the same checkout, in its own build beside the
 # base's and laid out in the base's floorplan (flow/final.mk). Its steps add
 # the comparison of outline, pins, memories and grid with the base's layout.
+# The base's final layout is built first (nothing to do after signoff-base),
+# since the frozen checks read it: make signoff REVISIONS=final stands alone.
 FINAL_BUILD_DIR ?= build/final
 .PHONY: signoff-final signoff-final-steps
 signoff-final:
@@ -167,6 +169,7 @@ signoff-final:
 
 signoff-final-steps:
 	@rm -f $(SIGNOFF_LOGS)/final_*.log
+	$(call verdict,final_base_layout,$(STEP) final BUILD=$(BASE_BUILD) REVISION=base)
 	$(call verdict,final_layout,$(STEP) final)
 	$(call verdict,final_signoff,signoff run signoff/rse_final.toml -j 8 --record -D build=$(BUILD) -D base=$(BASE_BUILD) \
 	  --out $(BUILD)/signoff_full && grep '^SIGNOFF ' $(SIGNOFF_LOGS)/final_signoff.log | tail -1 | grep -q '^SIGNOFF PASS')
