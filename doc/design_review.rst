@@ -298,8 +298,8 @@ Final drop
 
 The specification and interface of the final drop were read against the
 requirements and the base RTL's widths before its RTL was written. The
-cases below were then tried on the patched RTL, or stand for the drop's
-layout stage, which is not built yet. The directed hint test is the
+cases below were then tried on the patched RTL, or on the drop's layout
+(run 038 for the figures of both revisions). The directed hint test is the
 testbench ``tb/hint_unit_tb.sv`` that ``eco/hint_tb.patch`` adds. Its
 mutants are the patches in ``eco/mutants/``, and ``make final-hint-mutants``
 checks that each of them fails it.
@@ -351,10 +351,14 @@ checks that each of them fails it.
        drop lands near 400 ps too, and the target is missed in both
        revisions.
      - serious
-     - The drop is built on the base's clock scripts, so it gets whatever
-       the base's tree gets. Three recorded attempts did not bring the
-       base under 380 ps (runs 025 to 029), so the miss stands in both
-       revisions and is listed for each.
+     - Still open, and listed for each revision. The drop is built on the
+       base's clock scripts, so it gets whatever the base's tree gets.
+       Three recorded attempts did not bring the base under 380 ps (runs 025
+       to 028, run 029, runs 034 and 035). Run 038 measured both on
+       sign-off's SS parasitics: the base at 364.5 to 406.2 ps and the drop
+       at 358.4 to 405.3 ps (rows ``rse_clk_insertion`` and
+       ``rse_final_clk_insertion`` of ``signoff/pending``); both pass every
+       check of their whole sign-off runs.
      - the clock report on both revisions
    * - D4
      - Negating before scaling and scaling before negating round

@@ -58,16 +58,17 @@ What changed
      - the final revision's floorplan read from the base's (below), and the
        ECO stage reading the constraints again on the routed wires.
 
-Size, timing and layout
------------------------
+Size, timing, power and layout
+------------------------------
 
-The base column is the base revision of commit 92e9b71 (RTL with the
-corrected refill logic), the final column the same RTL with the patches.
-Synthesis, layout and the flow's timing come from runs 036 (base) and
-final036 (final revision), both with ``make final`` at 8 threads; the two
-layouts repeat exactly at that thread count. Timing is the flow's own routed
-timing (``make routed-timing``), which read run 028's setup up to 5.6 ps
-below sign-off's at SS and its hold within 0.4 ps at FF.
+Both columns come from run 038: ``make signoff`` from a fresh clone of commit
+bd0422a, which built both revisions from an empty build folder and ran the
+whole sign-off of each (``runs/038-make-signoff.rst``). The base column is the
+base revision (the RTL with the corrected refill logic of commit 92e9b71),
+the final column the same RTL with the patches. Cell counts and areas after
+synthesis are the synthesis reports'; everything else is sign-off's, at SS in
+the functional mode unless a corner is named, or the project's own scripts'
+where the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -75,36 +76,76 @@ below sign-off's at SS and its hold within 0.4 ps at FF.
    * - figure
      - base
      - final revision
-   * - cells after synthesis
-     - 92,674
-     - 93,112 (+0.5%)
+   * - cells after synthesis (sign-off's count)
+     - 92,649
+     - 93,087 (+0.5%)
    * - registers after synthesis
      - 33,303
      - 33,578 (+275)
    * - synthesized area with the memories
      - 64,690.5 um2
      - 64,860.1 um2
-   * - utilization (cells after scan and memories, over the core)
+   * - standard-cell area, routed (sign-off)
+     - 20,657 um2
+     - 20,943 um2 (+1.4%)
+   * - utilization (cells after scan and memories, over the core; layout check)
      - 59.17%
      - 59.28%
-   * - SLVT share of the cells, routed
+   * - SLVT share of the cells, routed (layout check)
      - 11.53%
      - 12.13%
-   * - setup at SS, func, routed
-     - +8.3 ps
-     - +4.8 ps
-   * - hold at FF, routed
-     - +6.5 ps
-     - +6.4 ps
-   * - router violations
-     - 0
-     - 0
+   * - wire length
+     - 2,006,400 um
+     - 2,090,100 um (+4.2%)
+   * - setup at SS, TT, FF
+     - +12.1, +93.7, +128.8 ps
+     - +10.0, +96.2, +137.2 ps
+   * - hold at SS, TT, FF
+     - +18.5, +12.4, +6.2 ps
+     - +20.3, +12.7, +4.3 ps
+   * - worst slew; worst capacitance
+     - 288.5 ps; 15.6 fF
+     - 276.3 ps; 13.9 fF
+   * - clk insertion at SS (clock report), skew
+     - 364.5 to 406.2 ps, 41.7 ps
+     - 358.4 to 405.3 ps, 46.9 ps
+   * - workload power at SS (memories 209.6 and 209.8 mW of it)
+     - 271.9 mW
+     - 274.1 mW (+0.8%)
+   * - of which clock, registers, logic, leakage
+     - 13.6, 28.6, 20.1, 4.7 mW
+     - 12.8, 29.6, 21.9, 4.8 mW
+   * - static drop at SS, VDD and VSS
+     - 2.37%, 2.10%
+     - 2.37%, 2.10%
+   * - DRC on sign-off's windows; LVS
+     - pass (and on a second draw, run 037); pass
+     - pass (and on a second draw, --seed 2); pass
+   * - whole sign-off
+     - SIGNOFF PASS, 28 groups
+     - SIGNOFF PASS, 29 groups (with ``frozen``)
+
+The worst setup path of the final revision is inside the source ring
+(``freed_seq`` to ``used_rows``), not in the hint unit; its worst hold path
+at FF is a scan input into a source-ring queue register. The power figures
+are averages over each revision's own workload run (16.7 us for the base and
+19.1 us for the final revision's bench), so they compare designs and
+workloads together. The drop lies where the base's does, at a reference bank
+in the east half, and moves by less than 0.01 points.
 
 The requirements planned about 8% more logic for the drop. Built, it is
-about 1% of the cell area and 275 registers, most of them in the hint unit
-(983 flops in the base's hint unit by the count by module at RTL freeze).
-Synthesis of the two netlists differs by more than that elsewhere, so the
-cell count moves by 0.5% only. Nothing was added to reach the planned size.
+1.4% of the routed standard-cell area and 275 registers, most of them in the
+hint unit (983 flops in the base's hint unit by the count by module at RTL
+freeze). Synthesis of the two netlists differs by more than that elsewhere,
+so the cell count moves by 0.5% only. Nothing was added to reach the planned
+size.
+
+The flow's own timing of the final revision read less than sign-off: its
+routed timing with the mode's constraints (``make routed-timing``) read
++4.8 ps at SS and +6.4 ps at FF, and its final report, which reads the
+constraints that the ECO stage wrote with the reference register it chose
+then, read -10.8 ps at SS. Sign-off reads the mode's constraints on its own
+extraction and gives +10.0 ps.
 
 What stayed frozen
 ------------------
@@ -120,20 +161,18 @@ given its clock tree, routed and repaired in that floorplan as the base is.
 Two checks show it. ``make frozen-compare`` compares the final layout with
 the base's: outline, every pin's layer, shape and place, every memory's
 master, place and orientation, and every stripe, rail and via of the grid
-(150,186 supply wires on final036 against run 036, no difference). It fails
+(150,186 supply wires in run 038, no difference). It fails
 on a copy of the final layout with one memory moved by one site
 (``make frozen-compare-case``). Sign-off's ``[frozen]`` table of
 ``signoff/rse_final.toml`` holds pins, pin order, outline and the M8 grid to
-the base's final layout; its check passed on final036 against run 036
-(``signoff run signoff/rse_final.toml --only lock,design,frozen``).
+the base's final layout (M8 and V7 carry only the grid); in run 038's whole
+sign-off of the final revision it passed 5 of 5 items with no change.
 
 Open
 ----
 
-The final revision's whole sign-off run has not been made. What has been
-run on it: its synthesis and equivalence with the patched RTL, its bench
-with coverage and mutants (on the drop's RTL before the refill correction),
-the layout to GDS, the layout check, the frozen comparison and sign-off's
-frozen check. Power and static drop of the final revision have not been
-measured. Its clock tree is the base's and misses the insertion limit as
-the base's does.
+The final revision's clock tree misses the insertion limit as the base's
+does (358.4 to 405.3 ps against 380 ps, row ``rse_final_clk_insertion`` of
+``signoff/pending``): it is built by the same clock scripts from the same
+clock pin, and the base's three recorded attempts hold for it. Every other
+target of the specification is met, and its whole sign-off run passes.

@@ -10,16 +10,14 @@ and nowhere else. What the block does at its ports is given in
 *Row-synchronization engine: specification*. This page gives what the parent
 needs to place, clock, power and time it.
 
-Every figure here comes from run 028, the base layout signed off before the
-refill logic was corrected, unless another run is named. The views were built
-with ``make views`` from a copy of run 028's routed database and read back
-with ``make views-check``, as described under Views below. The hand-off
-layout is now run 037 (commit 5161673, SIGNOFF PASS), whose views were not
-built here: its clk insertion delay at SS is 364.5 to 406.2 ps (mean 384.7
-ps, skew 41.7 ps) and its static drop 2.37% on VDD and 2.10% on VSS, and the
-other tables still give run 028's figures. The final revision keeps the same
-pins, outline and grid, so the pin map and supply connections hold for both
-revisions.
+Every figure here comes from run 038 (``make signoff`` of both revisions from
+a fresh clone of commit bd0422a, release 1.0), unless another run is named.
+Where the revisions differ, both are given: the base and the final revision
+(the final drop, *Row-synchronization engine: the final drop*). The final
+revision keeps the base's outline, pins, memories and grid, so the pin map and
+supply connections hold for both. The views were built with ``make views``
+from each revision's routed database of run 038 and read back with ``make
+views-check``, as described under Views below.
 
 Pins
 ----
@@ -30,7 +28,7 @@ west and east edges, x for the north and south edges). Buses alternate between
 their two layers bit by bit. The full list, with each pin's layer and centre,
 is ``rse_pins.txt`` among the views.
 
-.. list-table:: Pin map of run 028 (``rse_pins.txt``)
+.. list-table:: Pin map, both revisions (``rse_pins.txt``)
    :header-rows: 1
    :widths: 9 44 12 20 15
 
@@ -132,60 +130,84 @@ The port budgets of the specification count from the mean clock arrival at our
 registers, so the encoder core should see its own clock edge at the same time
 as our mean. That is the insertion delay to balance against. By the project's
 clock report with sign-off's parasitics (``make clock-report
-CLOCK_STAGE=6_final`` on run 028):
+CLOCK_STAGE=6_final``, run 038):
 
-.. list-table:: ``clk`` insertion delay at SS, run 028 (clock report)
+.. list-table:: ``clk`` insertion delay at SS, run 038 (clock report)
    :header-rows: 1
 
-   * - sinks
+   * - revision and sinks
      - earliest
      - mean
      - latest
-   * - 30,823 registers
-     - 360.6 ps
-     - 375.5 ps
-     - 399.9 ps
-   * - 25 memories
-     - 334.6 ps
-     - 
-     - 411.9 ps
+   * - base, 30,826 register clock pins
+     - 364.5 ps
+     - 384.7 ps
+     - 406.2 ps
+   * - base, 25 memories
+     - 343.1 ps
+     -
+     - 411.6 ps
+   * - final, 31,101 register clock pins
+     - 358.4 ps
+     - 376.6 ps
+     - 405.3 ps
+   * - final, 25 memories
+     - 333.4 ps
+     -
+     - 412.1 ps
 
 These are late arrivals with the constraints' 5% derate. The specification's
-limit is 380 ps, and the latest register is 19.9 ps over it, which is still
-open. Skew over the registers is 39.4 ps against 60 ps. ``dec_clk`` reaches
-its 2,477 registers at 103.5 to 107.0 ps.
+limit is 380 ps, and the latest register is 26.2 ps (base) and 25.3 ps
+(final) over it, which is still open. Skew over the registers is 41.7 ps and
+46.9 ps against 60 ps. ``dec_clk`` reaches its 2,477 registers at 108.4 to
+111.8 ps (base) and 107.1 to 111.7 ps (final).
 
 The Liberty models carry the tree as clock tree path tables on the clock pin.
 At the smallest input slew they give the following. The tables carry no
-derate (a model written with every derate set to 1 has the same tables),
-which is why the latest path at SS, 379.0 ps, sits about 5% under the clock
-report's 399.9 ps. Only ``minimum_period`` includes the constraints' derates,
-and without them it reads 649.9 ps at SS.
+derate, which is why the latest path at SS (378.4 ps for the base) sits about
+5% under the clock report's 406.2 ps. Only ``minimum_period`` includes the
+constraints' derates. The figures were read from the models of run 038 that
+``make views`` wrote.
 
-.. list-table:: ``clk`` tree in the Liberty models of run 028 (rise, smallest input slew)
+.. list-table:: ``clk`` tree in the Liberty models of run 038 (rise, smallest input slew)
    :header-rows: 1
 
-   * - corner
+   * - revision, corner
      - min_clock_tree_path
      - max_clock_tree_path
      - minimum_period
-   * - SS
-     - 295.6 ps
-     - 379.0 ps
-     - 689.8 ps
-   * - TT
-     - 245.1 ps
-     - 303.6 ps
-     - 602.2 ps
-   * - FF
-     - 218.1 ps
-     - 263.7 ps
-     - 571.3 ps
+   * - base, SS
+     - 306.1 ps
+     - 378.4 ps
+     - 687.1 ps
+   * - base, TT
+     - 252.1 ps
+     - 300.9 ps
+     - 601.7 ps
+   * - base, FF
+     - 223.3 ps
+     - 259.9 ps
+     - 568.6 ps
+   * - final, SS
+     - 290.8 ps
+     - 375.7 ps
+     - 704.4 ps
+   * - final, TT
+     - 244.2 ps
+     - 303.8 ps
+     - 609.2 ps
+   * - final, FF
+     - 216.3 ps
+     - 266.2 ps
+     - 578.1 ps
 
 A parent flow that balances its own tree against the model will therefore aim
 at these values and apply its own derates on top. We suggest balancing the
-encoder core's registers to our mean arrival, 375.5 ps at SS with the 5%
-derate (about 358 ps without it).
+encoder core's registers to our mean arrival at SS: 384.7 ps for the base and
+376.6 ps for the final revision with the 5% derate (about 366 ps and 359 ps
+without it). The final revision's clock arrives about 8 ps earlier on
+average, so a parent that takes it in place of the base should balance
+against its own figure.
 
 Resets
 ------
@@ -230,35 +252,53 @@ synchronizers. In functional operation the parent must tie both to 0. Shift runs
 250 MHz (4.0 ns), and the scan ports are budgeted a quarter of that period
 outside the block.
 
-.. list-table:: Scan chains of run 028 (the stitch's chain list)
+.. list-table:: Scan chains of run 038 (the stitch's chain list)
    :header-rows: 1
 
-   * - chains
+   * - revision
+     - chains
      - clock
      - flops a chain
      - inverting
-   * - 0 and 1
+   * - both
+     - 0 and 1
      - ``dec_clk``
      - 824
      - no
-   * - 2
+   * - both
+     - 2
      - ``dec_clk``
      - 825
      - yes
-   * - 14 of 3 to 31
+   * - base
+     - 11 of 3 to 31
      - ``clk``
      - 1,062
      - no
-   * - 15 of 3 to 31
+   * - base
+     - 18 of 3 to 31
      - ``clk``
      - 1,063
      - yes
+   * - final
+     - 26 of 3 to 31
+     - ``clk``
+     - 1,072
+     - no
+   * - final
+     - 3 of 3 to 31
+     - ``clk``
+     - 1,073
+     - yes
 
+Which chains invert is listed chain by chain in the stitch's table
+(``scan_chains.txt`` among each build's results); it differs between the
+revisions, since the final revision's netlist is stitched anew.
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
 only an inverted output, so a chain with an odd number of inversions delivers
 the complement of what was shifted in, and the pattern generator must know
-which chains do. The shift simulation of all 32 chains passes on the placed
-netlist in CI (``make scan-shift``). The 14 flops of the seven reset
+which chains do. The shift simulation of all 32 chains passes on the final
+netlist of each revision (``make scan-shift``, run 038, and in CI). The 14 flops of the seven reset
 synchronizers are left out of the chains.
 
 Power
@@ -277,23 +317,30 @@ The requirements allow a static drop of 3% per rail, and in a hierarchy the
 levels' drops add. The block's own drop, measured by sign-off with its M8 pins
 as ideal sources and the specification's memory powers, is:
 
-.. list-table:: Static drop at SS, run 028 (sign-off)
+.. list-table:: Static drop at SS, run 038 (sign-off)
    :header-rows: 1
 
-   * - rail
+   * - revision and rail
      - block's own drop
      - left for the parent's grid within 3% (18.9 mV)
-   * - ``VDD``
-     - 2.39% (15.1 mV)
-     - 0.61% (3.8 mV)
-   * - ``VSS``
-     - 2.12% (13.4 mV)
-     - 0.88% (5.5 mV)
+   * - base, ``VDD``
+     - 2.37% (15.0 mV)
+     - 0.63% (3.9 mV)
+   * - base, ``VSS``
+     - 2.10% (13.3 mV)
+     - 0.90% (5.6 mV)
+   * - final, ``VDD``
+     - 2.37% (14.9 mV)
+     - 0.63% (4.0 mV)
+   * - final, ``VSS``
+     - 2.10% (13.2 mV)
+     - 0.90% (5.7 mV)
 
-The worst drop lies at a reference bank in the east half. Sign-off's workload
-power at SS is 271.8 mW, about 430 mA at 0.63 V. If the chip's budget for this
-block is divided differently, the parent must hold its own grid to what is left
-after these figures.
+The worst drop lies at a reference bank in the east half in both. Sign-off's
+workload power at SS is 271.9 mW for the base and 274.1 mW for the final
+revision, about 432 and 435 mA at 0.63 V. If the chip's budget for this block is
+divided differently, the parent must hold its own grid to what is left after
+these figures.
 
 Timing at the boundary
 ----------------------
@@ -302,44 +349,62 @@ The abstract was timed in a top that holds only the block, with both clocks
 ideal at the block's pins and no outside delay (``make views-check``). The
 figures are the block's own part of each port path:
 
-.. list-table:: Abstract timing of run 028's views
+.. list-table:: Abstract timing of run 038's views
    :header-rows: 1
 
-   * - corner
+   * - revision, corner
      - ``clk`` to output, latest
      - ``clk`` to output, earliest
      - input hold after the ``clk`` edge, largest
      - ``dec_clk`` to output, latest
-   * - SS
-     - 658.3 ps (``enc_win_data``)
-     - 439.5 ps
-     - 266.5 ps (``fs_req_ready``)
-     - 296.5 ps (``luma_tready``)
-   * - TT
-     - 495.0 ps
-     - 337.2 ps
-     - 219.5 ps
-     - 217.4 ps
-   * - FF
-     - 418.2 ps
-     - 281.5 ps
-     - 200.2 ps
-     - 173.5 ps
+   * - base, SS
+     - 649.9 ps (``enc_win_data``)
+     - 446.8 ps
+     - 267.3 ps (``fs_req_ready``)
+     - 307.6 ps (``luma_tready``)
+   * - base, TT
+     - 506.1 ps
+     - 344.6 ps
+     - 219.1 ps
+     - 224.6 ps
+   * - base, FF
+     - 430.9 ps
+     - 288.6 ps
+     - 197.9 ps (``fs_tdata``)
+     - 180.0 ps
+   * - final, SS
+     - 686.9 ps (``enc_src_data``)
+     - 437.8 ps
+     - 267.8 ps (``enc_src_ready``)
+     - 320.4 ps (``luma_tready``)
+   * - final, TT
+     - 515.0 ps
+     - 343.4 ps
+     - 221.2 ps
+     - 234.0 ps
+   * - final, FF
+     - 423.8 ps
+     - 293.5 ps
+     - 199.6 ps
+     - 186.4 ps
 
 All of these include the block's clock tree and carry no derate. For example,
-with the encoder core clocked at our mean arrival (about 358 ps at SS without
-derate), the latest window data reaches our pin about 300 ps after the core's
-edge, within the 403.2 ps that the 285 ps budget leaves us, and an input must
-hold only until about 90 ps before the core's edge, which any register in the
-core does. The parent applies its own derates to these arcs, as for any
+with the encoder core clocked at our mean arrival (about 366 ps at SS without
+derate for the base, 359 ps for the final revision), the latest output
+reaches our pin about 284 ps (base) and 328 ps (final) after the core's edge,
+within the 403.2 ps that the 285 ps budget leaves us, and an input must hold
+only until about 99 ps and 91 ps before the core's edge, which any register in
+the core does. The parent applies its own derates to these arcs, as for any
 cell.
 
-Flat timing of the views' netlist, SPEF and SDC in OpenROAD reads a setup
-slack of 13.4 ps and a hold slack of 19.5 ps at SS in ``func``. With
-sign-off's own SS parasitics in place of the views' SPEF, the same session
-reads 19.0 ps and 19.2 ps, against sign-off's 18.9 ps and 19.2 ps. The
-views' SPEF comes from the flow's extraction with the kit's rules and is about
-5.6 ps more pessimistic on the worst setup path than sign-off's.
+Flat timing of the views' netlist, SPEF and SDC in OpenROAD (``make
+views-check``) reads a setup slack of 8.3 ps and a hold slack of 18.5 ps at
+SS in ``func`` for the base, and 5.1 ps and 19.9 ps for the final revision,
+against sign-off's 12.1 ps and 18.5 ps, and 10.0 ps and 20.3 ps. The views'
+SPEF comes from the flow's extraction with the kit's rules, which read the
+worst setup path 3.8 ps (base) and 4.9 ps (final) more pessimistically than
+sign-off's extraction; on run 028 the same session with sign-off's SPEF in its
+place came within 0.1 ps of sign-off.
 
 Figures on typical-only memory views
 ------------------------------------
@@ -351,8 +416,8 @@ that view and are estimates:
 - every arc through a memory in the TT and FF Liberty models, and the memory
   paths in their ``minimum_period``;
 - hold at FF on every path that starts or ends at a memory (each memory
-  input needs 50 ps after its clock edge in the view), where run 028's worst
-  hold slack over all paths is 5.5 ps;
+  input needs 50 ps after its clock edge in the view), where run 038's worst
+  hold slack over all paths is 6.2 ps (base) and 4.3 ps (final);
 - the memory clock pins' arrivals above, whose pin loads come from the same
   view.
 
@@ -416,15 +481,15 @@ between the two clocks, which lie inside the block and reach no port.
 - the netlist with the SS parasitics and each mode's constraints must time,
   with parasitics on every net that has a load.
 
-On run 028's views every check passes but the first. Its GDS carries the
-placement regions that hold the port registers by their pins as two boxes on
-layer 32/0, which is not a layer of the kit's map, and one of them, along the
-east edge at the southeast corner, reaches 7.68 um below the die. Sign-off's DRC does
-not read that layer. The regions should be left out of the GDS, and until
-then the parent must remove layer 32/0 from the block's GDS before merging;
-a copy without it passes the check. Since commit 8bdb797 the final stage
-removes the regions from the final database, so run 037's GDS carries no such
-box; its views were not checked with ``make views-check``.
+On run 038's views of both revisions every check passes (``make views
+BUILD=build/flow`` and ``make views BUILD=build/final REVISION=final``, then
+``make views-check`` on each). The GDS holds one top cell ``rse`` within the
+die, and the three memories as cells without shapes; the abstract has 2,010
+signal pins, one power and one ground pin, and every pin has an access
+point. On run 028's views the GDS check had failed: its GDS carried the
+placement regions of the port registers as two boxes on layer 32/0, one of
+them 7.68 um below the die. Since commit 8bdb797 the final stage removes the
+regions from the final database, and run 038's GDS carries no such box.
 
 Each check was seen to fail on a bad input. An abstract written with the
 default obstructions (shapes grown around the block's wiring) left
@@ -435,5 +500,5 @@ failed with one loaded driver without parasitics. The GDS check fails on run
 028's own GDS, as described above, and passes on a copy without layer 32/0.
 The models' own timing was not given a bad input.
 
-Not checked here: routing a parent against the abstract, power analysis of a
-parent grid, and the views of any layout other than run 028.
+Not checked here: routing a parent against the abstract, and power analysis
+of a parent grid.

@@ -1228,8 +1228,10 @@ from a fresh clone with ``make signoff`` (run 037), the base signs off again
 (SIGNOFF PASS). The clock tree's insertion delay stays over its 380 ps limit
 by the project's clock report (364.5 to 406.2 ps in run 037) after three
 recorded attempts; the run records give the figures and paths. The final drop
-is built and laid out in this outline and floorplan, and its whole sign-off
-is still to be run. Other figures on this page are arithmetic on the planned sizes and the
+is built and laid out in this outline and floorplan, and ``make signoff`` of
+both revisions from a fresh clone (run 038) signs off both (SIGNOFF PASS);
+the final revision's insertion delay misses the same limit (358.4 to 405.3
+ps). Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

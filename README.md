@@ -11,61 +11,59 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 036)](doc/layout_final.png)
+![base revision, final layout, cell density (run 036, whose DEF run 038 repeats byte for byte)](doc/layout_final.png)
 
 ## Status
 
-The base revision is **signed off**: `make signoff REVISIONS=base` from a
-fresh clone of commit `5161673` (run 037) rebuilt it to GDS and its whole
-sign-off run ended in SIGNOFF PASS, 28 groups. One target of the
-specification that sign-off does not measure is missed: the clock tree's
-insertion delay, 364.5 to 406.2 ps against 380 ps, after three recorded
-attempts (`signoff/pending`). The RTL of `1208f14` was corrected once since
-its freeze, at the cause of a fault that a new directed bench run found (the
-refill logic took a flush acknowledge held from before a core reset as its
-own; commit `92e9b71`, `runs/029-bench-gaps.rst`).
+Release 1.0 (tag `release-1.0`). Both revisions are **signed off**: `make
+signoff` of both revisions from a fresh clone of commit `bd0422a` (run 038)
+built each to GDS, and the whole sign-off run of each ended in SIGNOFF PASS,
+28 groups for the base and 29 for the final revision (with the frozen
+outline, pins and grid). One target of the specification that sign-off does
+not measure is missed in both: the clock tree's insertion delay, about 405 ps
+against 380 ps, after three recorded attempts on the base, whose clock scripts
+the final revision shares (`signoff/pending`). The commits after `bd0422a` up
+to the tag change only records, documents and the list of open items, none of
+the build's inputs. The RTL of `1208f14` was corrected once since its freeze,
+at the cause of a fault that a directed bench run found (commit `92e9b71`,
+`runs/029-bench-gaps.rst`).
 
-The final revision is built and laid out in the base's floorplan, and its
-outline, pins, memories and grid match the base's, but its whole sign-off run
-has not been made, so it is **not signed off** and release 1.0 is not tagged.
-What has been run on it is in `doc/final_drop.rst`.
-
-Figures for the base come from run 037 (`runs/signoff-037/whole.txt`,
-`runs/037-make-signoff.rst`) unless another run is named; figures for the
-final revision come from its layout final036 (same commit's flow, `make final
-BUILD=build/final REVISION=final`, 8 threads) and the runs named.
+Every figure below comes from run 038 (`runs/038-make-signoff.rst`,
+`runs/signoff-038/`), at commit `bd0422a`, unless another run is named.
 
 ## Targets against results
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups, 61 min at `-j 8` (run 037) | not run |
-| setup after routing, func | >= 0 at SS, TT, FF | +12.1, +93.7, +128.8 ps (sign-off) | +4.8, +95.9, +131.1 ps (flow's routed timing) |
-| hold after routing | >= 0 | +18.5, +12.4, +6.2 ps (sign-off) | +19.9, +13.5, +6.4 ps (flow's routed timing) |
-| clk insertion delay at SS | <= 380 ps | **364.5 to 406.2 ps** (open) | not measured on sign-off's parasitics; same clock scripts |
-| clk skew at SS | <= 60 ps | 41.7 ps | not measured |
-| port registers against the mean clock arrival | <= 30 ps | -17.4 to +6.8 ps | not measured |
-| routing, signals on M1 to M7 | no violation, open or short | router 0 violations; sign-off routing passes | router 0 violations |
-| DRC (sign-off's sample of windows), LVS | pass | pass; DRC passes on a second draw of windows too (`--seed 2`) | not run |
-| slew, capacitance | <= 320 ps | worst 288.5 ps | not run |
-| static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | not run |
-| equivalence | proved | final netlist (sign-off) and synthesized netlist against the RTL | synthesized netlist against the patched RTL (CI) |
-| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | bench 15 runs pass (`make final-bench`, CI); coverage and mutants passed before the refill correction |
-| workload power at SS | figure | 271.9 mW | not measured |
-| first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7.000 = 35 | 7; 35 |
-| hints for a block with every second-list source | 8 (own goal) | n/a | 8 (`make final-bench`, run `sustained`) |
-| cells after synthesis, planned 82,000 | <= 164,000 | 92,649 | 93,112 |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups | **SIGNOFF PASS**, 29 groups |
+| setup after routing, func, SS / TT / FF | >= 0 | +12.1 / +93.7 / +128.8 ps | +10.0 / +96.2 / +137.2 ps |
+| hold after routing, SS / TT / FF | >= 0 | +18.5 / +12.4 / +6.2 ps | +20.3 / +12.7 / +4.3 ps |
+| clk insertion delay at SS (clock report) | <= 380 ps | **364.5 to 406.2 ps (open)** | **358.4 to 405.3 ps (open)** |
+| clk skew at SS | <= 60 ps | 41.7 ps | 46.9 ps |
+| port registers against the mean clock arrival | <= 30 ps | -17.4 to +6.8 ps | -16.3 to +11.2 ps |
+| routing, signals on M1 to M7 | no violation, open or short | pass | pass |
+| DRC on sign-off's windows, LVS | pass | pass; DRC passes on a second draw of windows (`--seed 2`, run 037's identical layout) | pass; DRC passes on a second draw of windows (`--seed 2`) |
+| slew, capacitance | <= 320 ps, limits | 288.5 ps worst | 276.3 ps worst |
+| static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | 2.37% VDD, 2.10% VSS |
+| equivalence, final netlist against the RTL | proved | pass (sign-off) | pass against the patched RTL (sign-off) |
+| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs |
+| workload power at SS | figure | 271.9 mW | 274.1 mW |
+| first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
+| hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
+| cells after synthesis, planned 82,000 | <= 164,000 | 92,649 | 93,087 |
 | utilization (cells after scan plus memories, over the core) | <= 64% | 59.17% | 59.28% |
 | die | 118,080 to 118,095 um2 | 290.412 x 406.62 um (118,087 um2) | same outline |
-| outline, pins, memories and grid as the base's | identical | n/a | identical (`make frozen-compare`; sign-off's frozen check) |
+| outline, pins, memories and grid as the base's | identical | n/a | identical (`make frozen-compare`; sign-off's frozen group) |
 | SLVT share | <= 35% | 11.53% | 12.13% |
-| scan | 32 chains, shift test | 32 of 32 on the final netlist | not run |
-| four-state reset test | no control output unknown | pass on RTL, synthesized and final netlists | not run |
+| scan | 32 chains, shift test | 32 of 32 on the final netlist | 32 of 32 on the final netlist |
+| four-state reset test | no control output unknown | pass on the final netlist | pass on the final netlist |
 
-Excerpts of the sign-off reports are in `runs/signoff-*/`; the figures that
-sign-off records are in `runs/signoff.csv`. Open items stand in
-`signoff/pending`. Each deciding run has a record in `runs/`, and
-`runs/runs.csv` is the table of runs.
+Closed: every target above but the clock insertion delay. Open (listed in
+`signoff/pending` with figures and causes): the insertion delay in both
+revisions. Other weaknesses stand in `doc/final_drop.rst`,
+`doc/integration.rst` and the run records. What the drop changed is in
+`doc/final_drop.rst`; what chip integration needs, with the hand-off views,
+in `doc/integration.rst`.
 
 ## Using it
 
@@ -90,12 +88,17 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. From a fresh clone with an empty HOME and `CI=true` (commit `5161673`), `make ci` passed in 43 min 9 s of wall time, with its jobs at four side by side and sign-off's at two cores, beside a whole sign-off run on the same machine. It was not timed at its defaults (six jobs, four cores) on an idle machine, so the aim of 30 minutes is not shown to be met.
+comparison and the router and slack gates. CI on this machine passed commit `e2f5ee7` in 1,270 s (21 min), within the
+30-minute aim, at its defaults (six jobs, four sign-off cores). CI goes
+through GDS and the gates above for both revisions; sign-off's slack,
+electrical, IR, power, DRC, LVS and gate-level groups run only in `make
+signoff`.
 
 Sign-off from a clean checkout, one whole run at a time:
 
-    make signoff                   # both revisions
-    make signoff REVISIONS=base    # the base alone
+    make signoff                   # both revisions, about two hours
+    make signoff REVISIONS=base    # the base alone (REVISIONS=final: the final
+                                   # revision, with the base's layout it reads)
 
 Each revision is built to GDS, judged by its whole sign-off run (recorded in
 `runs/signoff.csv`), and then by the project's own scripts on its final
