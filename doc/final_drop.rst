@@ -121,6 +121,9 @@ where the row says so.
    * - DRC on sign-off's windows; LVS
      - pass (and on a second draw, run 037); pass
      - pass (and on a second draw, --seed 2); pass
+   * - coverage (lines; branches); mutants (all; control)
+     - 100%; 100%; 27 of 30; 18 of 20
+     - 100%; 567 of 568; 28 of 30; 18 of 20
    * - whole sign-off
      - SIGNOFF PASS, 28 groups
      - SIGNOFF PASS, 29 groups (with ``frozen``)
@@ -176,3 +179,13 @@ does (358.4 to 405.3 ps against 380 ps, row ``rse_final_clk_insertion`` of
 ``signoff/pending``): it is built by the same clock scripts from the same
 clock pin, and the base's three recorded attempts hold for it. Every other
 target of the specification is met, and its whole sign-off run passes.
+
+One branch that the base's bench reaches is not reached by the drop's: the
+``else`` of ``request_accept`` in the refill logic's send step
+(``rtl/ref_fill.sv``, the request held while the frame store does not take
+it). The logic is the base's, unchanged; the drop's testbench gives the
+base's runs second-list vectors, which moves their timing. Which of the
+base's runs reaches the branch, and why its twin in the drop's bench does
+not, was not traced. Branch coverage is 99.8%
+against the limit of 90%; a run that holds the request port off for the drop
+is still to be added.

@@ -15,14 +15,15 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.0 (tag `release-1.0`). Both revisions are **signed off**: `make
-signoff` of both revisions from a fresh clone of commit `bd0422a` (run 038)
-built each to GDS, and the whole sign-off run of each ended in SIGNOFF PASS,
-28 groups for the base and 29 for the final revision (with the frozen
-outline, pins and grid). One target of the specification that sign-off does
-not measure is missed in both: the clock tree's insertion delay, about 405 ps
-against 380 ps, after three recorded attempts on the base, whose clock scripts
-the final revision shares (`signoff/pending`). The commits after `bd0422a` up
+Release 1.0 (tag `release-1.0`). `make signoff` of both revisions from a
+fresh clone of commit `bd0422a` (run 038) built each to GDS, and the whole
+sign-off run of each ended in **SIGNOFF PASS**: 28 groups for the base and 29
+for the final revision (with the frozen outline, pins and grid). One target
+of the specification that sign-off does not measure is **not met** in either
+revision: the clock tree's insertion delay, about 405 ps against 380 ps,
+after three recorded attempts on the base, whose clock scripts the final
+revision shares (`signoff/pending`); that target is not signed off, and the
+release is tagged with it open. The commits after `bd0422a` up
 to the tag change only records, documents and the list of open items, none of
 the build's inputs. The RTL of `1208f14` was corrected once since its freeze,
 at the cause of a fault that a directed bench run found (commit `92e9b71`,
@@ -45,8 +46,8 @@ Every figure below comes from run 038 (`runs/038-make-signoff.rst`,
 | DRC on sign-off's windows, LVS | pass | pass; DRC passes on a second draw of windows (`--seed 2`, run 037's identical layout) | pass; DRC passes on a second draw of windows (`--seed 2`) |
 | slew, capacitance | <= 320 ps, limits | 288.5 ps worst | 276.3 ps worst |
 | static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | 2.37% VDD, 2.10% VSS |
-| equivalence, final netlist against the RTL | proved | pass (sign-off) | pass against the patched RTL (sign-off) |
-| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs |
+| equivalence | proved | final netlist against the synthesized one (sign-off), synthesized against the RTL (`make equiv`, CI) | the same, against the patched RTL (`make equiv-final`, CI) |
+| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs; lines 100%, branches 567 of 568 (99.8%: one `else` of the refill logic not reached by the drop's bench); mutants 28 of 30, control 18 of 20 |
 | workload power at SS | figure | 271.9 mW | 274.1 mW |
 | first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
 | hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
@@ -88,7 +89,8 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. CI on this machine passed commit `e2f5ee7` in 1,270 s (21 min), within the
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `a227bf2`, with an empty HOME and
+`CI=true` on an otherwise idle machine, passed in 1,159 s (19 min), within the
 30-minute aim, at its defaults (six jobs, four sign-off cores). CI goes
 through GDS and the gates above for both revisions; sign-off's slack,
 electrical, IR, power, DRC, LVS and gate-level groups run only in `make
