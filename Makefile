@@ -13,7 +13,7 @@ RTL_FILE_LIST ?= rtl/files.f
 SYNTH_NETLIST := $(BUILD)/synth.v
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tests/reset_x.mk
 include tests/scan.mk
 include flow/measure.mk

@@ -1123,7 +1123,9 @@ Checks of the drop's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The make targets in ``eco/final.mk`` apply the patches in ``eco/`` to a copy
-of the sources under the build folder and work on that copy.
+of the sources under the build folder and work on that copy. Synthesis and
+equivalence are the base's own targets, run with the final revision's build
+folder.
 
 .. list-table::
    :header-rows: 1
@@ -1140,10 +1142,10 @@ of the sources under the build folder and work on that copy.
      - runs the same test on three mutants of the patched hint unit
        (negation in 14 bits, a 3-bit count, scaling before negation). Each
        fails it, as it must.
-   * - ``final-synth``
+   * - ``synth``, with ``BUILD=build/final REVISION=final``
      - synthesizes the patched RTL with the base's synthesis script:
        93,325 cells, as in the table above.
-   * - ``final-eqcheck``
+   * - ``equiv``, with ``BUILD=build/final REVISION=final``
      - proves the drop's netlist equivalent to the patched RTL. It passes.
        Given the base netlist in place of the drop's, it fails with the
        first difference at ``enc_hint_last``.

@@ -1,5 +1,5 @@
 # Scan checks of a stitched stage (default 3_place), included by the root
-# Makefile after tools/eqcheck.mk
+# Makefile after tools/equivalence.mk
 include tools/scan.mk
 
 SCAN_NETLIST = $(BUILD)/$(STAGE).v
