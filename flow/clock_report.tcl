@@ -1,5 +1,5 @@
-# Insertion delay and skew of the built clock tree at SS, against the specification's limits
-# LAYOUT_DEF=layout.def [SPEF=layout.spef] [SDC=constraints/func.sdc] openroad -no_init -exit flow/clock_report.tcl
+# Insertion delay and skew of the built clock tree (SS unless CORNER is given), against the specification's limits
+# LAYOUT_DEF=layout.def [SPEF=layout.spef] [SDC=constraints/func.sdc] [CORNER=FF] openroad -no_init -exit flow/clock_report.tcl
 set flow_dir [file dirname [file normalize [info script]]]
 cd [file dirname $flow_dir]
 source [file join $flow_dir layout_views.tcl]
@@ -35,6 +35,7 @@ proc ps {value} {
 set layout_def [setting LAYOUT_DEF ""]
 set spef [setting SPEF ""]
 set sdc [setting SDC constraints/func.sdc]
+set corner [setting CORNER SS]
 set insertion_max [setting INSERTION_MAX 380]
 set skew_max [setting SKEW_MAX 60]
 set port_offset_max [setting PORT_OFFSET_MAX 30]
@@ -52,7 +53,7 @@ if {$layout_def eq ""} {
   exit 1
 }
 
-layout_views::read_slow_liberty
+layout_views::read_corner_liberty $corner
 layout_views::read_layout $layout_def
 read_sdc $sdc
 set block [ord::get_db_block]
@@ -113,7 +114,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   note "parasitics estimated from placement"
 }
-note "[file tail $layout_def] at SS with [file tail $sdc], late arrivals with the constraints' derates"
+note "[file tail $layout_def] at $corner with [file tail $sdc], late arrivals with the constraints' derates"
 
 # Registers whose data comes from a port, or whose output reaches one, through
 # buffers and inverters only
@@ -143,6 +144,112 @@ foreach inst [$block getInsts] {
   lassign [scan_rules::source_of [scan_rules::data_net $inst]] kind port
   if {$kind eq "port" && $port ni $clock_ports && $port ni $reset_ports} {
     dict set port_registers [$inst getName] $port
+  }
+}
+
+# The clock path of one register pin, stage by stage from the port: each
+# driver's place, fanout and cell delay, and the wire delay to the next stage.
+# An inverter turns the edge, so its input is read at the other edge.
+proc clock_path {clock_name pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stages {}
+  set edge rise
+  set pin [get_pins $pin_name]
+  while {$pin ne ""} {
+    set net [get_nets -of_objects $pin]
+    set load_arrival [get_property $pin arrival_max_$edge]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      lappend stages [list port 0 0 [get_full_name $net] 0 0.0 $load_arrival]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set out_arrival [get_property $driver arrival_max_$edge]
+    if {[string match INV* $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set input ""
+    foreach other [get_pins -of_objects $cell -filter "direction==input"] {
+      set db_net [[sta::sta_to_db_pin $other] getNet]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+        set input $other
+      }
+    }
+    set in_arrival [expr {$input eq "" ? 0.0 : [get_property $input arrival_max_$edge]}]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set fanout [expr {[llength [get_pins -of_objects $net]] - 1}]
+    lappend stages [list $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [get_full_name $cell] \
+      $fanout [expr {$out_arrival - $in_arrival}] [expr {$load_arrival - $out_arrival}]]
+    set pin $input
+  }
+  note "$clock_name:   path to $pin_name, from the port (cell, place, fanout, cell delay + wire delay)"
+  foreach stage [lreverse $stages] {
+    lassign $stage master x y name fanout cell wire
+    if {$master eq "port"} {
+      note [format "%s:     port %s, wire %.1f" $clock_name $name $wire]
+    } else {
+      note [format "%s:     %-22s (%6.1f, %6.1f) fanout %3d  %5.1f + %5.1f ps  %s" \
+        $clock_name $master $x $y $fanout $cell $wire $name]
+    }
+  }
+}
+
+# Registers by the distribution tap above them (cells clk_tap_*): the tap's
+# arrival, and its registers' latency, least, mean and most
+proc tap_balance {clock_name registers} {
+  set block [ord::get_db_block]
+  set taps [get_cells -quiet clk_tap_*]
+  if {[llength $taps] == 0} {
+    return
+  }
+  set tap_of_net [dict create]
+  set members [dict create]
+  dict for {name arrival} $registers {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    set tap ""
+    while {$net ne "NULL"} {
+      if {[dict exists $tap_of_net [$net getName]]} {
+        set tap [dict get $tap_of_net [$net getName]]
+        break
+      }
+      lappend path [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {[string match clk_tap_* [$driver_inst getName]]} {
+        set tap [$driver_inst getName]
+        break
+      }
+      set net NULL
+      foreach input [$driver_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set net [$input getNet]
+        }
+      }
+    }
+    foreach net_name $path {
+      dict set tap_of_net $net_name $tap
+    }
+    dict lappend members $tap $arrival
+  }
+  foreach tap [lsort -dictionary [dict keys $members]] {
+    set arrivals [lsort -real [dict get $members $tap]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    if {$tap eq ""} {
+      note [format "%s:   %d registers below no tap, %.1f / %.1f / %.1f ps" $clock_name [llength $arrivals] \
+        [lindex $arrivals 0] $mean [lindex $arrivals end]]
+      continue
+    }
+    set tap_arrival [get_property [get_pins $tap/Y] arrival_max_rise]
+    note [format "%s:   %s arrival %.1f, %d registers %.1f / %.1f / %.1f ps, local tree mean %.1f ps" \
+      $clock_name $tap $tap_arrival [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+      [expr {$mean - $tap_arrival}]]
   }
 }
 
@@ -192,6 +299,11 @@ foreach clock [all_clocks] {
     } else {
       pass "$clock_name: skew [ps $spread] ps within $skew_max ps"
     }
+  }
+
+  if {$limited} {
+    clock_path $clock_name [lindex $timed end 0]
+    tap_balance $clock_name $registers
   }
 
   dict for {pin arrival} $memories {

@@ -4,6 +4,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION)} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,12 @@
-# Before the clock tree: the clk trunk, and a buffer at each memory clock pin
+# Before the clock tree: the clk trunk, clock gate copies and a buffer at each
+# memory clock pin. With CLOCK_DISTRIBUTION = 1 the trunk gives way to the
+# distribution of flow/clock_distribution.tcl, built once the gates are
+# copied, and the gate copies are smaller and drive their registers directly.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set distribution [expr {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION)}]
 
-# Tap: the free point nearest the core centre on its southwest side
+# Macros, which no new clock cell may overlap
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set macro_boxes {}
@@ -25,70 +29,79 @@ proc ::cts_clear_of_macros {x y margin boxes core} {
   }
   return 1
 }
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set step [expr {2 * $dbu}]
-set margin [expr {5 * $dbu}]
-set tap {}
-for {set distance 0} {$distance < 400 * $dbu && $tap eq ""} {incr distance $step} {
-  for {set west 0} {$west <= $distance} {incr west $step} {
-    set x [expr {$centre_x - $west}]
-    set y [expr {$centre_y - ($distance - $west)}]
-    if {[::cts_clear_of_macros $x $y $margin $macro_boxes $core_box]} {
-      set tap [list $x $y]
-      break
+
+# Trunk wires on M6 and M7 at double width and spacing, and kept by the tree
+# builder and the repairs
+proc ::cts_hold_trunk {cells nets} {
+  set_net_routing -layers M6-M7 [get_nets $nets]
+  create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+  set_dont_touch [get_cells $cells]
+  set_dont_touch [get_nets $nets]
+}
+
+if {!$distribution} {
+  # Tap: the free point nearest the core centre on its southwest side
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set step [expr {2 * $dbu}]
+  set margin [expr {5 * $dbu}]
+  set tap {}
+  for {set distance 0} {$distance < 400 * $dbu && $tap eq ""} {incr distance $step} {
+    for {set west 0} {$west <= $distance} {incr west $step} {
+      set x [expr {$centre_x - $west}]
+      set y [expr {$centre_y - ($distance - $west)}]
+      if {[::cts_clear_of_macros $x $y $margin $macro_boxes $core_box]} {
+        set tap [list $x $y]
+        break
+      }
     }
   }
-}
-lassign $tap tap_x tap_y
+  lassign $tap tap_x tap_y
 
-# Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
-# at the pin and at most 125 um between buffers
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
-set start_y [expr {[$core yMin] + $dbu}]
-set rise [expr {$tap_y - $start_y}]
-set run [expr {$tap_x - $start_x}]
-set length [expr {abs($rise) + abs($run)}]
-set segments [expr {int(ceil(double($length) / (125 * $dbu)))}]
-set net_name clk
-set ::cts_trunk_cells {}
-for {set index 0} {$index <= $segments} {incr index} {
-  set along [expr {double($length) * $index / $segments}]
-  if {$along <= abs($rise)} {
-    set x $start_x
-    set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
-  } else {
-    set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
-    set y $tap_y
+  # Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
+  # at the pin and at most 125 um between buffers
+  set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
+  set start_y [expr {[$core yMin] + $dbu}]
+  set rise [expr {$tap_y - $start_y}]
+  set run [expr {$tap_x - $start_x}]
+  set length [expr {abs($rise) + abs($run)}]
+  set segments [expr {int(ceil(double($length) / (125 * $dbu)))}]
+  set net_name clk
+  set ::cts_trunk_cells {}
+  for {set index 0} {$index <= $segments} {incr index} {
+    set along [expr {double($length) * $index / $segments}]
+    if {$along <= abs($rise)} {
+      set x $start_x
+      set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set y $tap_y
+    }
+    set name [expr {$index == $segments ? "clk_tap" : "clk_trunk_$index"}]
+    set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_SL \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name $name]
+    lappend ::cts_trunk_cells [get_full_name $cell]
+    set net_name [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
+    set net_name [$net_name getName]
   }
-  set name [expr {$index == $segments ? "clk_tap" : "clk_trunk_$index"}]
-  set cell [insert_buffer -net $net_name -buffer_cell BUFx16f_ASAP7_75t_SL \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name $name]
-  lappend ::cts_trunk_cells [get_full_name $cell]
-  set net_name [[[$block findInst [get_full_name $cell]] findITerm Y] getNet]
-  set net_name [$net_name getName]
-}
 
-# The wires into each trunk buffer, from the pin; the tap's own net is the
-# root of the tree
-set ::cts_trunk_nets {}
-foreach cell_name $::cts_trunk_cells {
-  lappend ::cts_trunk_nets [[[[$block findInst $cell_name] findITerm A] getNet] getName]
-}
-set ::cts_tap_net $net_name
-puts [format "cts_pre: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
-  [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
+  # The wires into each trunk buffer, from the pin; the tap's own net is the
+  # root of the tree
+  set ::cts_trunk_nets {}
+  foreach cell_name $::cts_trunk_cells {
+    lappend ::cts_trunk_nets [[[[$block findInst $cell_name] findITerm A] getNet] getName]
+  }
+  set ::cts_tap_net $net_name
+  puts [format "cts_pre: trunk of %d buffers over %.0f um to the tap at (%.1f, %.1f)" \
+    [llength $::cts_trunk_cells] [expr {double($length) / $dbu}] [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]]
 
-# Trunk wires on M6 and M7 at double width and spacing, and kept by the repairs
-set_net_routing -layers M6-M7 [get_nets $::cts_trunk_nets]
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
-foreach net $::cts_trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+  ::cts_hold_trunk $::cts_trunk_cells $::cts_trunk_nets
 }
-set_dont_touch [get_cells $::cts_trunk_cells]
-set_dont_touch [get_nets $::cts_trunk_nets]
 
 # Clock gates
 # A gate in front of a whole output buffer entry (1,536 registers) needs five
@@ -100,17 +113,29 @@ set_dont_touch [get_nets $::cts_trunk_nets]
 # levels behind it, and the gates came 190 ps ahead of their registers, too
 # early for the encoder's ready at the output head (run 024). Gates are SLVT,
 # as are the tree's buffers.
-proc ::cts_halves {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Under the distribution a copy takes at most 16 registers within 20 um
+# (half perimeter), which an ICGx4 drives with no tree behind it.
+set group_size 64
+set group_span ""
+set gate_master ICGx1_ASAP7_75t_SL
+if {$distribution} {
+  set group_size 16
+  set group_span [expr {20 * $dbu}]
+  set gate_master ICGx4_ASAP7_75t_SL
+}
+proc ::cts_halves {sinks limit span_limit} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] <= $limit && ($span_limit eq "" || $width + $height <= $span_limit)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [::cts_halves [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
-                 [::cts_halves [lrange $sorted $middle end] $limit]]
+  return [concat [::cts_halves [lrange $sorted 0 [expr {$middle - 1}]] $limit $span_limit] \
+                 [::cts_halves [lrange $sorted $middle end] $limit $span_limit]]
 }
 
 set gates {}
@@ -120,7 +145,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
-set fast_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+set fast_gate [[ord::get_db] findMaster $gate_master]
 foreach gate $gates {
   $gate swapMaster $fast_gate
   set gated [[$gate findITerm GCLK] getNet]
@@ -131,7 +156,7 @@ foreach gate $gates {
       lappend sinks [list $x $y $pin]
     }
   }
-  set groups [::cts_halves $sinks 64]
+  set groups [::cts_halves $sinks $group_size $group_span]
   if {[llength $groups] < 2} {
     continue
   }
@@ -206,3 +231,9 @@ foreach inst [$block getInsts] {
   lappend ::cts_memory_buffers [get_full_name $buffer]
 }
 puts "cts_pre: [llength $::cts_memory_buffers] memory clock buffers"
+
+if {$distribution} {
+  set ::clock_local_trees_only 1
+  regsub {sink_clustering_max_diameter \d+} $::env(CTS_ARGS) {sink_clustering_max_diameter 40} ::env(CTS_ARGS)
+  source [file join [file dirname [info script]] clock_distribution.tcl]
+}

@@ -53,8 +53,9 @@ dict for {kind total} $kinds {
   puts $report [format "tns_%s %.1f ns over %d endpoints" $kind [expr {$sum / 1000.0}] $count]
 }
 
-# Cells of the clock network: the builder's, the trunk's and the memories'
-set clock_cells [llength [get_cells -quiet {clkbuf_* clk_trunk_* clk_tap* clk_memory*}]]
+# Cells of the clock network: the builder's, the trunk's or distribution's,
+# and the memories'
+set clock_cells [llength [get_cells -quiet {clkbuf_* clk_trunk_* clk_branch* clk_split_* clk_tap* clk_lead_* clk_match* clk_memory*}]]
 set gate_cells [llength [get_cells -hierarchical * -filter "is_clock_gate==1"]]
 puts $report "clock_buffers $clock_cells"
 puts $report "clock_gates $gate_cells"
