@@ -9,7 +9,21 @@
    int turn_pairs = 0;
    bit require_turns = 0;
    int trail_seq = -1;
-@@ -397,6 +399,28 @@
+@@ -369,6 +371,13 @@
+   bit fs_hold_ack = 0;
+   bit fs_hold_data = 0;
+   bit fs_req_block = 0;
++  int fs_hold_cycles = 0;
++  int fs_hold_left = 0;
++  int fs_hold_pic = -1;
++  int fs_open_left = 0;
++  int fs_open_taken = 0;
++  longint fs_holds = 0;
++  int fs_hold_backlog = 0;
+ 
+   // Encoder: source blocks
+   int src_seq = 0;
+@@ -397,6 +406,28 @@
    longint hints_at_full = 0;
    longint hints_at_edge = 0;
  
@@ -38,7 +52,7 @@
    // Encoder: windows
    int pair_state = PAIR_IDLE;
    int pair_seq = 0;
-@@ -684,7 +708,7 @@
+@@ -684,7 +715,7 @@
      if (mv_index == 0)
        mv_data <= config_packet(p);
      else
@@ -47,7 +61,45 @@
    endtask
  
    // Sibling core: reports rows of the reference that the hint side needs next
-@@ -1008,6 +1032,94 @@
+@@ -879,9 +910,35 @@
+     if (fs_queue.size() != 0)
+       fs_idle_since = cycle;
+ 
++    // Request port held off at the first refill of each reference, then
++    // open for four cycles, which count the requests that were waiting
++    if (fs_open_left > 0) begin
++      if (fs_req_ready && fs_req_valid)
++        fs_open_taken++;
++      else
++        fs_open_left = 1;
++      fs_open_left--;
++      if (fs_open_left == 0)
++        fs_hold_backlog = max2(fs_hold_backlog, fs_open_taken);
++    end
++    if (fs_hold_left > 0) begin
++      fs_hold_left--;
++      if (fs_hold_left == 0) begin
++        fs_open_left = 4;
++        fs_open_taken = 0;
++      end
++    end
++    else if ((fs_hold_cycles > 0) && fs_checking && (fs_open_left == 0) && fs_req_valid && !fs_req_flush &&
++             (fs_req_pic != fs_hold_pic)) begin
++      fs_hold_pic = fs_req_pic;
++      fs_hold_left = fs_hold_cycles;
++      fs_holds++;
++    end
++
+     // the flush after a core reset waits a little, so that older answers still arrive
+-    fs_req_ready <= models_on && !fs_req_block && (!fs_expect_flush || (cycle >= fs_flush_take_cycle)) &&
+-                    chance(fs_req_ready_rate);
++    fs_req_ready <= models_on && !fs_req_block && (fs_hold_left == 0) &&
++                    (!fs_expect_flush || (cycle >= fs_flush_take_cycle)) &&
++                    ((fs_open_left > 0) || chance(fs_req_ready_rate));
+     if (fs_tvalid && !transfer && !fs_withdraw)
+       return;
+     fs_withdraw = 0;
+@@ -1008,6 +1065,94 @@
      end
    endtask
  
@@ -142,7 +194,7 @@
    // Encoder: hints, checked against the model at the range that the engine reports
    task automatic hint_step();
      picture_t p;
-@@ -1085,8 +1197,15 @@
+@@ -1085,8 +1230,15 @@
                             hint_beat == hint_expected.size() - 1));
            if (p.has_ref && (hint_range > 0) && ((mvy == hint_range) || (mvy == -hint_range)))
              hints_at_edge++;
@@ -158,7 +210,7 @@
            if (hint_beat + 1 < hint_expected.size())
              fail($sformatf("hint list of picture %0d block row %0d block %0d ends after %0d of %0d candidates",
                             p.pic, hint_row, hint_block, hint_beat + 1, hint_expected.size()));
-@@ -1558,8 +1677,9 @@
+@@ -1558,8 +1710,9 @@
      p.height = height;
      p.scale_l0 = scale;
      p.dist_l0 = distance;
@@ -169,7 +221,7 @@
      return p;
    endfunction
  
-@@ -1568,6 +1688,81 @@
+@@ -1568,6 +1721,81 @@
        pics.push_back(make_picture(pics.size(), width, height, 1, 1, 256));
    endtask
  
@@ -251,7 +303,7 @@
    task automatic configure();
      int n;
      void'($value$plusargs("test=%s", test_name));
-@@ -1666,6 +1861,57 @@
+@@ -1666,6 +1894,57 @@
          add_pictures(24, 128, 64);
          fs_latency_max = 60;
        end
@@ -309,7 +361,23 @@
        "stress": begin
          for (int i = 0; i < 8; i++)
            pics.push_back(make_picture(i, 64 * (1 + random_below(4)), 64, (i % 3) != 2, 1 + random_below(3),
-@@ -2237,6 +2483,20 @@
+@@ -1677,6 +1956,7 @@
+         win_ready_rate = 40;
+         req_rate = 40;
+         fs_req_ready_rate = 30;
++        fs_hold_cycles = 48;
+         fs_data_rate = 40;
+         fs_latency_max = 90;
+         fs_stale_rate = 10;
+@@ -1695,6 +1975,7 @@
+     fs_keep_on_flush = $test$plusargs("fs_keep_on_flush");
+     void'($value$plusargs("turn_pairs=%d", turn_pairs));
+     void'($value$plusargs("trail_rows=%d", trail_rows));
++    void'($value$plusargs("fs_hold_cycles=%d", fs_hold_cycles));
+     last_seq = pics.size() - 1;
+     n = 0;
+     foreach (pics[i])
+@@ -2237,6 +2518,20 @@
      sib_margin = 96;
    endtask
  
@@ -330,7 +398,7 @@
    task automatic finish_run();
      if (finishing)
        return;
-@@ -2260,8 +2520,29 @@
+@@ -2260,8 +2555,35 @@
            fail($sformatf("first row after %0d cycles, limit 7", first_row_max));
          if (window_cycles > real'(WIN_BEATS))
            fail($sformatf("%0.3f cycles a window back to back, expected %0d", window_cycles, WIN_BEATS));
@@ -355,12 +423,18 @@
 +          (blocks_with[7] == 0) || (blocks_with[8] == 0))
 +        fail("second-list run did not reach every directed case");
 +    end
++    if (fs_hold_cycles > 0) begin
++      $display("request port held %0d times for %0d cycles; at most %0d requests taken on consecutive edges after a hold",
++               fs_holds, fs_hold_cycles, fs_hold_backlog);
++      if ((errors == 0) && (fs_hold_backlog < 3))
++        fail("no hold of the request port ended with three refill requests waiting");
++    end
 +    if ((example_block_row >= 0) && (examples_checked != 3))
 +      fail($sformatf("%0d of the 3 example blocks checked", examples_checked));
      if ((errors == 0) && require_range_cover) begin
        if ((hints_at_floor == 0) || (hints_at_full == 0) || (hints_at_edge == 0) || (windows_late == 0))
          fail("range run did not reach R = 16, R = 40, a candidate at the range edge and a late window");
-@@ -2316,6 +2597,7 @@
+@@ -2316,6 +2638,7 @@
        end
        "flush_reset": back_to_back_run();
        "range": range_run();
