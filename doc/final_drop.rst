@@ -41,7 +41,9 @@ What changed
        backward only, bi-predicted, extreme values, duplicates, none), makes
        the base runs carry second-list vectors too, and adds the runs
        ``second_list``, ``sustained`` and ``examples``; the last types in
-       the interface's tables of six, seven and eight hints.
+       the interface's tables of six, seven and eight hints. In ``stress``
+       the frame store also holds its request port off at the first refill
+       of each reference (Coverage, below).
    * - ``eco/hint_tb.patch``
      - a directed test of the hint unit alone (``make final-hint-test``),
        with the drop's review cases D1, D4 and D5.
@@ -171,6 +173,63 @@ on a copy of the final layout with one memory moved by one site
 the base's final layout (M8 and V7 carry only the grid); in run 038's whole
 sign-off of the final revision it passed 5 of 5 items with no change.
 
+Coverage
+--------
+
+In run 038 the drop's bench reached 567 of 568 branches. The one missed was
+the ``else`` of ``request_accept`` in the refill logic's send step
+(``rtl/ref_fill.sv``): a refill request waits there when the two-entry
+request buffer at the north pins is full, which needs the frame store to hold
+``fs_req_ready`` low while three refill requests are due. No run of either
+bench did that on purpose. The base's bench reached the branch by chance, in
+``stress`` (8 times, with the frame store ready 30% of cycles), ``core_reset``
+and ``range`` (once each). The testbench draws every random choice from one
+stream, and the drop's patch adds second-list vectors to the base's runs, so
+each run of the drop's bench sees another pattern of ``fs_req_ready``, and in
+none of them did a request reach the send step with the buffer full. The refill logic is the base's, unchanged.
+
+The drop's ``stress`` run now holds the request port off for 48 cycles at
+the first refill request of each reference, while every column of the window
+still needs rows, and then keeps ``fs_req_ready`` high for four cycles. The
+run fails unless some hold ends with three requests taken on consecutive
+edges, and with ``+fs_hold_cycles=2`` it fails that way. We ran sign-off's
+design, bench, coverage and mutants groups (``--only``) on the patched copy
+of commit 6354939. The table gives the figures, with run 038 before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 038
+     - commit 6354939
+   * - bench, the twelve runs of the design file
+     - 12 passing, 22.6 s of simulation
+     - 12 passing, 27.9 s of simulation
+   * - branches, all runs
+     - 567 of 568
+     - 568 of 568
+   * - branches, the twelve runs of the design file
+     - 99.8%
+     - 100%
+   * - the ``else`` reached in ``stress``
+     - 0 times
+     - 189 times
+   * - lines
+     - 1,386 of 1,386
+     - 1,386 of 1,386
+   * - mutants (all; control)
+     - 28 of 30; 18 of 20
+     - 28 of 30; 18 of 20, the same draw and verdicts
+
+The drop's own runs (``second_list``, ``sustained`` and ``examples``) are an
+extra bench in ``signoff/rse_final.toml``. Sign-off counts them toward
+coverage and mutants but not at a release, where the twelve runs of the
+design file alone bind. They can't move into the final revision's design
+file, because sign-off takes twelve runs at most and the base's design file
+already lists twelve (its design check fails a copy with the fifteen runs).
+The twelve runs alone reached 99.8% of the branches in run 038 and reach
+100% now, so neither group depends on the extra bench.
+
 Open
 ----
 
@@ -179,13 +238,3 @@ does (358.4 to 405.3 ps against 380 ps, row ``rse_final_clk_insertion`` of
 ``signoff/pending``): it is built by the same clock scripts from the same
 clock pin, and the base's three recorded attempts hold for it. Every other
 target of the specification is met, and its whole sign-off run passes.
-
-One branch that the base's bench reaches is not reached by the drop's: the
-``else`` of ``request_accept`` in the refill logic's send step
-(``rtl/ref_fill.sv``, the request held while the frame store does not take
-it). The logic is the base's, unchanged; the drop's testbench gives the
-base's runs second-list vectors, which moves their timing. Which of the
-base's runs reaches the branch, and why its twin in the drop's bench does
-not, was not traced. Branch coverage is 99.8%
-against the limit of 90%; a run that holds the request port off for the drop
-is still to be added.
