@@ -395,3 +395,73 @@ checks that each of them fails it.
        the frozen core (layout check of the drop's floorplan, RTL of commit
        92e9b71 with the patch).
      - synthesis of the drop; the layout check on the drop's floorplan
+
+Clock distribution
+------------------
+
+The plan for a pre-built clock distribution to a few taps (run 039) was read
+against the requirements and the measured stage delays before it was
+built. The cases below were then checked on the trials of run 039, all on
+run 038's placement of the base and sign-off's SS extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - C1
+     - The distribution to the taps priced as one straight line. With 16
+       taps every path passes four buffered splits, which at 22.5 ps a
+       stage and 0.21 ps/um of wire costs 145 ps, not 105 ps, and the
+       insertion delay comes to about 390 ps.
+     - serious
+     - Taken. The structure has eight taps and three splits, the last
+       split buffers being the taps, and its budget is priced stage by
+       stage from measured delays (run 039, Bound and budget). Priced so,
+       the northern taps come to about 380 to 410 ps, over the target
+       before any balancing, and the trials confirmed it: 418.2 ps at
+       best, 429.9 ps balanced.
+     - run 039, trials t3 and t6
+   * - C2
+     - A branch point near the register centroid. The output buffer's
+       flops pull the centroid east, the trunk grows to about 418 um and a
+       northwest tap ends up 302 um further, about 393 ps.
+     - serious
+     - Fixed. The branch point is computed from the tap places, at the
+       median of the pin and the two first splits, so that no path from
+       the pin to a tap turns back. On run 038's placement it lies at
+       (190, 97), 281 um from the pin, and the longest pin-to-tap path is
+       525 um, equal to the tap's Manhattan distance from the pin.
+     - run 039, trial t3 (clock distribution log)
+   * - C3
+     - Local trees of different depth. Matching tap arrivals alone leaves
+       the large groups one level later than the small ones, so skew
+       reaches about 67 ps and the port registers of the small groups
+       arrive 30 to 40 ps ahead of the mean.
+     - serious
+     - Confirmed, though by place rather than size. With tap arrivals
+       matched to within 33 ps, the northern local trees took 118 to
+       141 ps and the southern ones 96 to 106 ps, and skew was 87.1 ps with
+       92 port registers beyond 30 ps (t3). Balancing on tap arrival plus
+       each tap's mean register latency after the tree
+       (``flow/clock_balance.tcl``) brought skew to 48.1 ps and the port
+       registers within -18.0 to +8.5 ps (t6), at the price of the
+       insertion delay.
+     - run 039, trials t3 and t6 (clock report, tap lines)
+   * - C4
+     - Delay cells at FF. A tap near the branch point matched by about
+       90 ps of delay cells at SS leads by about 15 ps at FF, so transfers
+       and shift hops between the near and far taps turn hold-critical.
+     - minor
+     - Avoided. Early taps get whole BUFx16f stages, never delay cells, so
+       the matching scales with the rest of the tree across corners. The
+       split pairs follow the groups' bisection, so the channel and the
+       east strip share splits where their groups are neighbours. At FF
+       the southern taps' lead over the northern ones is 15% of the
+       northern delay against 12% at SS (t3), so the early taps stay
+       early and do not overtake.
+     - run 039, trial t3 at FF (clock report with CORNER=FF)
