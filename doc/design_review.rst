@@ -459,8 +459,10 @@ run 038's placement of the base and sign-off's SS extraction.
      - minor
      - Avoided. Early taps get whole BUFx16f stages, never delay cells, so
        the matching scales with the rest of the tree across corners. The
-       split pairs follow the groups' bisection, so the channel and the
-       east strip share splits where their groups are neighbours. At FF
+       split pairs follow the groups' bisection. In t3 the northern taps of
+       the channel and of the east strip share a split (taps 6 and 7), and
+       the southern channel tap shares one with the tap between the ring
+       and the vector store (taps 0 and 1). At FF
        the southern taps' lead over the northern ones is 15% of the
        northern delay against 12% at SS (t3), so the early taps stay
        early and do not overtake.
