@@ -47,17 +47,14 @@ if {![design_is_routed]} {
 ::extract_corners $::env(RCX_RULES) $::eco_spef
 
 # Port budgets from the routed tree. The constraints that the flow carries
-# from the clock tree stage keep that stage's register mean, and on the final
-# revision they read a port's hold at FF 8.5 ps better than the mode's
-# constraints do (fs_req_ready into the refill request buffer, final036). The
-# final revision reads them again here, with the routed wires; the base was
-# signed off without it.
-if {[info exists ::env(ECO_READ_SDC)] && $::env(ECO_READ_SDC)} {
-  set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  ::read_corner_parasitics $::eco_spef
-}
+# from the clock tree stage keep that stage's reference register, so they are
+# read again here on the routed wires, in both revisions. The carried ones read
+# fs_req_ready's hold at FF 8.5 ps better than the mode's constraints
+# (final036), and setup at SS 15.6 ps worse (final revision of run 038).
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+::read_corner_parasitics $::eco_spef
 ::eco_figures before
 
 set hold_margin 0

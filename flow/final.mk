@@ -18,8 +18,7 @@ ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_
   PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
   MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/final_macros.tcl \
-  PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl \
-  ECO_READ_SDC=1
+  PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl
 
 # The base's floorplan, as its own build has it
 $(BASE_BUILD)/2_floorplan.def: FORCE
