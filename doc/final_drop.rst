@@ -55,8 +55,7 @@ What changed
        the base's final layout, and a goal of eight hints for a block with
        every second-list source.
    * - ``flow/final.mk``
-     - the final revision's floorplan read from the base's (below), and the
-       ECO stage reading the constraints again on the routed wires.
+     - the final revision's floorplan read from the base's (below).
 
 Size, timing, power and layout
 ------------------------------
@@ -143,12 +142,14 @@ freeze). Synthesis of the two netlists differs by more than that elsewhere,
 so the cell count moves by 0.5% only. Nothing was added to reach the planned
 size.
 
-The flow's own timing of the final revision read less than sign-off: its
-routed timing with the mode's constraints (``make routed-timing``) read
-+4.8 ps at SS and +6.4 ps at FF, and its final report, which reads the
-constraints that the ECO stage wrote with the reference register it chose
-then, read -10.8 ps at SS. Sign-off reads the mode's constraints on its own
-extraction and gives +10.0 ps.
+The flow's own timing of the final revision reads less than sign-off. Its
+routed timing (``make routed-timing``) and its final report both read +4.8 ps
+of setup at SS and +6.4 ps of hold at FF, where sign-off gives +10.0 ps and
++4.3 ps. Until the final report read the constraints again on the final wires,
+it timed the constraints written after the clock tree and read -10.8 ps at SS.
+The remaining gap comes from the router's own extraction and from the way its
+timer counts a port budget from the reference register
+(*Run 038: the flow's timing against sign-off*).
 
 What stayed frozen
 ------------------
