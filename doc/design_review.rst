@@ -353,12 +353,14 @@ checks that each of them fails it.
      - serious
      - Still open, and listed for each revision. The drop is built on the
        base's clock scripts, so it gets whatever the base's tree gets.
-       Three recorded attempts did not bring the base under 380 ps (runs 025
-       to 028, run 029, runs 034 and 035). Run 038 measured both on
-       sign-off's SS parasitics: the base at 364.5 to 406.2 ps and the drop
-       at 358.4 to 405.3 ps (rows ``rse_clk_insertion`` and
-       ``rse_final_clk_insertion`` of ``signoff/pending``); both pass every
-       check of their whole sign-off runs.
+       Three attempts with a structure of their own did not bring the
+       base under 380 ps (runs 025 to 028, run 029 with runs 034 and 035,
+       and run 039's distribution to eight taps, cases C1 to C4 below).
+       Runs 038 and 040 measured both on sign-off's SS parasitics: the base
+       at 364.5 to 406.2 ps and the drop at 358.4 to 405.3 ps (rows
+       ``rse_clk_insertion`` and ``rse_final_clk_insertion`` of
+       ``signoff/pending``); both pass every check of their whole sign-off
+       runs.
      - the clock report on both revisions
    * - D4
      - Negating before scaling and scaling before negating round

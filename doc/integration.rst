@@ -12,6 +12,13 @@ needs to place, clock, power and time it.
 
 Every figure here comes from run 038 (``make signoff`` of both revisions from
 a fresh clone of commit bd0422a, release 1.0), unless another run is named.
+Release 1.1 (run 040) ships the final revision's layout unchanged and a base
+whose ECO stage inserted 110 hold buffers where run 038's inserted 108,
+and rerouted 286 nets where it rerouted 282. The base's
+views of run 040 were built with ``make views`` and read back with ``make
+views-check``, which passed, with the flat func figures at SS of run 038
+(setup 8.3 ps, hold 18.5 ps); the tables below keep run 038's figures, and
+run 040's sign-off figures of the base are in the README.
 Where the revisions differ, both are given: the base and the final revision
 (the final drop, *Row-synchronization engine: the final drop*). The final
 revision keeps the base's outline, pins, memories and grid, so the pin map and

@@ -1233,7 +1233,8 @@ recorded attempts; the run records give the figures and paths. The final drop
 is built and laid out in this outline and floorplan, and ``make signoff`` of
 both revisions from a fresh clone (run 038) signs off both (SIGNOFF PASS);
 the final revision's insertion delay misses the same limit (358.4 to 405.3
-ps). Other figures on this page are arithmetic on the planned sizes and the
+ps). A pre-built clock distribution to eight taps (run 039) did not beat the
+tree in use, and run 040 signs off both revisions again for release 1.1. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

@@ -1,0 +1,42 @@
+Releases
+========
+
+A release is named by the commit that it ships. Its figures come from one
+``make signoff`` run of both revisions from a fresh clone, at the commit
+given with the run; later commits up to the release change only records,
+documents and the list of open items. Each release commit also carries a
+tag (``release-1.0``, ``release-1.1``), which a fresh clone of the
+repository may not hold, so the commit is the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 16 32 30
+
+   * - release
+     - commit
+     - results from
+     - what changed
+     - open
+   * - 1.0
+     - ``0ec0313``
+     - run 038, ``make signoff`` of both revisions from a fresh clone of
+       ``bd0422a``
+     - first hand-off: the base and the final drop, both signed off
+       (SIGNOFF PASS, 28 and 29 groups), with the hand-off views of both
+       revisions and the integration notes
+     - clk insertion delay at SS, 364.5 to 406.2 ps (base) and 358.4 to
+       405.3 ps (final revision) against 380 ps; one branch of the refill
+       logic not reached by the drop's testbench; the flow's own timing of
+       the final revision 20.8 ps below sign-off's
+   * - 1.1
+     - named in the commit that follows it
+     - run 040, ``make signoff`` of both revisions from a fresh clone of
+       ``9389cb5``
+     - a pre-built clock distribution to eight taps tried and kept off
+       (run 039); the drop's testbench reaches every branch; the final
+       report and both revisions' ECO stages read the constraints again on
+       the routed wires (flow within 3.8 and 6.1 ps of sign-off); the
+       equivalence include named by its step
+     - clk insertion delay at SS as in release 1.0, 364.5 to 406.2 ps and
+       358.4 to 405.3 ps; the distribution to eight taps read 331.1 to
+       418.2 ps (skew 87.1 ps) and 381.8 to 429.9 ps balanced

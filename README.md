@@ -11,43 +11,47 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 036, whose DEF run 038 repeats byte for byte)](doc/layout_final.png)
+![base revision, final layout, cell density (run 040; written by make picture STAGE=6_final)](doc/layout_final.png)
 
 ## Status
 
-Release 1.0 (tag `release-1.0`). `make signoff` of both revisions from a
-fresh clone of commit `bd0422a` (run 038) built each to GDS, and the whole
-sign-off run of each ended in **SIGNOFF PASS**: 28 groups for the base and 29
-for the final revision (with the frozen outline, pins and grid). One target
-of the specification that sign-off does not measure is **not met** in either
-revision: the clock tree's insertion delay, about 405 ps against 380 ps,
-after three recorded attempts on the base, whose clock scripts the final
-revision shares (`signoff/pending`); that target is not signed off, and the
-release is tagged with it open. The commits after `bd0422a` up
-to the tag change only records, documents and the list of open items, none of
-the build's inputs. The RTL of `1208f14` was corrected once since its freeze,
-at the cause of a fault that a directed bench run found (commit `92e9b71`,
-`runs/029-bench-gaps.rst`).
+Release 1.1 (tag `release-1.1`; every release with its
+commit, results and open items is listed in `doc/releases.rst`). `make
+signoff` of both revisions from a fresh clone of commit `9389cb5` (run 040)
+built each to GDS, and the whole sign-off run of each ended in **SIGNOFF
+PASS**: 27 groups for the base and 28 for the final revision (with the
+frozen outline, pins and grid); the lock group, not applicable there because
+no copy of the locked limits stood beside the clone, passed on its own for
+both. One target of the specification that sign-off does not measure is
+**not met** in either revision: the clock tree's insertion delay, about 405
+ps against 380 ps. A pre-built distribution to eight taps (run 039) was the
+third attempt with a structure of its own and did not beat the tree in use;
+the bound and its cause are in `signoff/pending` and
+`runs/039-clock-distribution.rst`. `signoff run --release` passes on both configurations (SIGNOFF PASS, 29 and 30 groups, run 040). The commits after
+`9389cb5` up to the release change only records, documents and the list of
+open items, none of the build's inputs. The RTL of `1208f14` was corrected
+once since its freeze, at the cause of a fault that a directed bench run
+found (commit `92e9b71`, `runs/029-bench-gaps.rst`).
 
-Every figure below comes from run 038 (`runs/038-make-signoff.rst`,
-`runs/signoff-038/`), at commit `bd0422a`, unless another run is named.
+Every figure below comes from run 040 (`runs/040-make-signoff.rst`,
+`runs/signoff-040/`), at commit `9389cb5`, unless another run is named.
 
 ## Targets against results
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups | **SIGNOFF PASS**, 29 groups |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 27 groups (lock passed alone) | **SIGNOFF PASS**, 28 groups (lock passed alone) |
 | setup after routing, func, SS / TT / FF | >= 0 | +12.1 / +93.7 / +128.8 ps | +10.0 / +96.2 / +137.2 ps |
-| hold after routing, SS / TT / FF | >= 0 | +18.5 / +12.4 / +6.2 ps | +20.3 / +12.7 / +4.3 ps |
+| hold after routing, SS / TT / FF | >= 0 | +18.5 / +12.4 / +6.8 ps | +20.3 / +12.7 / +4.3 ps |
 | clk insertion delay at SS (clock report) | <= 380 ps | **364.5 to 406.2 ps (open)** | **358.4 to 405.3 ps (open)** |
 | clk skew at SS | <= 60 ps | 41.7 ps | 46.9 ps |
 | port registers against the mean clock arrival | <= 30 ps | -17.4 to +6.8 ps | -16.3 to +11.2 ps |
 | routing, signals on M1 to M7 | no violation, open or short | pass | pass |
-| DRC on sign-off's windows, LVS | pass | pass; DRC passes on a second draw of windows (`--seed 2`, run 037's identical layout) | pass; DRC passes on a second draw of windows (`--seed 2`) |
-| slew, capacitance | <= 320 ps, limits | 288.5 ps worst | 276.3 ps worst |
+| DRC on sign-off's windows, LVS | pass | pass (a second draw of windows, `--seed 2`, passed on run 037's layout) | pass; a second draw of windows (`--seed 2`) passed on run 038's identical layout |
+| slew, capacitance | <= 320 ps, limits | 288.7 ps worst | 276.3 ps worst |
 | static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | 2.37% VDD, 2.10% VSS |
 | equivalence | proved | final netlist against the synthesized one (sign-off), synthesized against the RTL (`make equiv`, CI) | the same, against the patched RTL (`make equiv-final`, CI) |
-| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs; lines 100%, branches 567 of 568 (99.8%: one `else` of the refill logic not reached by the drop's bench); mutants 28 of 30, control 18 of 20 |
+| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs; lines 1,386 of 1,386, branches 568 of 568 (the twelve design runs alone reach every branch); mutants 28 of 30, control 18 of 20 |
 | workload power at SS | figure | 271.9 mW | 274.1 mW |
 | first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
 | hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
@@ -60,8 +64,14 @@ Every figure below comes from run 038 (`runs/038-make-signoff.rst`,
 | four-state reset test | no control output unknown | pass on the final netlist | pass on the final netlist |
 
 Closed: every target above but the clock insertion delay. Open (listed in
-`signoff/pending` with figures and causes): the insertion delay in both
-revisions. Other weaknesses stand in `doc/final_drop.rst`,
+`signoff/pending` with figures, bound and causes): the insertion delay in
+both revisions. The flow's own timing now reads within 3.8 ps (base) and
+6.1 ps (final revision) of sign-off's at SS and FF
+(`runs/flow-correlation-038.rst`). The final revision's layout is
+unchanged in run 040; the base's ECO stage inserted 110 hold buffers (108 in
+run 038) and rerouted 286 nets (282), and its views were built again and pass
+`make views-check`. The tables of `doc/integration.rst` keep run 038's
+figures. Other weaknesses stand in `doc/final_drop.rst`,
 `doc/integration.rst` and the run records. What the drop changed is in
 `doc/final_drop.rst`; what chip integration needs, with the hand-off views,
 in `doc/integration.rst`.
@@ -89,8 +99,8 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `a227bf2`, with an empty HOME and
-`CI=true` on an otherwise idle machine, passed in 1,159 s (19 min), within the
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `9389cb5`, with an empty HOME and
+`CI=true` on an otherwise idle machine, passed in 1,180 s (20 min), within the
 30-minute aim, at its defaults (six jobs, four sign-off cores). CI goes
 through GDS and the gates above for both revisions; sign-off's slack,
 electrical, IR, power, DRC, LVS and gate-level groups run only in `make
@@ -130,7 +140,7 @@ should not run while a sign-off run reads that DEF.
 | `flow/` | flow settings and floorplan, pin, grid, clock, ECO, view and check scripts |
 | `tools/` | the tool command lines and synthesis script, and which tool runs each step |
 | `model/` | Murphi models of the token protocol and the G stage |
-| `doc/` | specification, interface, integration notes, the final drop, protocol models, design review |
+| `doc/` | specification, interface, integration notes, the final drop, protocol models, design review, releases |
 | `signoff/` | sign-off configurations of both revisions, locked limits, open items |
 | `runs/` | run table and run records |
 
