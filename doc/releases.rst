@@ -29,7 +29,7 @@ repository may not hold, so the commit is the reference.
        logic not reached by the drop's testbench; the flow's own timing of
        the final revision 20.8 ps below sign-off's
    * - 1.1
-     - named in the commit that follows it
+     - ``622366e``
      - run 040, ``make signoff`` of both revisions from a fresh clone of
        ``9389cb5``
      - a pre-built clock distribution to eight taps tried and kept off

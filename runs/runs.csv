@@ -46,4 +46,4 @@ pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid,
 037,92e9b71,sign-off,92649,20657,12.1,0.0,6.2,,0,make signoff REVISIONS=base from a fresh clone of 5161673: SIGNOFF PASS (28 groups); clk 364.5-406.2 ps; 69 min 56 s
 038,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.2/4.3,,0,make signoff of both revisions (final first) from a fresh clone of bd0422a: base SIGNOFF PASS (28 groups) and final revision SIGNOFF PASS (29 groups); clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 111 min 14 s; release 1.0 is commit 0ec0313 (tag release-1.0)
 039,92e9b71,detailed route,92649,,,,,,0,clock distribution trials on run 038's placement (t0 run 038's tree; t1 to t6 the distribution to eight taps); clk 364.5-406.2 ps (t0) against 331.1-418.2 ps (t3; skew 87.1 ps) and 381.8-429.9 ps (t6; balanced); distribution kept off
-040,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.8/4.3,,0,make signoff of both revisions (final first) from a fresh clone of 9389cb5: base SIGNOFF PASS (27 groups) and final revision SIGNOFF PASS (28 groups), lock N/A there and passed alone; clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 102 min 45 s; signoff run --release SIGNOFF PASS on both (29 and 30 groups); release 1.1
+040,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.8/4.3,,0,make signoff of both revisions (final first) from a fresh clone of 9389cb5: base SIGNOFF PASS (27 groups) and final revision SIGNOFF PASS (28 groups), lock N/A there and passed alone; clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 102 min 45 s; signoff run --release SIGNOFF PASS on both (29 and 30 groups); release 1.1 is commit 622366e (tag release-1.1)

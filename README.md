@@ -15,7 +15,7 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.1 (tag `release-1.1`; every release with its
+Release 1.1 is commit `622366e` (tag `release-1.1`; every release with its
 commit, results and open items is listed in `doc/releases.rst`). `make
 signoff` of both revisions from a fresh clone of commit `9389cb5` (run 040)
 built each to GDS, and the whole sign-off run of each ended in **SIGNOFF
