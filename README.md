@@ -99,9 +99,12 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `9389cb5`, with an empty HOME and
-`CI=true` on an otherwise idle machine, passed in 1,180 s (20 min), within the
-30-minute aim, at its defaults (six jobs, four sign-off cores). CI goes
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `c2a037e`, with an empty HOME and
+`CI=true` on an otherwise idle machine, passed in 1,302 s (22 min), within the
+30-minute aim, at its defaults (six jobs, four sign-off cores); its build
+folder came to 12 GB, so CI needs at least that much free disk (a full disk
+stops it with "No space left on device", and `.ci/run` prints the free space
+before and after). CI goes
 through GDS and the gates above for both revisions; sign-off's slack,
 electrical, IR, power, DRC, LVS and gate-level groups run only in `make
 signoff`.
