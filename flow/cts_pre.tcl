@@ -1,7 +1,8 @@
 # Before the clock tree: the clk trunk, clock gate copies and a buffer at each
 # memory clock pin. With CLOCK_DISTRIBUTION = 1 the trunk gives way to the
-# distribution of flow/clock_distribution.tcl, built once the gates are
-# copied, and the gate copies are smaller and drive their registers directly.
+# distribution of flow/clock_distribution.tcl, and with 2 to the stations of
+# flow/clock_stations.tcl, built once the gates are copied; the gate copies
+# are then smaller and drive their registers directly.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set distribution [expr {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION)}]
@@ -232,7 +233,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::cts_memory_buffers] memory clock buffers"
 
-if {$distribution} {
+if {$distribution && $::env(CLOCK_DISTRIBUTION) == 2} {
+  source [file join [file dirname [info script]] clock_stations.tcl]
+} elseif {$distribution} {
   set ::clock_local_trees_only 1
   regsub {sink_clustering_max_diameter \d+} $::env(CTS_ARGS) {sink_clustering_max_diameter 40} ::env(CTS_ARGS)
   source [file join [file dirname [info script]] clock_distribution.tcl]

@@ -40,4 +40,21 @@ namespace eval layout_views {
   proc read_slow_liberty {} {
     read_corner_liberty SS
   }
+
+  # A routed layout with its extracted parasitics at one corner, timed with
+  # propagated clocks under SDC; LAYOUT_DEF and SPEF from the environment.
+  # A missing input ends the script as a failure of TOOL.
+  proc read_extracted {tool corner sdc} {
+    foreach name {LAYOUT_DEF SPEF} {
+      if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        puts "$tool: FAIL $name is not set or cannot be read"
+        exit 1
+      }
+    }
+    read_corner_liberty $corner
+    read_layout $::env(LAYOUT_DEF)
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+  }
 }

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Matching stages of the clk distribution's taps, from a built tree's
+extracted figures.
+
+    python3 flow/clock_match.py CLOCK_SS CLOCK_FF STAGES_SS STAGES_FF > MATCH
+
+Reads the clock report (flow/clock_report.tcl) and the stage report
+(flow/clock_stages.tcl) at SS and at FF of a tree built by
+flow/clock_stations.tcl. The stage reports give the matching stages (cells
+clk_match_TAP_K) in front of each tap and a stage's delay at each corner,
+the mean cell delay of the stages that follow another matching stage. A
+tap's mean without its matching stages is its registers' mean less those
+stages' delay; the latest such mean sets the target, and every other tap
+gets the whole stages that bring it nearest the target, so that a lead of
+under half a stage stays. The counts come from SS; a tap
+whose SS count leaves it more than half a stage ahead at FF as well is
+counted from FF, since hold pays for it there, unless that count leaves
+it more than half a stage behind at SS. Prints the file that
+CLOCK_STATION_MATCH reads, with each tap's figures as comments.
+"""
+import re
+import sys
+
+
+def read_report(path):
+    taps = {}
+    pattern = re.compile(r"clock_report: clk:\s+clk_tap_(\d+) arrival ([\d.]+), (\d+) registers "
+                         r"([\d.]+) / ([\d.]+) / ([\d.]+) ps, local tree mean ([\d.]+) ps")
+    with open(path) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                tap = int(found.group(1))
+                taps[tap] = {"arrival": float(found.group(2)), "mean": float(found.group(5)),
+                             "latest": float(found.group(6))}
+    if not taps:
+        sys.exit(f"clock_match: no tap lines in {path}")
+    return taps
+
+
+def read_stages(path):
+    counts = {}
+    delays = []
+    pattern = re.compile(r"clock_stages: clk_match_(\d+)_(\d+) .* cell\s+([\d.]+) ps")
+    with open(path) as report:
+        for line in report:
+            found = pattern.search(line)
+            if found:
+                tap = int(found.group(1))
+                counts[tap] = counts.get(tap, 0) + 1
+                if int(found.group(2)) > 0:
+                    delays.append(float(found.group(3)))
+    if not delays:
+        sys.exit(f"clock_match: no matching stage after another in {path}")
+    return counts, sum(delays) / len(delays)
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    corners = {"SS": read_report(sys.argv[1]), "FF": read_report(sys.argv[2])}
+    stages, ss_stage = read_stages(sys.argv[3])
+    ff_stages, ff_stage = read_stages(sys.argv[4])
+    if set(corners["SS"]) != set(corners["FF"]) or stages != ff_stages:
+        sys.exit("clock_match: the reports list different taps or stages")
+    taps = sorted(corners["SS"])
+    counts = {}
+    figures = {}
+    for corner, report in corners.items():
+        stage = {"SS": ss_stage, "FF": ff_stage}[corner]
+        bare = {tap: report[tap]["mean"] - stages.get(tap, 0) * stage for tap in taps}
+        target = max(bare.values())
+        counts[corner] = {tap: max(0, round((target - bare[tap]) / stage)) for tap in taps}
+        figures[corner] = (stage, bare, target)
+    print("# Matching stages of the clk taps, written by flow/clock_match.py from")
+    for path in sys.argv[1:]:
+        print(f"#   {path}")
+    for corner in ("SS", "FF"):
+        stage, bare, target = figures[corner]
+        print(f"# {corner}: stage {stage:.1f} ps, target mean without matching {target:.1f} ps")
+    print("# tap       stages   SS: mean, without, lead after   FF: mean, without, lead after")
+    for tap in taps:
+        count = counts["SS"][tap]
+        leads = {}
+        for corner in ("SS", "FF"):
+            stage, bare, target = figures[corner]
+            leads[corner] = target - bare[tap] - count * stage
+        if leads["FF"] > figures["FF"][0] / 2:
+            stage, bare, target = figures["SS"]
+            if target - bare[tap] - counts["FF"][tap] * stage >= -stage / 2:
+                count = counts["FF"][tap]
+        ss_stage, ss_bare, _ = figures["SS"]
+        ff_stage, ff_bare, _ = figures["FF"]
+        print(f"clk_tap_{tap} {count}")
+        print(f"#   {corners['SS'][tap]['mean']:.1f}, {ss_bare[tap]:.1f}, {figures['SS'][2] - ss_bare[tap] - count * ss_stage:.1f}"
+              f"   {corners['FF'][tap]['mean']:.1f}, {ff_bare[tap]:.1f}, {figures['FF'][2] - ff_bare[tap] - count * ff_stage:.1f}")
+
+
+main()
