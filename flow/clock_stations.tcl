@@ -3,7 +3,7 @@
 #
 # - Taps by place: the clock sinks are halved across the longer side until a
 #   group's width and height add up to at most 140 um (a 70 um square, or a
-#   strip between macros) and it holds at most 2,000 registers, and no macro
+#   strip between macros) and it holds at most 1,000 registers, and no macro
 #   lies between a group's sinks. Each group's tap stands at its Manhattan
 #   centre.
 # - Stations: buffers stand only at stations on the shortest paths from the

@@ -78,10 +78,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
 # is built of SLVT buffers: with the RVT ones that it picked by itself the
 # insertion delay was 502 to 542 ps at SS (run 024).
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
-# The pre-built distribution to eight taps (flow/clock_distribution.tcl) is
-# off: on run 038's placement it read 331 to 418 ps against 364 to 406 ps
-# with the trunk to one tap, and missed skew (runs/039-clock-distribution.rst).
-export CLOCK_DISTRIBUTION ?= 0
+# The clk distribution: 0 is run 038's trunk to one tap, 1 the pre-built
+# distribution to eight taps (flow/clock_distribution.tcl; 331 to 418 ps on
+# run 038's placement, missing skew, runs/039-clock-distribution.rst), 2 the
+# stations on shortest paths (flow/clock_stations.tcl), whose taps get the
+# matching stages that sign-off's extraction of the same tree set
+# (runs/041-clock-stations.rst); the final revision reads its own file.
+export CLOCK_DISTRIBUTION ?= 2
+export CLOCK_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_base.txt
 export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Routing

@@ -18,7 +18,8 @@ ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_
   PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
   MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/final_macros.tcl \
-  PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl
+  PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl \
+  CLOCK_STATION_MATCH=$(PROJECT_ROOT)/flow/clock_match_final.txt
 
 # The base's floorplan, as its own build has it
 $(BASE_BUILD)/2_floorplan.def: FORCE
