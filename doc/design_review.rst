@@ -433,12 +433,23 @@ run 038's placement of the base and sign-off's SS extraction.
        flops pull the centroid east, the trunk grows to about 418 um and a
        northwest tap ends up 302 um further, about 393 ps.
      - serious
-     - Fixed. The branch point is computed from the tap places, at the
-       median of the pin and the two first splits, so that no path from
-       the pin to a tap turns back. On run 038's placement it lies at
-       (190, 97), 281 um from the pin, and the longest pin-to-tap path is
-       525 um, equal to the tap's Manhattan distance from the pin.
-     - run 039, trial t3 (clock distribution log)
+     - Not fixed. The branch point is computed from the tap places, at
+       the median of the pin and the two first splits, and on run 038's
+       placement it lies at (190, 97), 281 um from the pin. That keeps the
+       trunk short, but the paths below it turn back: the branch point and
+       the northern split at (190, 267) lie east of taps 0, 4 and 5, and
+       the split at (221, 97) west of and north of tap 2. Measured from the
+       stage places of t3 (the same construction run again on run 040's
+       base placement, which is run 038's), the path to tap 5 is 594 um
+       for 515 um of Manhattan distance, to tap 6 568 um for 481 um, to
+       tap 4 551 um for 353 um, to tap 2 384 um for 276 um and to tap 0
+       378 um for 192 um; only taps 1, 3 and 7 (302, 405 and 525 um) have
+       paths as long as their distance. An earlier version of this row
+       said that no path turns back and that the longest path is 525 um;
+       both were wrong. The stations of run 041 keep every buffer inside
+       the box between its parent and its taps (case E1 below).
+     - run 039, trial t3; path lengths from t3's stage places (run 041
+       record, Trials)
    * - C3
      - Local trees of different depth. Matching tap arrivals alone leaves
        the large groups one level later than the small ones, so skew
@@ -469,3 +480,79 @@ run 038's placement of the base and sign-off's SS extraction.
        northern delay against 12% at SS (t3), so the early taps stay
        early and do not overtake.
      - run 039, trial t3 at FF (clock report with CORNER=FF)
+
+Clock distribution by stations
+------------------------------
+
+The plan for the fourth structure, stations on shortest paths (run 041),
+was read with the measured stages of run 039 before it was built. The
+cases below were then checked on the trials of run 041, on run 040's
+saved placements of both revisions and sign-off's SS and FF extraction
+after detailed routing, and on the whole sign-off runs of run 042.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - E1
+     - A free-standing arborescence lets branches part wherever two taps'
+       paths meet, which puts 11 or 12 stages on the northeast path.
+     - serious
+     - Taken. Branches part only at stations, which drive at most three,
+       and every station lies in the box between its parent and its taps,
+       so no path turns back. The northeast group's path (585 um in the
+       base, 581 um in the final revision) has six stations and its tap.
+       Stations stand 105 um apart along a path, but nearer where the taps'
+       corner is nearer or no free place lies on the diagonal: near the
+       pin, where the vector store's memories leave only two strips of
+       rows, spans of 18 to 66 um occur, and on early taps' paths they
+       stand in for matching stages. The script prints the priced worst
+       path before building anything; run 039's cells price the latest
+       register at 323.2 ps (base) and 328.8 ps (final revision), under
+       the 360 ps gate. On extracted wires the stations took 20 to 31 ps
+       in the cell and 11 to 33 ps in the wire, more than run 039's 8 to
+       9 ps, because a station's two or three branches load one driver
+       (trial s3); the stations are chosen since trial s5 with those
+       measured figures.
+     - run 041, price in the clock tree stage's log; clock report's latest
+       path by stage
+   * - E2
+     - A southern and a northern tap part near the pin, so register pairs
+       across them lose common-path credit (about 6 ps net at a 340 ps
+       mean against +12.1 and +10.0 ps of signed-off setup).
+     - serious
+     - Confirmed, and met. On trial s6 the credit of the refill-slot to
+       scheduler paths fell from 20.8 ps (run 038's tree) to 3.8 ps in the
+       base and from 19.0 to 8.7 ps in the final revision, and that of the
+       paths into the refill logic from 26.3 to 3.8 ps and from 43.3 to
+       8.7 ps; the hint unit's rose or fell within a tap (39.1 to 42.0 ps,
+       32.4 to 3.8 ps). The earlier clock makes up for it: those paths'
+       slack stayed 21.9 to 47.5 ps. Setup at SS and hold at FF in both
+       modes are judged by sign-off after the ECO stage in run 042.
+     - ``flow/clock_credit.tcl`` on t0 and s6; sign-off's timing groups in
+       run 042
+   * - E3
+     - A tap that moves a few microns can add a station, and the final
+       revision's placement differs from the base's.
+     - serious
+     - Taken. Every trial ran on both revisions' saved placements of run
+       040, and each revision has its own matching stages, set from its
+       own extraction. The final revision's tree differs (42 taps, 39
+       stations, against 41 and 46) and reads 354.1 ps at the latest
+       register against the base's 363.4 ps in trial s6.
+     - run 041, trials s3 to s6 of both revisions
+   * - E4
+     - Spans priced at 0.09 ps/um, and the double width taken as a gain.
+     - minor
+     - Taken. The price takes each stage at its own span and branch count.
+       The double width and spacing were dropped from the stations'
+       wires after trial s4, where the router took a 34 um detour on a
+       single 105 um branch to keep that spacing (24.2 ps of wire against
+       14 ps for a straight one); sign-off extracts one width either way.
+     - run 041, trials s4 and s5 (stage report)
+
