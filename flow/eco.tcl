@@ -83,55 +83,81 @@ repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_dont_touch [all_registers -cells]
 
-# Cells from before the repair hold their places, so that legalizing the new
-# and resized ones moves no clock buffer and takes up no other wire
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [::eco_footprint $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Legalize what a repair added, resized or moved, route its nets again and
+# extract: cells from before the repair hold their places, so that legalizing
+# the new and resized ones moves no clock buffer and takes up no other wire,
+# and only the nets of changed cells lose their wires
+proc ::eco_route_changes {before label} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [::eco_footprint $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 
-# Nets of added, resized or moved cells lose their wires and are routed again
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+  # Nets of added, resized or moved cells lose their wires and are routed again
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [::eco_footprint $inst]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-set clock_nets [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
-puts "eco: [dict size $touched] nets to route again, [llength $clock_nets] of them clock nets ([lrange $clock_nets 0 4])"
-global_route -end_incremental
+  set clock_nets [lmap net [dict values $touched] {expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
+  puts "eco: [dict size $touched] nets to route again, [llength $clock_nets] of them clock nets ([lrange $clock_nets 0 4])"
+  global_route -end_incremental
 
-if {[dict size $touched]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
-  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  if {[info exists ::env(OR_SEED)]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$route_args
+  if {[dict size $touched]} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1]
+    if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    if {[info exists ::env(OR_SEED)]} {
+      lappend route_args -or_seed $::env(OR_SEED)
+    }
+    detailed_route {*}$route_args
 
-  ::extract_corners $::env(RCX_RULES) $::eco_spef
-  ::eco_figures after
+    ::extract_corners $::env(RCX_RULES) $::eco_spef
+    ::eco_figures $label
+  }
+}
+
+::eco_route_changes $before after
+
+# Slew on the routed and extracted wires. A buffer that the slew repair puts
+# in front of a new hold cell gets its wire only from this route: in run
+# 042's final revision one BUFx3 drove 172 um to its hold cell, 407 ps of
+# slew at SS. So slew is repaired once more on the extracted wires, and hold
+# after it where that repair changed anything; a layout with nothing to
+# repair is left as it is.
+set before [::eco_masters]
+global_route -start_incremental
+set_dont_touch [all_registers -cells]
+repair_design -slew_margin 10
+if {[::eco_masters] ne $before} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  unset_dont_touch [all_registers -cells]
+  ::eco_route_changes $before "after slew"
+} else {
+  unset_dont_touch [all_registers -cells]
+  global_route -end_incremental
+  puts "eco: no slew to repair on the extracted wires"
 }
