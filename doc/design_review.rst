@@ -530,10 +530,12 @@ after detailed routing, and on the whole sign-off runs of run 042.
        scheduler paths fell from 20.8 ps (run 038's tree) to 3.8 ps in the
        base and from 19.0 to 8.7 ps in the final revision, and that of the
        paths into the refill logic from 26.3 to 3.8 ps and from 43.3 to
-       8.7 ps; the hint unit's rose or fell within a tap (39.1 to 42.0 ps,
-       32.4 to 3.8 ps). The earlier clock makes up for it: those paths'
-       slack stayed 21.9 to 47.5 ps. Setup at SS and hold at FF in both
-       modes are judged by sign-off after the ECO stage in run 042.
+       8.7 ps; the hint unit's went from 39.1 to 42.0 ps (base) and from
+       32.4 to 3.8 ps (final revision). The earlier clock makes up for it:
+       those paths' slack stayed 21.9 to 47.5 ps. After the ECO stage,
+       sign-off's setup at SS and hold at FF pass in both modes: +11.0 and
+       +8.2 ps in the base (run 042's whole run), +17.5 and +5.8 ps in the final
+       revision (its release run).
      - ``flow/clock_credit.tcl`` on t0 and s6; sign-off's timing groups in
        run 042
    * - E3

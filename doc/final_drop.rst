@@ -62,7 +62,7 @@ What changed
 Size, timing, power and layout
 ------------------------------
 
-Both columns come from run 038: ``make signoff`` from a fresh clone of commit
+Both columns come from run 038 (with run 038's clock tree): ``make signoff`` from a fresh clone of commit
 bd0422a, which built both revisions from an empty build folder and ran the
 whole sign-off of each (``runs/038-make-signoff.rst``). The base column is the
 base revision (the RTL with the corrected refill logic of commit 92e9b71),
@@ -234,8 +234,9 @@ The twelve runs alone reached 99.8% of the branches in run 038 and reach
 Open
 ----
 
-The final revision's clock tree misses the insertion limit as the base's
-does (358.4 to 405.3 ps against 380 ps, row ``rse_final_clk_insertion`` of
-``signoff/pending``): it is built by the same clock scripts from the same
-clock pin, and the base's three recorded attempts hold for it. Every other
-target of the specification is met, and its whole sign-off run passes.
+The final revision's clock tree meets the insertion limit since run 042
+(310.1 to 354.1 ps against 380 ps, skew 44.0 ps), built by the base's
+clock scripts with matching stages from its own extraction
+(``flow/clock_match_final.txt``). Every target of the specification is met.
+The figures in the table above are run 038's and run 040's, with run 038's
+tree; run 042's are in the README and ``runs/042-make-signoff.rst``.

@@ -10,21 +10,17 @@ and nowhere else. What the block does at its ports is given in
 *Row-synchronization engine: specification*. This page gives what the parent
 needs to place, clock, power and time it.
 
-Every figure here comes from run 038 (``make signoff`` of both revisions from
-a fresh clone of commit bd0422a, release 1.0), unless another run is named.
-Release 1.1 (run 040) ships the final revision's layout unchanged and a base
-whose ECO stage inserted 110 hold buffers where run 038's inserted 108,
-and rerouted 286 nets where it rerouted 282. The base's
-views of run 040 were built with ``make views`` and read back with ``make
-views-check``, which passed, with the flat func figures at SS of run 038
-(setup 8.3 ps, hold 18.5 ps); the tables below keep run 038's figures, and
-run 040's sign-off figures of the base are in the README.
+The clock figures, the ``clk`` tree in the Liberty models and the abstract
+timing come from run 042 (release 1.2, the clock distribution by stations):
+its views were built with ``make views`` from each revision's routed
+database and read back with ``make views-check``, which passed. The other
+tables (scan chains, static drop) keep run 038's figures (release 1.0,
+``make signoff`` of both revisions from a fresh clone of commit bd0422a),
+as their titles say; run 042's sign-off figures are in the README.
 Where the revisions differ, both are given: the base and the final revision
 (the final drop, *Row-synchronization engine: the final drop*). The final
 revision keeps the base's outline, pins, memories and grid, so the pin map and
-supply connections hold for both. The views were built with ``make views``
-from each revision's routed database of run 038 and read back with ``make
-views-check``, as described under Views below.
+supply connections hold for both. Views are described under Views below.
 
 Pins
 ----
@@ -127,19 +123,23 @@ Clock
 -----
 
 ``clk`` enters on the south edge 5.0 um from the southwest corner, where the
-encoder core's clock spine is expected. Inside, a trunk on M7 and M6 with
-double width and spacing runs to a tap 20 um west of the core centre, and a
-balanced tree serves the 30,823 ``clk`` registers and the 25 memories from
-there. ``dec_clk`` enters on the west edge between the two decoder streams and
-drives a small tree of its own.
+encoder core's clock spine is expected. Inside, a distribution of BUFx16f
+stations on M6 and M7, one about every 105 um along shortest paths from the
+pin, reaches 41 taps (base) or 42 (final revision), each a BUFx24 in the
+middle of its group of registers, with whole matching stages in front of the
+early taps; below each tap one buffer level drives the clock-gate copies and
+leaf buffers, so every register is three cells below its tap
+(``runs/041-clock-stations.rst``). It serves the 30,823 ``clk`` registers and
+the 25 memories. ``dec_clk`` enters on the west edge between the two decoder
+streams and drives a small tree of its own.
 
 The port budgets of the specification count from the mean clock arrival at our
 registers, so the encoder core should see its own clock edge at the same time
 as our mean. That is the insertion delay to balance against. By the project's
 clock report with sign-off's parasitics (``make clock-report
-CLOCK_STAGE=6_final``, run 038):
+CLOCK_STAGE=6_final``, run 042):
 
-.. list-table:: ``clk`` insertion delay at SS, run 038 (clock report)
+.. list-table:: ``clk`` insertion delay at SS, run 042 (clock report)
    :header-rows: 1
 
    * - revision and sinks
@@ -147,36 +147,35 @@ CLOCK_STAGE=6_final``, run 038):
      - mean
      - latest
    * - base, 30,826 register clock pins
-     - 364.5 ps
-     - 384.7 ps
-     - 406.2 ps
+     - 321.2 ps
+     - 347.4 ps
+     - 363.4 ps
    * - base, 25 memories
-     - 343.1 ps
+     - 310.2 ps
      -
-     - 411.6 ps
+     - 372.4 ps
    * - final, 31,101 register clock pins
-     - 358.4 ps
-     - 376.6 ps
-     - 405.3 ps
+     - 310.1 ps
+     - 334.7 ps
+     - 354.1 ps
    * - final, 25 memories
-     - 333.4 ps
+     - 294.6 ps
      -
-     - 412.1 ps
+     - 354.5 ps
 
-These are late arrivals with the constraints' 5% derate. The specification's
-limit is 380 ps, and the latest register is 26.2 ps (base) and 25.3 ps
-(final) over it, which is still open. Skew over the registers is 41.7 ps and
-46.9 ps against 60 ps. ``dec_clk`` reaches its 2,477 registers at 108.4 to
-111.8 ps (base) and 107.1 to 111.7 ps (final).
+These are late arrivals with the constraints' 5% derate, within the
+specification's 380 ps. Skew over the registers is 42.2 ps and 44.0 ps
+against 60 ps. ``dec_clk`` reaches its 2,477 registers at 97.6 to
+103.9 ps (base) and 86.6 to 107.5 ps (final).
 
 The Liberty models carry the tree as clock tree path tables on the clock pin.
 At the smallest input slew they give the following. The tables carry no
-derate, which is why the latest path at SS (378.4 ps for the base) sits about
-5% under the clock report's 406.2 ps. Only ``minimum_period`` includes the
-constraints' derates. The figures were read from the models of run 038 that
+derate, which is why the latest path at SS (342.5 ps for the base) sits about
+5% under the clock report's 363.4 ps. Only ``minimum_period`` includes the
+constraints' derates. The figures were read from the models of run 042 that
 ``make views`` wrote.
 
-.. list-table:: ``clk`` tree in the Liberty models of run 038 (rise, smallest input slew)
+.. list-table:: ``clk`` tree in the Liberty models of run 042 (rise, smallest input slew)
    :header-rows: 1
 
    * - revision, corner
@@ -184,35 +183,35 @@ constraints' derates. The figures were read from the models of run 038 that
      - max_clock_tree_path
      - minimum_period
    * - base, SS
-     - 306.1 ps
-     - 378.4 ps
-     - 687.1 ps
+     - 269.2 ps
+     - 342.5 ps
+     - 695.1 ps
    * - base, TT
-     - 252.1 ps
-     - 300.9 ps
-     - 601.7 ps
+     - 221.3 ps
+     - 283.2 ps
+     - 602.2 ps
    * - base, FF
-     - 223.3 ps
-     - 259.9 ps
-     - 568.6 ps
+     - 193.2 ps
+     - 253.6 ps
+     - 573.7 ps
    * - final, SS
-     - 290.8 ps
-     - 375.7 ps
-     - 704.4 ps
+     - 260.0 ps
+     - 328.0 ps
+     - 690.7 ps
    * - final, TT
-     - 244.2 ps
-     - 303.8 ps
-     - 609.2 ps
+     - 210.1 ps
+     - 272.8 ps
+     - 632.9 ps
    * - final, FF
-     - 216.3 ps
-     - 266.2 ps
-     - 578.1 ps
+     - 184.9 ps
+     - 246.8 ps
+     - 609.1 ps
 
 A parent flow that balances its own tree against the model will therefore aim
 at these values and apply its own derates on top. We suggest balancing the
-encoder core's registers to our mean arrival at SS: 384.7 ps for the base and
-376.6 ps for the final revision with the 5% derate (about 366 ps and 359 ps
-without it). The final revision's clock arrives about 8 ps earlier on
+encoder core's registers to our mean arrival at SS: 347.4 ps for the base and
+334.7 ps for the final revision with the 5% derate (about 331 ps and 319 ps
+without it). The final revision's clock arrives about 13 ps earlier on
 average, so a parent that takes it in place of the base should balance
 against its own figure.
 
@@ -356,7 +355,7 @@ The abstract was timed in a top that holds only the block, with both clocks
 ideal at the block's pins and no outside delay (``make views-check``). The
 figures are the block's own part of each port path:
 
-.. list-table:: Abstract timing of run 038's views
+.. list-table:: Abstract timing of run 042's views
    :header-rows: 1
 
    * - revision, corner
@@ -365,53 +364,53 @@ figures are the block's own part of each port path:
      - input hold after the ``clk`` edge, largest
      - ``dec_clk`` to output, latest
    * - base, SS
-     - 649.9 ps (``enc_win_data``)
-     - 446.8 ps
-     - 267.3 ps (``fs_req_ready``)
-     - 307.6 ps (``luma_tready``)
+     - 627.2 ps (``enc_win_data``)
+     - 405.3 ps
+     - 238.8 ps (``fs_tvalid``)
+     - 299.7 ps (``luma_tready``)
    * - base, TT
-     - 506.1 ps
-     - 344.6 ps
-     - 219.1 ps
-     - 224.6 ps
+     - 480.9 ps
+     - 321.1 ps
+     - 205.2 ps
+     - 217.7 ps
    * - base, FF
-     - 430.9 ps
-     - 288.6 ps
-     - 197.9 ps (``fs_tdata``)
-     - 180.0 ps
+     - 408.4 ps
+     - 274.0 ps
+     - 185.2 ps
+     - 172.3 ps
    * - final, SS
-     - 686.9 ps (``enc_src_data``)
-     - 437.8 ps
-     - 267.8 ps (``enc_src_ready``)
-     - 320.4 ps (``luma_tready``)
+     - 644.0 ps (``enc_win_data``)
+     - 395.2 ps
+     - 224.8 ps (``enc_src_ready``)
+     - 306.9 ps (``luma_tready``)
    * - final, TT
-     - 515.0 ps
-     - 343.4 ps
-     - 221.2 ps
-     - 234.0 ps
+     - 482.0 ps
+     - 308.2 ps
+     - 193.7 ps (``fs_tvalid``)
+     - 224.2 ps
    * - final, FF
-     - 423.8 ps
-     - 293.5 ps
-     - 199.6 ps
-     - 186.4 ps
+     - 398.9 ps
+     - 261.0 ps
+     - 185.1 ps
+     - 179.0 ps
 
 All of these include the block's clock tree and carry no derate. For example,
-with the encoder core clocked at our mean arrival (about 366 ps at SS without
-derate for the base, 359 ps for the final revision), the latest output
-reaches our pin about 284 ps (base) and 328 ps (final) after the core's edge,
+with the encoder core clocked at our mean arrival (about 331 ps at SS without
+derate for the base, 319 ps for the final revision), the latest output
+reaches our pin about 296 ps (base) and 325 ps (final) after the core's edge,
 within the 403.2 ps that the 285 ps budget leaves us, and an input must hold
-only until about 99 ps and 91 ps before the core's edge, which any register in
+only until about 92 ps and 94 ps before the core's edge, which any register in
 the core does. The parent applies its own derates to these arcs, as for any
 cell.
 
 Flat timing of the views' netlist, SPEF and SDC in OpenROAD (``make
-views-check``) reads a setup slack of 8.3 ps and a hold slack of 18.5 ps at
-SS in ``func`` for the base, and 5.1 ps and 19.9 ps for the final revision,
-against sign-off's 12.1 ps and 18.5 ps, and 10.0 ps and 20.3 ps. The views'
-SPEF comes from the flow's extraction with the kit's rules, which read the
-worst setup path 3.8 ps (base) and 4.9 ps (final) more pessimistically than
-sign-off's extraction; on run 028 the same session with sign-off's SPEF in its
-place came within 0.1 ps of sign-off.
+views-check``, run 042) reads a setup slack of 2.9 ps and a hold slack of
+23.9 ps at SS in ``func`` for the base, and 15.2 ps and 17.7 ps for the
+final revision, against sign-off's 11.0 ps and 23.8 ps, and 17.5 ps
+and 18.6 ps. The views' SPEF comes from the flow's extraction with the
+kit's rules, which read the base's worst setup path 8.1 ps more
+pessimistically than sign-off's extraction; on run 028 the same session with
+sign-off's SPEF in its place came within 0.1 ps of sign-off.
 
 Figures on typical-only memory views
 ------------------------------------
@@ -423,8 +422,8 @@ that view and are estimates:
 - every arc through a memory in the TT and FF Liberty models, and the memory
   paths in their ``minimum_period``;
 - hold at FF on every path that starts or ends at a memory (each memory
-  input needs 50 ps after its clock edge in the view), where run 038's worst
-  hold slack over all paths is 6.2 ps (base) and 4.3 ps (final);
+  input needs 50 ps after its clock edge in the view), where run 042's worst
+  hold slack over all paths is 8.2 ps (base) and 5.8 ps (final);
 - the memory clock pins' arrivals above, whose pin loads come from the same
   view.
 
@@ -488,7 +487,7 @@ between the two clocks, which lie inside the block and reach no port.
 - the netlist with the SS parasitics and each mode's constraints must time,
   with parasitics on every net that has a load.
 
-On run 038's views of both revisions every check passes (``make views
+On run 042's views of both revisions every check passes (``make views
 BUILD=build/flow`` and ``make views BUILD=build/final REVISION=final``, then
 ``make views-check`` on each). The GDS holds one top cell ``rse`` within the
 die, and the three memories as cells without shapes; the abstract has 2,010

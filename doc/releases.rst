@@ -5,7 +5,7 @@ A release is named by the commit that it ships. Its figures come from one
 ``make signoff`` run of both revisions from a fresh clone, at the commit
 given with the run; later commits up to the release change only records,
 documents and the list of open items. Each release commit also carries a
-tag (``release-1.0``, ``release-1.1``), which a fresh clone of the
+tag (``release-1.0``, ``release-1.1``, ``release-1.2``), which a fresh clone of the
 repository may not hold, so the commit is the reference.
 
 .. list-table::
@@ -40,3 +40,16 @@ repository may not hold, so the commit is the reference.
      - clk insertion delay at SS as in release 1.0, 364.5 to 406.2 ps and
        358.4 to 405.3 ps; the distribution to eight taps read 331.1 to
        418.2 ps (skew 87.1 ps) and 381.8 to 429.9 ps balanced
+   * - 1.2
+     - this commit
+     - run 042, ``make signoff`` of both revisions from a fresh clone of
+       ``58156e2``; the final revision, rebuilt from its ECO stage at
+       ``e9e4e21``, by ``signoff run --release``
+     - the clock distribution by stations on shortest paths (run 041) is
+       the default tree of both revisions: clk insertion 321.2 to 363.4 ps
+       (base) and 310.1 to 354.1 ps (final revision), skew 42.2 and
+       44.0 ps; the ECO stage repairs slew once more on the routed and
+       extracted wires
+     - none in ``signoff/pending``; workload power about 17 mW (6%) above
+       release 1.1's; stations near the pin closer than planned; the base's
+       latest register 3.4 ps over the plan's trial target of 360 ps

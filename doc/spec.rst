@@ -1171,8 +1171,8 @@ database it takes the die, rows, tracks, pins, fixed macros and the grid's
 special nets, so outline, pinout, macro places and power grid stay as frozen
 while the logic laid out is the drop's. The project's compare script holds
 the drop's pins, macros, straps and vias to the base's. The drop is built on
-the base's clock tree scripts once the base's insertion delay is closed, so
-it inherits that fix and is judged by the same clock report.
+the base's clock tree scripts, with matching stages set from its own
+extraction, and is judged by the same clock report.
 
 Sign-off and own checks
 -----------------------
@@ -1234,7 +1234,10 @@ is built and laid out in this outline and floorplan, and ``make signoff`` of
 both revisions from a fresh clone (run 038) signs off both (SIGNOFF PASS);
 the final revision's insertion delay misses the same limit (358.4 to 405.3
 ps). A pre-built clock distribution to eight taps (run 039) did not beat the
-tree in use, and run 040 signs off both revisions again for release 1.1. Other figures on this page are arithmetic on the planned sizes and the
+tree in use, and run 040 signs off both revisions again for release 1.1. A
+distribution by stations on shortest paths (run 041) meets the limit: run 042
+reads 321.2 to 363.4 ps (base) and 310.1 to 354.1 ps (final revision), and
+signs off both revisions with it. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

@@ -11,70 +11,68 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 040; written by make picture STAGE=6_final)](doc/layout_final.png)
+![base revision, final layout, cell density (run 042; written by make picture STAGE=6_final)](doc/layout_final.png)
 
 ## Status
 
-Release 1.1 is commit `622366e` (tag `release-1.1`; every release with its
-commit, results and open items is listed in `doc/releases.rst`). `make
-signoff` of both revisions from a fresh clone of commit `9389cb5` (run 040)
-built each to GDS, and the whole sign-off run of each ended in **SIGNOFF
-PASS**: 27 groups for the base and 28 for the final revision (with the
-frozen outline, pins and grid); the lock group, not applicable there because
-no copy of the locked limits stood beside the clone, passed on its own for
-both. One target of the specification that sign-off does not measure is
-**not met** in either revision: the clock tree's insertion delay, about 405
-ps against 380 ps. A pre-built distribution to eight taps (run 039) was the
-third attempt with a structure of its own and did not beat the tree in use;
-the bound and its cause are in `signoff/pending` and
-`runs/039-clock-distribution.rst`. `signoff run --release` passes on both configurations (SIGNOFF PASS, 29 and 30 groups, run 040). The commits after
-`9389cb5` up to the release change only records, documents and the list of
-open items, none of the build's inputs. The RTL of `1208f14` was corrected
-once since its freeze, at the cause of a fault that a directed bench run
-found (commit `92e9b71`, `runs/029-bench-gaps.rst`).
+Release 1.2 is this commit (tag `release-1.2`; every release with its
+commit, results and open items is listed in `doc/releases.rst`). It closes
+the last open target: the clock tree's insertion delay, now a distribution
+by stations on shortest paths (run 041), reads 321.2 to 363.4 ps (base) and
+310.1 to 354.1 ps (final revision) against 380 ps. `make signoff` of both
+revisions from a fresh clone of commit `58156e2` (run 042) ended in **SIGNOFF
+PASS** for the base (28 groups, lock included) and every own script passing
+on both revisions; the final revision's whole run failed one pin over the
+slew limit in its ECO stage, which was changed (commit `e9e4e21`), and the
+final revision rebuilt from that stage in the same clone is signed off by
+`signoff run --release` (SIGNOFF PASS, 30 groups, lock, frozen and record included). `signoff run --release` on the base
+reads SIGNOFF PASS, 29 groups (lock and record included). The commits after `e9e4e21` up to the release change only
+records, documents and the list of open items. The base's layout is the
+same under the changed ECO stage (its ECO DEF is byte-identical). The RTL of
+`1208f14` was corrected once since its freeze, at the cause of a fault that
+a directed bench run found (commit `92e9b71`, `runs/029-bench-gaps.rst`).
 
-Every figure below comes from run 040 (`runs/040-make-signoff.rst`,
-`runs/signoff-040/`), at commit `9389cb5`, unless another run is named.
+Every figure below comes from run 042 (`runs/042-make-signoff.rst`,
+`runs/signoff-042/`): the base from the whole run at commit `58156e2`, the
+final revision from its release run at commit `baf0cd8 (layout of e9e4e21)`, unless another
+run is named.
 
 ## Targets against results
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 27 groups (lock passed alone) | **SIGNOFF PASS**, 28 groups (lock passed alone) |
-| setup after routing, func, SS / TT / FF | >= 0 | +12.1 / +93.7 / +128.8 ps | +10.0 / +96.2 / +137.2 ps |
-| hold after routing, SS / TT / FF | >= 0 | +18.5 / +12.4 / +6.8 ps | +20.3 / +12.7 / +4.3 ps |
-| clk insertion delay at SS (clock report) | <= 380 ps | **364.5 to 406.2 ps (open)** | **358.4 to 405.3 ps (open)** |
-| clk skew at SS | <= 60 ps | 41.7 ps | 46.9 ps |
-| port registers against the mean clock arrival | <= 30 ps | -17.4 to +6.8 ps | -16.3 to +11.2 ps |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups | **SIGNOFF PASS**, 30 groups (release run, frozen included) |
+| setup after routing, func, SS / TT / FF | >= 0 | +11.0 / +95.8 / +138.8 ps | +17.5 / +80.4 / +103.7 ps |
+| hold after routing, SS / TT / FF | >= 0 | +23.8 / +13.8 / +8.2 ps | +18.6 / +11.9 / +5.8 ps |
+| clk insertion delay at SS (clock report) | <= 380 ps | 321.2 to 363.4 ps | 310.1 to 354.1 ps |
+| clk skew at SS | <= 60 ps | 42.2 ps | 44.0 ps |
+| port registers against the mean clock arrival | <= 30 ps | -17.1 to +6.2 ps | -10.3 to +12.4 ps |
 | routing, signals on M1 to M7 | no violation, open or short | pass | pass |
-| DRC on sign-off's windows, LVS | pass | pass (a second draw of windows, `--seed 2`, passed on run 037's layout) | pass; a second draw of windows (`--seed 2`) passed on run 038's identical layout |
-| slew, capacitance | <= 320 ps, limits | 288.7 ps worst | 276.3 ps worst |
-| static IR drop at SS | <= 3% per rail | 2.37% VDD, 2.10% VSS | 2.37% VDD, 2.10% VSS |
+| DRC on sign-off's windows, LVS | pass | pass | pass |
+| slew, capacitance | <= 320 ps, limits | 282.3 ps worst | 294.0 ps worst |
+| static IR drop at SS | <= 3% per rail | 2.39% VDD, 2.11% VSS | 2.38% VDD, 2.11% VSS |
 | equivalence | proved | final netlist against the synthesized one (sign-off), synthesized against the RTL (`make equiv`, CI) | the same, against the patched RTL (`make equiv-final`, CI) |
-| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions; mutants 27 of 30, control 18 of 20 | pass, with the second-list runs; lines 1,386 of 1,386, branches 568 of 568 (the twelve design runs alone reach every branch); mutants 28 of 30, control 18 of 20 |
-| workload power at SS | figure | 271.9 mW | 274.1 mW |
+| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions | pass, with the second-list runs; the twelve design runs alone reach every branch |
+| workload power at SS | figure | 289.0 mW (271.9 mW with run 038's tree) | 292.9 mW (274.1 mW with run 038's tree) |
 | first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
 | hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
 | cells after synthesis, planned 82,000 | <= 164,000 | 92,649 | 93,087 |
 | utilization (cells after scan plus memories, over the core) | <= 64% | 59.17% | 59.28% |
 | die | 118,080 to 118,095 um2 | 290.412 x 406.62 um (118,087 um2) | same outline |
 | outline, pins, memories and grid as the base's | identical | n/a | identical (`make frozen-compare`; sign-off's frozen group) |
-| SLVT share | <= 35% | 11.53% | 12.13% |
+| SLVT share | <= 35% | 12.95% | 14.01% |
 | scan | 32 chains, shift test | 32 of 32 on the final netlist | 32 of 32 on the final netlist |
 | four-state reset test | no control output unknown | pass on the final netlist | pass on the final netlist |
 
-Closed: every target above but the clock insertion delay. Open (listed in
-`signoff/pending` with figures, bound and causes): the insertion delay in
-both revisions. The flow's own timing now reads within 3.8 ps (base) and
-6.1 ps (final revision) of sign-off's at SS and FF
-(`runs/flow-correlation-038.rst`). The final revision's layout is
-unchanged in run 040; the base's ECO stage inserted 110 hold buffers (108 in
-run 038) and rerouted 286 nets (282), and its views were built again and pass
-`make views-check`. The tables of `doc/integration.rst` keep run 038's
-figures. Other weaknesses stand in `doc/final_drop.rst`,
-`doc/integration.rst` and the run records. What the drop changed is in
-`doc/final_drop.rst`; what chip integration needs, with the hand-off views,
-in `doc/integration.rst`.
+Closed: every target above. `signoff/pending` is empty. The stations cost
+clock power: workload power rose by about 17 mW in each revision (6%), and
+the SLVT share by 1.4 and 1.9 points. The stations near the pin stand 18 to
+66 um apart where the vector store's memories leave only two strips of
+rows, not 100 to 110 um as planned, and the latest register of the base is
+363.4 ps against the plan's trial target of 360 ps (run 041). Other
+weaknesses stand in `doc/final_drop.rst`, `doc/integration.rst` and the run
+records. What the drop changed is in `doc/final_drop.rst`; what chip
+integration needs, with the hand-off views, in `doc/integration.rst`.
 
 ## Using it
 
@@ -104,7 +102,12 @@ comparison and the router and slack gates. `.ci/run` from a fresh clone of commi
 30-minute aim, at its defaults (six jobs, four sign-off cores); its build
 folder came to 12 GB, so CI needs at least that much free disk (a full disk
 stops it with "No space left on device", and `.ci/run` prints the free space
-before and after). CI goes
+before and after). That rehearsal predates release 1.2's flow changes
+(the clock distribution by stations and the ECO stage's second slew round);
+`.ci/run` was not rehearsed again on them, but CI's layout gates (router
+gate, routed slack gate in both modes at SS and FF, `--early`, layout check,
+scan shift, reset test, gate cases, frozen comparison) passed on run 042's
+builds of both revisions. CI goes
 through GDS and the gates above for both revisions; sign-off's slack,
 electrical, IR, power, DRC, LVS and gate-level groups run only in `make
 signoff`.
