@@ -41,7 +41,7 @@ repository may not hold, so the commit is the reference.
        358.4 to 405.3 ps; the distribution to eight taps read 331.1 to
        418.2 ps (skew 87.1 ps) and 381.8 to 429.9 ps balanced
    * - 1.2
-     - this commit
+     - ``5b58816``
      - run 042, ``make signoff`` of both revisions from a fresh clone of
        ``58156e2``; the final revision, rebuilt from its ECO stage at
        ``e9e4e21``, by ``signoff run --release``

@@ -15,7 +15,7 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.2 is this commit (tag `release-1.2`; every release with its
+Release 1.2 is commit `5b58816` (tag `release-1.2`; every release with its
 commit, results and open items is listed in `doc/releases.rst`). It closes
 the last open target: the clock tree's insertion delay, now a distribution
 by stations on shortest paths (run 041), reads 321.2 to 363.4 ps (base) and
