@@ -718,20 +718,23 @@ revisions also report the routed figure, which the clock tree, repair and
 taps raise by a few points.
 
 Across the block, where the source ring and the reference array lie side by
-side, the ring (3 x 33.25 = 99.75 um), the array with its channel
-(2 x 33.25 + 60 = 126.5 um) and the east strip (40 um) take 266.25 um of
-the 280. That leaves about 14 um for the source ring's pin channels and the
-gap to column bank 0, which is the tightest dimension of the floorplan. In
-the fixed outline (core 286.308 um wide) the east strip is 30 um, the ring's
-pin channel 10.03 um and the gap to column bank 0 19.94 um, wide enough for
-rows: the ring's capture registers sit there, beside their macros. With a
-40 um strip and a 10 um gap they were placed in the crossbar, and their read
-wires crossed column bank 0, which overloaded the crossbar (see the run
-records of the first full pass). The two overlap over at least 252 + 280.8 - 392 = 140.8 um of height, however
-they are placed. Vertically, the array (6 x 46.8 = 280.8 um) leaves 111 um
-for the refill logic above and the scheduler below, and on the west the ring
-and the vector store (252 + 84 = 336 um) leave 56 um for the band between
-them.
+side, the ring (3 x 33.25 = 99.75 um), the array with its channel (2 x 33.25 +
+60 = 126.5 um) and the east strip (40 um) take 266.25 um of the 280. That
+leaves about 14 um for the source ring's pin channels and the gap to column
+bank 0, which is the tightest dimension of the floorplan. In the fixed outline
+(core 286.308 um wide) the east strip is 30 um, the ring's pin channel 10.03
+um and the gap to column bank 0 19.94 um, wide enough for rows: the ring's
+capture registers sit there, beside their macros. The pin channels of the
+source ring and the vector store stay near 10 um, and the width left over goes
+to that gap. With a 40 um strip and a 10 um gap the capture registers were
+placed in the crossbar, and their read wires crossed column bank 0, which
+overloaded the crossbar (see the run records of the first full pass). The
+global route then had 18% of the die over capacity, against 8.8% with a 30 um
+strip and a 20 um gap. The two overlap over at least 252 + 280.8 - 392 = 140.8
+um of height, however they are placed. Vertically, the array (6 x 46.8 = 280.8
+um) leaves 111 um for the refill logic above and the scheduler below, and on
+the west the ring and the vector store (252 + 84 = 336 um) leave 56 um for the
+band between them.
 
 Power grid
 ----------
@@ -755,38 +758,52 @@ over the M6 straps from outside the array, and the drop at a bank was 48 mV
 (run 024). The rail vias keep three cuts, because wider cut arrays took M3
 tracks that the crossbar needs.
 
+For grid work, ``make ir-estimate`` estimates the static drop of both rails at
+SS on a layout, with the memory powers above and the supplies fed at the M8
+straps. The drop is judged by sign-off's own analysis.
+
 Clock tree
 ----------
 
 The ``clk`` tree starts at the southwest pin with a buffered trunk on M6 and
-M7 with double spacing, runs to a tap at or just southwest of the core centre
-and is balanced from there as an H-tree over the register mass. The longest
-path runs from the southwest pin through the centre (140, 196) to the
-northeast corner, 336 + 336 = 672 um in Manhattan distance and about 700 um
-with the tree's detours. At about 0.5 ps per um with BUFx12f-class buffers in
-LVT at SS, that is about 350 ps against the limit of 380 ps. A tap near the
-east edge would have sent the northwest source-ring registers about 790 um of
-clock wire, 420 to 470 ps. The delay per micron is an estimate until the first
-clock tree run.
+M7 at double width and spacing, runs to a tap at or just southwest of the core
+centre and is balanced from there as an H-tree over the register mass. The
+trunk runs north on M7 and then east on M6, with a buffer at the pin and at
+most 125 um between buffers, and the tree builder and the repairs leave it as
+built. The longest path runs from the southwest pin through the centre (140,
+196) to the northeast corner, 336 + 336 = 672 um in Manhattan distance and
+about 700 um with the tree's detours. At about 0.5 ps per um with
+BUFx12f-class buffers in LVT at SS, that is about 350 ps against the limit of
+380 ps. A tap near the east edge would have sent the northwest source-ring
+registers about 790 um of clock wire, 420 to 470 ps. The delay per micron is
+an estimate until the first clock tree run.
 
 As built, the trunk and the tree use SLVT buffers and the clock gates are
-SLVT. A gate with more than 64 registers is copied, one copy for each group
-of up to 64 registers by place, so that each gated branch needs one level of
-buffers behind its gate. With RVT buffers and groups of 192 the insertion
-delay was 502 to 542 ps (run 024), and the gates were clocked about 190 ps
-ahead of their registers, which was too early for the encoder's ready at the
-output head's gates.
+SLVT. A gate in front of a whole output buffer entry (1,536 registers) would
+need five levels of tree behind it, and those would set the insertion delay. A
+gate with more than 64 registers is therefore copied, one copy for each group
+of up to 64 registers by place (halves along the longer side until a group
+fits), so that the copies sit among their registers and each gated branch
+needs one level of buffers behind its gate. The copies share the gate's clock,
+enable and test enable. With RVT buffers and groups of 192 each copy needed
+two levels behind it, the insertion delay was 502 to 542 ps (run 024), and the
+gates were clocked about 190 ps ahead of their registers, which was too early
+for the encoder's ready at the output head's gates. Under either distribution
+below, a copy takes at most 16 registers within 20 um (half perimeter), which
+an ICGx4 drives with no tree behind it.
 
 The SRAM clock pins are loads of the register tree. Before the tree is built,
 each of the 25 pins is taken off ``clk`` and given a buffer of its own
 (``BUFx6f``, SLVT) at the free point nearest the pin (``flow/cts_pre.tcl``).
 The tree builder then sees these buffers as 25 more sinks among the registers
-and balances them with the registers. We do it this way because the builder
-would otherwise treat the memories apart from the registers, and a pin joined
-to the tree only after it is built is not balanced at all. Its arrival would
-then depend on whichever leaf it joined. Every memory input needs 50 ps of
-hold after the memory's clock edge (in the memories' views), so a memory
-clocked late against the registers that drive it costs hold buffers.
+and balances them with the registers. Where the free point lies in a channel
+without rows, the legalizer moves the buffer to the nearest rows. We do it
+this way because the builder would otherwise treat the memories apart from the
+registers, and a pin joined to the tree only after it is built is not balanced
+at all. Its arrival would then depend on whichever leaf it joined. Every
+memory input needs 50 ps of hold after the memory's clock edge (in the
+memories' views), so a memory clocked late against the registers that drive it
+costs hold buffers.
 
 The memory clock pins of run 028 arrive as follows, by the project's clock
 report (``make clock-report CLOCK_STAGE=6_final`` with sign-off's SS
@@ -825,6 +842,137 @@ at every corner (sign-off, setup +18.9 ps at SS and hold +5.5 ps at FF).
 Registers on port paths must arrive within 30 ps of the mean. No more than 35%
 of instances may be SLVT, clock buffers included.
 
+The flow builds one of three structures, chosen by ``CLOCK_DISTRIBUTION``: 0
+for the trunk and tree above, 1 for the distribution to eight taps and 2 (the
+default) for the distribution by stations. Both distributions are built in
+``flow/cts_pre.tcl`` once the gate copies and the memory buffers are in place,
+and take the trunk's place.
+
+Distribution by stations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_DISTRIBUTION = 2`` the ``clk`` distribution is built by
+``flow/clock_stations.tcl`` down to the registers, and the tree builder builds
+only ``dec_clk``. It is built in five steps: taps, stations, price, matching
+and the cells below each tap.
+
+The taps are found by place. The sinks of ``clk`` are halved across the longer
+side until a group's width and height add up to at most 140 um (a 70 um
+square, or a strip between macros), the group holds at most 1,000 registers
+and no macro lies between its sinks. A gate copy counts as many registers as
+it drives. A group with too many registers is split at its weighted median,
+and one that is too wide at the middle of its extent. A group of fewer than
+500 registers then joins its nearest neighbour while the two together still
+fit, smallest first, so that the narrow bands between the memories do not fill
+the stations near the pin with small taps. A group of fewer than 50 registers
+(a lone memory buffer, or a few registers in a corner) gets no tap, and its
+sinks go to the nearest tap. Each tap (BUFx24) is placed at its group's
+Manhattan centre, with the outer 1% of weight on each side left out.
+
+Between the pin and the taps, buffers (BUFx16f) are placed only at stations on
+the shortest paths from the pin, and branches part only at a station, which
+drives at most three. A station is placed about 105 um (at least 15 um) beyond
+its parent, inside the box between the parent and the corner (least x, least
+y) of the taps below it, at the free point nearest the middle of that stretch.
+No path turns back, so a tap's path is as long as its Manhattan distance from
+the pin. A tap within 115 um of a station can hang from it directly. The taps
+below a station are taken in order of their direction from it and cut into one
+to three parts, and the cut with the least priced arrival at the latest tap
+input below is chosen. Within 0.05 ps the one with fewer stations wins.
+
+Before anything is built, the stage list of the worst path is printed, each
+stage at its own span and branch count, by both delay models of the table
+below. The price is the arrival at the latest register with run 039's measured
+cells (the record of run 039, section Bound and budget), and a price over 360
+ps stops the clock tree stage with nothing built. The choice of stations and
+the matching by price use the stages that sign-off's extraction measured on
+this structure (run 041, trials s3 and s4 on run 040's base placement). Both
+are late delays at SS with the constraints' derates, and the wire delay grows
+with the square of the span. The script takes the figures in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 039's cells (price)
+     - run 041's stages (stations, matching)
+   * - cell driving one branch
+     - 23 to 24 ps (23.5)
+     - 26.0 ps
+   * - cell driving two branches
+     - 22 to 26 ps (26.0)
+     - 26.5 ps
+   * - cell driving three branches
+     - 25 to 34 ps (30.0)
+     - 27.0 ps
+   * - wire of the longest branch
+     - 8 to 9 ps at 95 um (8.5)
+     - 14.5, 17.0 and 19.5 ps at 105 um for one, two and three branches
+   * - tap input to the registers' mean
+     - tap 25 to 34 ps, a level of buffers 23 to 38 ps, gate copy to 16
+       registers 31 ps (91.0)
+     - 94 ps
+   * - latest register after the mean
+     - 15 ps
+     - 10 ps
+
+Every tap but the latest then gets whole matching stages at its own place,
+after its last station. A stage is a BUFx16f driving the next one at the same
+place (16.7 ps in run 041), and a lead under half a stage stays. The counts
+come from the price, or from the file named by ``CLOCK_STATION_MATCH``, which
+holds one ``clk_tap_N count`` line for every tap of the placement. The base
+and the final revision have files of their own, written by
+``flow/clock_match.py`` from the clock and stage reports of sign-off's SS and
+FF extraction (trial s5 of run 041).
+
+Below each tap, one level of mid buffers (BUFx16f, up to 16 loads within 50
+um) drives the gate copies and the leaf buffers (BUFx8, up to 16 registers
+within 20 um), so that every register is three cells below its tap's input,
+gated or not. Each memory's clock buffer drives the wire to the macro's pin,
+so it is sized as a mid buffer and hangs from the tap, one level up.
+
+The stations, matching stages and taps are held on M6 and M7 at the default
+width, and every cell and net of the distribution is kept from the tree
+builder and the repairs. With the trunk's double width and spacing the router
+took detours of up to 34 um on single branches (trial s4 of run 041), and
+sign-off extracts one width either way.
+
+Two scripts read the structure on extracted wires. ``flow/clock_stages.tcl``
+lists every station, matching stage and tap with its place, branches and cell
+delay, and each branch's span (Manhattan, to the load's place) and wire delay,
+as late arrivals with the constraints' derates at SS unless ``CORNER`` is
+given. ``flow/clock_credit.tcl`` reads the common-path credit at SS of three
+groups of paths (from the refill logic's slot registers to the scheduler, into
+the refill logic and into the hint unit), with the worst setup path's slack,
+its launch and capture clock arrivals and the clock reconvergence pessimism
+removed from it.
+
+Distribution to eight taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_DISTRIBUTION = 1`` (run 039), ``flow/clock_distribution.tcl``
+builds a trunk from the pin to one branch point and three levels of splits to
+eight taps, and moves every ``clk`` sink to its nearest tap. The tree builder
+then builds one local tree below each tap, and the gate copies drive their
+registers directly. The groups come from three bisections at the weighted
+median across the longer side, so that they hold equal numbers of registers.
+The taps then move to their groups' centres and the sinks to their nearest
+tap, four times over. The branch point and every split are placed at the
+median of their parent and their two children, where the shortest paths part,
+so no path from the pin to a tap turns back. Repeaters stand at most 125 um
+apart, on whichever of the two L paths needs the least moving to free points.
+For matching, a stage is taken as 22 ps in the cell and 0.14 ps for each um of
+wire that it drives (the split stages of run 039's first trial). Every tap
+gets its lead over the latest tap in whole stages of 24 ps, rounded, at the
+tap, and no delay cells are used. The distribution's wires are held as the
+trunk's.
+
+Once the local trees are built, ``flow/clock_balance.tcl`` evens the taps out
+on estimated parasitics. Each tap's arrival plus its registers' mean latency
+below it is matched to the latest tap's, with one BUFx16f in front of a tap at
+a time while its lead is over half a stage (12 ps), in up to six rounds.
+``CLOCK_BALANCE = 0`` leaves the balance out, as in trial t3 of run 039.
+
 Scan
 ----
 
@@ -835,6 +983,54 @@ gates are the kit's ICG (``ICGx1_ASAP7_75t_R``) behind ``clock_gate``, with
 their test enable on ``scan_en``. The reset synchronizers' flops stay out of
 the chains. Shift paths are timed and repaired in ``shift``. ``scan_out`` is
 tied to 0 in the RTL until scan is inserted.
+
+Placement and routing
+---------------------
+
+The thinned strips at the reference array's pin edges (10 um at 35% density)
+only steer global placement. They are removed before the placed design is
+repaired, so that legalizing may use those rows and their taps stand clear of
+every blockage.
+
+The global router keeps a quarter of the M2 and M3 tracks for pin access and
+the cells' own wires, and 12% of the tracks on M4 to M7. Above M3 the only
+cuts are the straps, which the router already counts.
+
+The constraints are read again once the clock tree is built, because the port
+delays count from the registers' mean clock arrival (section Ports and
+budgets). The ECO stage reads them once more on the routed wires, in both
+revisions, because the ones carried from the clock tree stage keep that
+stage's reference register. On the final revision's layout of run 038 the
+carried ones read the hold of ``fs_req_ready`` at FF 8.5 ps better than the
+mode's constraints, and setup at SS 15.6 ps worse.
+
+Nets that the detailed router leaves in violation lose their wires and are
+routed once more from their guides, with every other wire in place. The first
+route's report is kept beside the new one. A route that still leaves open nets
+is saved all the same, so that the later stages and sign-off count its faults.
+It gets no ECO, because the repair would only route the crowded places again.
+
+The ECO stage repairs hold and slew on the extracted wires at each corner,
+routes the changed nets again and leaves every other wire in place. A change
+of threshold flavour keeps the footprint (the kit's masters differ only in
+their suffix), so its wires stand. Registers and memories keep their masters,
+because a resized register would take its clock leaf into the new route, and
+the tree's balance with it. Only hold is repaired. A setup repair at this
+stage resized and buffered on wires that the router then laid longer, and took
+setup from -16.2 to -101.5 ps (run 024). The repair must run on the extracted
+figures. Without the SPEF read, run 028 timed the layout with no wires at all,
+and its hold repair ran on estimates and found nothing. Hold cells are weak
+(one that drove 14.5 fF reached 335 ps of slew at SS in run 024), so slew is
+repaired behind them. Hold is then repaired again, because the slew repair may
+swap a cell to a faster flavour, which took a memory input 8.7 ps under hold
+at FF in the final revision on the base netlist. While the new and resized
+cells are legalized, the cells from before the repair are locked, so that no
+clock buffer moves and no other wire is taken up. After that route, slew is
+repaired once more on the extracted wires, and hold after it where that
+changed anything. A slew buffer in front of a new hold cell gets its wire only
+from the route, and in run 042's final revision one BUFx3 drove 172 um to its
+hold cell, 407 ps of slew at SS. A layout with nothing to repair in this round
+is left as it is.
 
 Size by unit
 ------------
@@ -1166,13 +1362,17 @@ drop, and its layout is not built.
 Layout of the drop
 ~~~~~~~~~~~~~~~~~~
 
-The drop's layout reads the drop's own netlist. From the base's floorplan
-database it takes the die, rows, tracks, pins, fixed macros and the grid's
-special nets, so outline, pinout, macro places and power grid stay as frozen
-while the logic laid out is the drop's. The project's compare script holds
-the drop's pins, macros, straps and vias to the base's. The drop is built on
-the base's clock tree scripts, with matching stages set from its own
-extraction, and is judged by the same clock report.
+The drop's layout (``make final BUILD=build/final REVISION=final``) reads the
+drop's own netlist. From the base's floorplan database it takes the die, rows,
+tracks, pins, fixed macros, blockages and the grid's special nets, so outline,
+pinout, macro places and power grid stay as frozen while the logic laid out is
+the drop's. Every later stage runs as for the base. The supply nets and their
+pins are made before the base's DEF is read, or its grid and supply pins would
+be skipped as undefined. The grid step then only connects the cells, and with
+no grid defined the grid generator leaves the supply wires as read. The
+project's compare script holds the drop's pins, macros, straps and vias to the
+base's. The drop is built on the base's clock tree scripts, with matching
+stages set from its own extraction, and is judged by the same clock report.
 
 Sign-off and own checks
 -----------------------

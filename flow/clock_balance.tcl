@@ -1,7 +1,4 @@
-# Taps of the clk distribution evened out once their local trees are built:
-# each tap's arrival plus its registers' mean latency below it is matched to
-# the latest tap's, a BUFx16f in front of a tap at a time while the lead is
-# over half a stage. Sourced by cts.tcl, with parasitics estimated.
+# Tap balance of the eight-tap distribution (from cts.tcl)
 set block [ord::get_db_block]
 
 # Register clock pins below each tap

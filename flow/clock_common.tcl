@@ -1,10 +1,8 @@
-# Places and cells shared by the clk distributions (flow/clock_distribution.tcl
-# and flow/clock_stations.tcl): free points for clock buffers, Manhattan
-# distance and centre, and a buffer placed with a net of its own.
+# Places and buffers shared by the clk distributions
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Points where a buffer can stand: inside a row, clear of the macros
+# Free points for clock buffers
 set ::clock_row_height [[lindex [$block getRows] 0] getSite]
 set ::clock_row_height [$::clock_row_height getHeight]
 set ::clock_row_base [$core yMin]
@@ -45,7 +43,7 @@ proc ::clock_placeable {x y margin} {
   return 1
 }
 
-# The placeable point nearest to (x, y), searched on rings of growing distance
+# Nearest free point
 proc ::clock_snap {x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step $dbu
@@ -67,8 +65,7 @@ proc ::clock_distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# The point that leaves the farthest sink of a group nearest (Manhattan
-# centre, rotated axes), with the outer 1% of weight on each side left out
+# Manhattan centre without the outer 1% of weight
 proc ::clock_centre {points} {
   set total [tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]]
   set ends {}
@@ -116,9 +113,7 @@ proc ::clock_um {point} {
   format "(%.1f, %.1f)" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
 }
 
-# The sinks of a clock net, each {x y weight iterm kind}: a clock gate
-# (kind gate) weighs as many as the registers it drives, a register or a
-# memory's clock buffer (kind memory, from cts_pre.tcl) one
+# Sinks {x y weight iterm kind}
 proc ::clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {

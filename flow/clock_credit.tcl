@@ -1,8 +1,4 @@
-# Common-path credit at SS of three groups of paths: from the refill logic's
-# slot registers to the scheduler, into the refill logic, and into the hint
-# unit. For each, the worst setup path's slack, its launch and capture clock
-# arrivals and the clock reconvergence pessimism removed from it.
-# LAYOUT_DEF=layout.def SPEF=layout.spef [SDC=constraints/func.sdc] openroad -no_init -exit flow/clock_credit.tcl
+# Common-path credit of three path groups at SS (env LAYOUT_DEF, SPEF, SDC)
 set flow_dir [file dirname [file normalize [info script]]]
 cd [file dirname $flow_dir]
 source [file join $flow_dir layout_views.tcl]

@@ -1,20 +1,15 @@
-# clk distribution: a trunk from the pin to one branch point, three levels of
-# splits to eight taps, and every clk sink moved to its nearest tap. The tree
-# builder then builds one local tree below each tap. Sourced by cts_pre.tcl
-# once the gate copies and memory buffers are in place.
+# clk distribution to eight taps (CLOCK_DISTRIBUTION = 1)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 source [file join [file dirname [info script]] clock_common.tcl]
 
-# Sinks of clk, each with its place and weight: a clock gate counts its
-# registers, so that the groups hold equal numbers of registers
+# Sinks of clk
 set clock_net [$block findNet clk]
 set sinks [::clock_sinks $clock_net]
 
-# Groups by bisection at the weighted median, across the longer side, three
-# times; groups 2k and 2k+1 share a split, as do 4k to 4k+3
+# Groups by bisection
 proc ::clock_bisect {sinks levels} {
   if {$levels == 0} {
     return [list $sinks]
@@ -40,8 +35,7 @@ proc ::clock_bisect {sinks levels} {
 set tap_count 8
 set groups [::clock_bisect $sinks 3]
 
-# Taps at their groups' centres; each sink then goes to its nearest tap, and
-# the taps move to their new groups' centres, a few times over
+# Taps and their sinks
 set taps [lmap group $groups {::clock_centre $group}]
 for {set round 0} {$round < 4} {incr round} {
   set members [dict create]
@@ -69,10 +63,7 @@ set taps [lmap tap $taps {::clock_snap {*}$tap}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 
-# Branch point and splits: each at the median of its parent and its two
-# children, the point where their shortest paths part, so that no path from
-# the pin to a tap turns back. Taps 2k and 2k+1 share a split, as do the
-# pairs 4k to 4k+3; the places settle in a few rounds from the midpoints.
+# Branch point and splits
 proc ::clock_median {a b c} {
   set xs [lsort -integer [list [lindex $a 0] [lindex $b 0] [lindex $c 0]]]
   set ys [lsort -integer [list [lindex $a 1] [lindex $b 1] [lindex $c 1]]]
@@ -103,8 +94,7 @@ set quarters [lmap place $quarters {::clock_snap {*}$place}]
 set ::clock_distribution_cells {}
 set ::clock_distribution_nets {}
 
-# Repeater places on the way from one place to another, at most 125 um
-# apart: the L whose places need the least moving to free points
+# Repeater places
 proc ::clock_repeaters {from to} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set length [::clock_distance $from $to]
@@ -146,8 +136,7 @@ proc ::clock_repeaters {from to} {
   return $best
 }
 
-# A stage's delay at SS, for matching: about 22 ps in the cell and 0.14 ps
-# for each um of wire that it drives (the split stages of the first trial)
+# Stage delay model
 proc ::clock_stage_delay {place loads} {
   set wire 0
   foreach load $loads {
@@ -156,9 +145,7 @@ proc ::clock_stage_delay {place loads} {
   expr {22.0 + 0.14 * $wire / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# The distribution as a list of stages, each {name place parent}: the pin's
-# buffer, repeaters up to the branch point, the splits with repeaters on
-# long branches, and the taps
+# Stages {name place parent}
 set stages {}
 set start [::clock_snap [lindex $pin_place 0] [expr {max([lindex $pin_place 1], [$core yMin] + $dbu)}]]
 lappend stages [list clk_trunk_0 $start ""]
@@ -214,8 +201,7 @@ for {set index 0} {$index < 8} {incr index} {
   set latest [expr {max($latest, [dict get $arrival clk_tap_$index])}]
 }
 
-# Taps more than one stage ahead of the latest get whole stages in front of
-# them, at the tap; a shorter lead stays (no delay cells)
+# Matching stages
 set stage_time 24.0
 set matched {}
 foreach stage $stages {
@@ -261,9 +247,7 @@ foreach group $groups tap_net $::clock_tap_nets {
   }
 }
 
-# Distribution wires held as the trunk's. The taps' own nets are the local
-# trees' roots, and the builder builds on them and on dec_clk only, so that
-# the clock gates drive their registers directly.
+# Held as the trunk, local trees below the taps
 ::cts_hold_trunk $::clock_distribution_cells $::clock_distribution_nets
 if {$::clock_local_trees_only} {
   set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [concat [lmap net $::clock_tap_nets {$net getName}] dec_clk]]]

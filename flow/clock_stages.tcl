@@ -1,8 +1,4 @@
-# Every stage of the clk distribution by stations (cells clk_station_*,
-# clk_match_*, clk_tap_*), on extracted wires: place, branches, cell delay,
-# and each branch's span (Manhattan, to the load's place) and wire delay.
-# Late arrivals with the constraints' derates, at SS unless CORNER is given.
-# LAYOUT_DEF=layout.def SPEF=layout.spef [CORNER=FF] openroad -no_init -exit flow/clock_stages.tcl
+# Stages of the clk stations on extracted wires (env LAYOUT_DEF, SPEF, CORNER)
 set flow_dir [file dirname [file normalize [info script]]]
 cd [file dirname $flow_dir]
 source [file join $flow_dir layout_views.tcl]

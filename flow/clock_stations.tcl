@@ -1,30 +1,4 @@
-# clk distribution by stations on shortest paths (CLOCK_DISTRIBUTION = 2).
-# Sourced by cts_pre.tcl once the gate copies and memory buffers are in place.
-#
-# - Taps by place: the clock sinks are halved across the longer side until a
-#   group's width and height add up to at most 140 um (a 70 um square, or a
-#   strip between macros) and it holds at most 1,000 registers, and no macro
-#   lies between a group's sinks. Each group's tap stands at its Manhattan
-#   centre.
-# - Stations: buffers stand only at stations on the shortest paths from the
-#   pin, about 105 um apart, and branches part only at a station, which drives
-#   at most three. A station lies in the box between its parent and every tap
-#   below it, so no path turns back and a tap's path is as long as its
-#   Manhattan distance from the pin. Which taps share a station is chosen by
-#   the priced arrival at the latest tap.
-# - Price: the stage list of the worst path is printed before anything is
-#   built, each stage at its own span and branch count, from run 039's
-#   measured cells. A price over 360 ps at the latest register stops the
-#   stage here.
-# - Matching: every tap but the latest gets whole stages at its own end,
-#   after its last station; a lead under half a stage stays. The counts come
-#   from the price, or from CLOCK_STATION_MATCH, a file of "tap stages" lines
-#   set from sign-off's extracted arrivals.
-# - Below each tap: one level of buffers (mid), then the gate copies and leaf
-#   buffers of at most 16 registers within 20 um, so that every register is
-#   three cells below its tap's input, gated or not. The memories' clock
-#   buffers, which drive the wire to the macro's pin, hang from the tap. The
-#   tree builder builds only dec_clk.
+# clk distribution by stations (CLOCK_DISTRIBUTION = 2)
 source [file join [file dirname [info script]] clock_common.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,20 +10,7 @@ set group_span [expr {140 * $dbu}]
 set group_registers 1000
 set price_limit 360.0
 
-# Two models of a stage's delay at SS with the constraints' derates. The
-# price, which judges the attempt before anything is built, takes run 039's
-# measured cells (runs/039-clock-distribution.rst, Bound and budget): a
-# repeater to one load 23 to 24 ps, a split to two 22 to 26 ps, to three
-# 25 to 34 ps (the plan's figure), and 8 to 9 ps of wire at 95 um, growing
-# with the square of the span; below a tap's input the BUFx24 tap 25 to
-# 34 ps, a level of buffers 23 to 38 ps and a gate copy driving 16
-# registers 31 ps, the latest register about 15 ps after its group's mean.
-# The plan, which chooses the stations, and the matching by price take the
-# stages that sign-off's extraction measured on this structure (run 041,
-# trials s3 and s4 on run 040's base placement): 26 to 27 ps in the cell,
-# 14.5 ps of wire for one branch of 105 um, 17 and 19.5 ps for the longest
-# of two and of three, and about 94 ps from a tap's input to its registers'
-# mean, the latest about 10 ps later.
+# Stage delay models
 set ::station_model run039
 proc ::station_cell {branches} {
   if {$::station_model eq "run039"} {
@@ -70,15 +31,14 @@ proc ::station_local {} {
 proc ::station_spread {} {
   expr {$::station_model eq "run039" ? 15.0 : 10.0}
 }
-# A matching stage: a BUFx16f driving the next one at the same place
-# (16.7 ps in run 041)
+# Matching stage
 set match_stage 16.7
 
-# Sinks of clk: {x y weight iterm kind}; a gate counts its registers
+# Sinks of clk
 set clock_net [$block findNet clk]
 set sinks [::clock_sinks $clock_net]
 
-# Groups: halves at the weighted median across the longer side
+# Taps by place
 proc ::station_groups {sinks span limit} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
@@ -88,8 +48,7 @@ proc ::station_groups {sinks span limit} {
   if {[llength $sinks] < 2} {
     return [list $sinks]
   }
-  # A macro between the group's sinks, across at least half of its other
-  # extent, parts the group: no tap reaches over a macro
+  # A macro between the sinks parts the group
   set cut ""
   lassign [list [lindex $xs 0] [lindex $xs end] [lindex $ys 0] [lindex $ys end]] x0 x1 y0 y1
   foreach box $::clock_macros {
@@ -145,9 +104,7 @@ proc ::station_groups {sinks span limit} {
                  [::station_groups [lrange $sorted $middle end] $span $limit]]
 }
 set groups [::station_groups $sinks $group_span $group_registers]
-# A group of fewer than 500 registers joins its nearest neighbour while the
-# two together still fit, smallest first, so that the narrow bands between
-# memories do not fill the stations near the pin with small taps
+# Small groups joined
 proc ::station_fits {group span limit} {
   set xs [lsort -integer [lmap sink $group {lindex $sink 0}]]
   set ys [lsort -integer [lmap sink $group {lindex $sink 1}]]
@@ -194,8 +151,7 @@ while {$merged} {
     }
   }
 }
-# A group of fewer than 50 registers (a lone memory buffer, a few registers
-# in a corner) is no tap: its sinks go to the nearest tap of the others
+# Stray sinks to the nearest tap
 set kept {}
 set small {}
 foreach group $groups {
@@ -222,7 +178,7 @@ for {set index 0} {$index < $tap_count} {incr index} {
   dict set ::tap_places $index [::clock_snap {*}[::clock_centre [lindex $groups $index]]]
 }
 
-# The pin station, and each place's distance from it along a shortest path
+# Pin station and path length
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set ::station_origin [::clock_snap [lindex $pin_place 0] [expr {max([lindex $pin_place 1], [$core yMin] + $dbu)}]]
@@ -230,11 +186,7 @@ proc ::station_along {place} {
   ::clock_distance $::station_origin $place
 }
 
-# A station for a set of taps below a parent station: on the diagonal one
-# span further from the pin, or nearer where the taps' corner (least x,
-# least y) is nearer, inside the box between the parent and that corner, at
-# the free point nearest the middle of that stretch; nearer the parent if
-# none is free there
+# Station below a parent
 proc ::station_child {place taps} {
   set key "$place|$taps"
   if {[dict exists $::station_child_memo $key]} {
@@ -274,12 +226,7 @@ proc ::station_child {place taps} {
   return $found
 }
 
-# The best set of branches below a station. The taps, in order of their
-# direction from the station, are cut into one to three parts: a part of
-# one tap within reach hangs from the station, any other part gets a
-# station of its own. The cost is the priced arrival at the latest tap
-# input below, from this station's input; a plan is
-# {cost stations place direct children}, children {{child_place plan} ...}.
+# Best branches below a station
 proc ::station_plan {place taps} {
   set key "$place|$taps"
   if {[dict exists $::station_plan_memo $key]} {
@@ -341,8 +288,7 @@ if {[lindex $plan 0] >= 1e9} {
   error "clock_stations: no station plan reaches every tap with at most three branches a station"
 }
 
-# The plan as stages {name place parent branches}, with each tap's arrival
-# at its input and its path from the pin, by either model
+# Stages and tap arrivals
 proc ::station_walk {plan parent parent_time path} {
   upvar stages stages tap_arrival tap_arrival tap_path tap_path station_index station_index
   lassign $plan cost stations place direct children
@@ -365,7 +311,7 @@ proc ::station_walk {plan parent parent_time path} {
   }
 }
 
-# The worst path stage by stage
+# Worst path
 proc ::station_print_path {tap tap_path tap_arrival} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set path [dict get $tap_path $tap]
@@ -385,7 +331,7 @@ proc ::station_print_path {tap tap_path tap_arrival} {
     $::station_model $input [::station_local] [expr {$input + [::station_local]}] [expr {$input + [::station_local] + [::station_spread]}]]
 }
 
-# Price by each model; the run 039 price judges the attempt
+# Price by each model
 foreach model {run039 run041} {
   set ::station_model $model
   set stages {}
@@ -408,13 +354,13 @@ foreach model {run039 run041} {
 set price [dict get $price run039]
 puts [format "clock_stations: price with run 039's cells %.1f ps, limit %.0f ps" $price $price_limit]
 
-# Which station each tap hangs from
+# Parent station of each tap
 set tap_parent [dict create]
 foreach tap [dict keys $tap_path] {
   dict set tap_parent $tap [lindex [dict get $tap_path $tap] end-1 0]
 }
 
-# Whole matching stages for every tap, from the price or from the file
+# Matching stages
 set match [dict create]
 foreach tap [dict keys $tap_arrival] {
   dict set match $tap [expr {int(round(($latest_input - [dict get $tap_arrival $tap]) / $match_stage))}]
@@ -484,15 +430,13 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
   dict set tap_nets $tap [::clock_buffer clk_tap_$tap BUFx24_ASAP7_75t_SL $place $input]
   lappend held_cells clk_tap_$tap
 }
-# Held to M6 and M7 at the default width: with the trunk's double width and
-# spacing the router took detours of up to 34 um on single branches (trial
-# s4), and sign-off extracts one width either way
+# Kept at the default width on M6 and M7. At the trunk's double width and
+# spacing the router took detours of up to 34 um on single branches.
 set_net_routing -layers M6-M7 [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
 
-# Below each tap: leaf buffers over groups of registers, then mid buffers
-# over the gate copies, memory buffers and leaf buffers
+# Leaf and mid buffers
 proc ::station_centre {members} {
   set sum_x 0
   set sum_y 0
@@ -516,8 +460,7 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
         lappend registers $sink
       }
       memory {
-        # A memory's buffer drives the wire to the macro's pin: it hangs
-        # from the tap, one level up, and is the size of a mid buffer
+        # Memory buffer from the tap
         set iterm [lindex $sink 3]
         [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
         $iterm disconnect
@@ -570,5 +513,5 @@ set_dont_touch [get_cells $local_cells]
 set_dont_touch [get_nets $local_nets]
 puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps"
 
-# The tree builder builds dec_clk only
+# Tree builder on dec_clk only
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets dec_clk]]

@@ -1,8 +1,4 @@
-# Before the clock tree: the clk trunk, clock gate copies and a buffer at each
-# memory clock pin. With CLOCK_DISTRIBUTION = 1 the trunk gives way to the
-# distribution of flow/clock_distribution.tcl, and with 2 to the stations of
-# flow/clock_stations.tcl, built once the gates are copied; the gate copies
-# are then smaller and drive their registers directly.
+# Before the clock tree: clk trunk or distribution, gate copies, memory buffers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set distribution [expr {[info exists ::env(CLOCK_DISTRIBUTION)] && $::env(CLOCK_DISTRIBUTION)}]
@@ -31,8 +27,7 @@ proc ::cts_clear_of_macros {x y margin boxes core} {
   return 1
 }
 
-# Trunk wires on M6 and M7 at double width and spacing, and kept by the tree
-# builder and the repairs
+# Trunk held on M6 and M7
 proc ::cts_hold_trunk {cells nets} {
   set_net_routing -layers M6-M7 [get_nets $nets]
   create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
@@ -44,7 +39,7 @@ proc ::cts_hold_trunk {cells nets} {
 }
 
 if {!$distribution} {
-  # Tap: the free point nearest the core centre on its southwest side
+  # Tap southwest of the core centre
   set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set step [expr {2 * $dbu}]
@@ -62,8 +57,7 @@ if {!$distribution} {
   }
   lassign $tap tap_x tap_y
 
-  # Trunk: north from the pin on M7, then east on M6 to the tap, with a buffer
-  # at the pin and at most 125 um between buffers
+  # Trunk north, then east
   set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set start_x [expr {max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu)}]
   set start_y [expr {[$core yMin] + $dbu}]
@@ -91,8 +85,7 @@ if {!$distribution} {
     set net_name [$net_name getName]
   }
 
-  # The wires into each trunk buffer, from the pin; the tap's own net is the
-  # root of the tree
+  # Trunk nets up to the tap
   set ::cts_trunk_nets {}
   foreach cell_name $::cts_trunk_cells {
     lappend ::cts_trunk_nets [[[[$block findInst $cell_name] findITerm A] getNet] getName]
@@ -104,18 +97,7 @@ if {!$distribution} {
   ::cts_hold_trunk $::cts_trunk_cells $::cts_trunk_nets
 }
 
-# Clock gates
-# A gate in front of a whole output buffer entry (1,536 registers) needs five
-# levels of tree behind it, which set the insertion delay. Each gate with more
-# than 64 registers is copied, one copy for each group of registers by place
-# (halves along the longer side until a group fits), so that the copies sit
-# among their registers and the shared tree reaches far. The copies share the
-# gate's clock, enable and test enable. With groups of 192 each copy needed two
-# levels behind it, and the gates came 190 ps ahead of their registers, too
-# early for the encoder's ready at the output head (run 024). Gates are SLVT,
-# as are the tree's buffers.
-# Under the distribution a copy takes at most 16 registers within 20 um
-# (half perimeter), which an ICGx4 drives with no tree behind it.
+# Clock gate copies
 set group_size 64
 set group_span ""
 set gate_master ICGx1_ASAP7_75t_SL
@@ -195,12 +177,7 @@ foreach gate $gates {
 }
 puts "cts_pre: [llength $gates] clock gates, $copies copies"
 
-# Memories
-# Each memory clock pin is taken off the clock net and put behind a buffer of
-# its own at the free point nearest the pin, so that the builder hangs the
-# memories on the register tree as one more load of a leaf and balances them
-# with the registers. Where that point lies in a channel without rows, the
-# legalizer moves the buffer to the nearest rows.
+# Memory clock buffers
 set step $dbu
 set margin [expr {2 * $dbu}]
 set ::cts_memory_buffers {}

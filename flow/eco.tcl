@@ -1,6 +1,4 @@
 # ECO on the routed layout, ahead of the fill cells (PRE_FILLCELL_TCL)
-# Hold and slew are repaired on extracted wires at each corner. The changed
-# nets are then routed again, and the rest keep their wires.
 source [file join [file dirname [info script]] corner_timing.tcl]
 set ::eco_report [file join $::env(REPORTS_DIR) 5_3_eco.txt]
 set ::eco_spef [file join $::env(RESULTS_DIR) 5_3_eco.spef]
@@ -15,9 +13,8 @@ proc ::eco_figures {label} {
   }
 }
 
-# Footprint and place of each instance, to find what the repair adds, moves or
-# resizes. A change of threshold flavour keeps the footprint (the kit's masters
-# differ only in their suffix), so its wires stand.
+# Footprint and place of each instance
+# A change of threshold flavour keeps the footprint, so its wires stand.
 proc ::eco_footprint {inst} {
   set master [[$inst getMaster] getName]
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
@@ -46,11 +43,8 @@ if {![design_is_routed]} {
 
 ::extract_corners $::env(RCX_RULES) $::eco_spef
 
-# Port budgets from the routed tree. The constraints that the flow carries
-# from the clock tree stage keep that stage's reference register, so they are
-# read again here on the routed wires, in both revisions. The carried ones read
-# fs_req_ready's hold at FF 8.5 ps better than the mode's constraints
-# (final036), and setup at SS 15.6 ps worse (final revision of run 038).
+# Constraints read again on the routed tree. The ones carried from the clock
+# tree stage keep that stage's reference register for the port budgets.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -63,30 +57,24 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 }
 set before [::eco_masters]
 
-# Repair on the extracted figures, which the incremental route leaves in place.
-# Without the SPEF read, run 028 timed the layout with no wires at all, and
-# its hold repair then ran on estimates and found nothing.
-# Hold only: setup repair here resized and buffered on wires that the router
-# then laid longer, and took setup from -16.2 to -101.5 ps (run 024).
+# Hold repair on the extracted figures
+# Setup is not repaired here, because its new and resized cells get longer
+# wires from the router than the repair assumed.
 global_route -start_incremental
 
 # Registers and memories keep their masters: a resized register takes its
 # clock leaf with it into the new route, and the tree's balance with it
 set_dont_touch [all_registers -cells]
 
-# Hold cells are weak: one that drove 14.5 fF reached 335 ps of slew at SS
-# (run 024), so slews are repaired behind them. Slew repair may also swap a
-# cell to a faster flavour, which took a memory input 8.7 ps under hold at FF
-# (final revision on the base netlist), so hold is repaired again after it.
+# Slew is repaired behind the weak hold cells, and hold once more because the
+# slew repair may swap a cell to a faster flavour.
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_dont_touch [all_registers -cells]
 
-# Legalize what a repair added, resized or moved, route its nets again and
-# extract: cells from before the repair hold their places, so that legalizing
-# the new and resized ones moves no clock buffer and takes up no other wire,
-# and only the nets of changed cells lose their wires
+# Legalize, route and extract the changes
+# Unchanged cells are locked while legalizing, so that no clock buffer moves.
 proc ::eco_route_changes {before label} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -142,12 +130,9 @@ proc ::eco_route_changes {before label} {
 
 ::eco_route_changes $before after
 
-# Slew on the routed and extracted wires. A buffer that the slew repair puts
-# in front of a new hold cell gets its wire only from this route: in run
-# 042's final revision one BUFx3 drove 172 um to its hold cell, 407 ps of
-# slew at SS. So slew is repaired once more on the extracted wires, and hold
-# after it where that repair changed anything; a layout with nothing to
-# repair is left as it is.
+# Slew again on the extracted wires
+# A slew buffer in front of a new hold cell gets its wire only from the route
+# above, which can be long.
 set before [::eco_masters]
 global_route -start_incremental
 set_dont_touch [all_registers -cells]

@@ -1,8 +1,4 @@
-# Final revision's layout, included by the root Makefile
-# make final BUILD=build/final REVISION=final lays the final netlist
-# ($(BUILD)/synth.v) out in the base's floorplan: outline, rows, tracks, pins,
-# memories, blockages and the power grid come from the base's floorplan DEF,
-# and every later stage runs as for the base.
+# Final revision laid out in the base floorplan, included by the root Makefile
 
 .PHONY: frozen-compare frozen-compare-case
 

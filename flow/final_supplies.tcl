@@ -1,6 +1,4 @@
-# Final revision, before the floorplan (PRE_FLOORPLAN_TCL)
-# The supply nets and their pins must exist before the base's floorplan DEF is
-# read, or its grid and supply pins are skipped as undefined.
+# Final revision: supply nets made before the base's DEF is read (PRE_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 foreach {name type} {VDD POWER VSS GROUND} {
   set net [odb::dbNet_create $block $name]

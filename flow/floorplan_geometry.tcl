@@ -1,7 +1,5 @@
-# Needs: a floorplanned block (core rows and tracks); sourced by the floorplan, pin, grid and check scripts
+# Floorplan places from the core box and macro sizes, in database units
 
-# Every place below is derived from the core box and the macro sizes, so a new
-# outline at RTL freeze needs no edited coordinate. Values are database units.
 namespace eval floorplan {
   variable block [ord::get_db_block]
   variable tech [[ord::get_db] getTech]
@@ -39,11 +37,6 @@ namespace eval floorplan {
   variable row_h [[$first_row getSite] getHeight]
 
   # Margins and channels (um)
-  # The pin channels of the source ring and vector store stay near 10 um; the
-  # width left over goes to the gap west of the reference array, wide enough
-  # for rows, where the ring's capture registers then sit beside their
-  # macros instead of in the crossbar (global route: 18% of the die over
-  # capacity with a 40 um east strip and a 10 um gap, 8.8% with 30 and 20)
   variable crossbar_min [um 60]
   variable east_strip_target [um 30]
   variable east_strip_min [um 30]

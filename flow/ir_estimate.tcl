@@ -1,7 +1,4 @@
-# Static drop of both rails at SS on a layout DEF, with the specification's
-# memory powers, fed on the M8 straps; an estimate for grid work, judged by
-# sign-off's own analysis
-# LAYOUT_DEF=layout.def openroad -no_init -exit flow/ir_estimate.tcl
+# Estimated static drop of both rails at SS (env LAYOUT_DEF, SDC)
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir layout_views.tcl]
 

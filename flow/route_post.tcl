@@ -1,8 +1,6 @@
 # After detailed routing (POST_DETAIL_ROUTE_TCL)
 
-# Nets that the router leaves in violation lose their wires and are routed
-# once more from their guides, with every other wire in place. The first
-# route's report is kept beside the new one.
+# Nets in violation routed again
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set names {}
 if {[file exists $report]} {
@@ -33,9 +31,8 @@ if {$cleared} {
   detailed_route {*}$::all_args
 }
 
-# A route with nets left open is saved all the same, so that the later stages
-# and sign-off count its faults; the flow would otherwise stop here without a
-# database
+# A route with open nets is saved all the same, so that the later stages and
+# sign-off count its faults. The flow would otherwise stop without a database.
 if {![design_is_routed]} {
   puts "route_post: the route leaves open nets; saved with its faults"
   report_design_area
