@@ -7,6 +7,7 @@
 module mv_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         vector_valid,
   input  logic [127:0] vector_data,
@@ -135,6 +136,7 @@ module mv_store (
 
     sram_256x128 u_store (
       .clk(clk),
+      .test_enable(scan_en),
       .ce(ram_ce[m]),
       .we(ram_we[m]),
       .addr(pin_addr),

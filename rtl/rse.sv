@@ -337,6 +337,7 @@ module rse (
   mv_store u_mv_store (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .vector_valid(vector_valid),
     .vector_data(vector_data),
     .vector_ready(vector_ready),
@@ -407,6 +408,7 @@ module rse (
     .clk(clk),
     .rst(core_rst),
     .port_rst(window_port_rst),
+    .scan_en(scan_en),
     .enc_req_valid(enc_req_valid),
     .enc_req_ready(enc_req_ready),
     .enc_req_x(enc_req_x),

@@ -1,6 +1,7 @@
 // Reference bank macro wrapper
 module sram_64x256 (
   input  logic clk,
+  input  logic test_enable,
   input  logic ce,
   input  logic we,
   input  logic [5:0] addr,
@@ -8,12 +9,22 @@ module sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro sees an edge only where it is enabled
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(ce),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
     .rd_out(rdata),
     .addr_in(addr),
     .we_in(we),
     .wd_in(wdata),
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(ce)
   );
 

@@ -506,6 +506,7 @@ module src_ring (
   for (genvar m = 0; m < MACROS; m++) begin : g_ring
     sram_256x256 u_ring (
       .clk(clk),
+      .test_enable(scan_en),
       .ce(ram_ce[m]),
       .we(ram_we),
       .addr(ram_addr),

@@ -29,6 +29,7 @@ module win_sched (
   input  logic clk,
   input  logic rst,
   input  logic port_rst,
+  input  logic scan_en,
 
   // window requests
   input  logic enc_req_valid,
@@ -586,6 +587,7 @@ module win_sched (
 
       sram_64x256 u_bank (
         .clk(clk),
+        .test_enable(scan_en),
         .ce(bank_enable),
         .we(bank_write),
         .addr(bank_address),
