@@ -16,6 +16,7 @@ top_layer = "M7"
 # Requirements section 3: targets at SS, and the SRAMs' own power
 [power]
 corner = "SS"
+workload = "test=workload,seed=1"
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x256 = 3.0
@@ -90,3 +91,14 @@ max = 36
 figure = "die_area_um2"
 min = 118080
 max = 118095
+
+# Power budget from release 1.3: workload power at SS over the whole workload
+# run, and the standard cells' share of it (all but the memories)
+[[goal]]
+figure = "power_mw"
+max = 220
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 70
