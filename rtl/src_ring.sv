@@ -53,6 +53,7 @@ module src_ring (
   logic [7:0]  beat_pic;
   logic        beat_abort;
   logic        beat_consume;
+  logic        beat_clk;
 
   // Picture matching after reset
   logic synced;
@@ -67,6 +68,7 @@ module src_ring (
   logic [11:0]  row_base_next;
   logic [11:0]  write_addr;
   logic [191:0] word_buffer;
+  logic [2:0]   word_clk;
   logic [15:0]  write_seq;
   logic [15:0]  freed_seq;
   logic [15:0]  used_rows;
@@ -138,6 +140,7 @@ module src_ring (
   logic              ram_we;
   logic [7:0]        ram_addr;
   logic [255:0]      ram_wdata;
+  logic              ram_wdata_clk;
   logic [255:0]      ram_rdata [MACROS];
   logic              issue_valid;
   logic [3:0]        issue_macro;
@@ -158,6 +161,7 @@ module src_ring (
   // Output queue
   logic [127:0] queue_data [QUEUE_DEPTH];
   logic         queue_last [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_clk;
   logic [2:0]   queue_write;
   logic [2:0]   queue_read;
   logic [2:0]   queue_count;
@@ -188,14 +192,19 @@ module src_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (luma_read) begin
-      beat_pixels <= luma_data[63:0];
-      beat_last <= luma_data[64];
-      beat_start <= luma_data[65];
-      beat_pic <= luma_data[73:66];
-      beat_abort <= luma_data[74];
-    end
+  clock_gate u_gate_beat (
+    .clk(clk),
+    .enable(luma_read),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_pixels <= luma_data[63:0];
+    beat_last <= luma_data[64];
+    beat_start <= luma_data[65];
+    beat_pic <= luma_data[73:66];
+    beat_abort <= luma_data[74];
   end
 
   // Matching the first picture with the configuration stream
@@ -270,15 +279,16 @@ module src_ring (
   end
 
   // Fixed slices; one reading of a variable part-select here lost beats 1 and 2
-  always_ff @(posedge clk) begin
-    if (pack && (beat_index == 2'd0)) begin
-      word_buffer[63:0] <= beat_pixels;
-    end
-    if (pack && (beat_index == 2'd1)) begin
-      word_buffer[127:64] <= beat_pixels;
-    end
-    if (pack && (beat_index == 2'd2)) begin
-      word_buffer[191:128] <= beat_pixels;
+  for (genvar part = 0; part < 3; part++) begin : g_word
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(pack && (beat_index == 2'(part))),
+      .test_enable(scan_en),
+      .gated_clk(word_clk[part])
+    );
+
+    always_ff @(posedge word_clk[part]) begin
+      word_buffer[64*part +: 64] <= beat_pixels;
     end
   end
 
@@ -497,10 +507,15 @@ module src_ring (
     ram_addr <= write_now ? write_addr[7:0] : read_addr[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      ram_wdata <= {beat_pixels, word_buffer};
-    end
+  clock_gate u_gate_ram_wdata (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(scan_en),
+    .gated_clk(ram_wdata_clk)
+  );
+
+  always_ff @(posedge ram_wdata_clk) begin
+    ram_wdata <= {beat_pixels, word_buffer};
   end
 
   for (genvar m = 0; m < MACROS; m++) begin : g_ring
@@ -572,10 +587,17 @@ module src_ring (
   end
 
   // Output queue, with room for every read in flight
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      queue_data[queue_write] <= capture_word;
-      queue_last[queue_write] <= capture_last;
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(capture_valid && (queue_write == 3'(i))),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      queue_data[i] <= capture_word;
+      queue_last[i] <= capture_last;
     end
   end
 
