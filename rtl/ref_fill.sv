@@ -18,6 +18,7 @@
 //   pair, brow     current block pair and block row of the window side
 //   rows_present   reference rows present (token_throttle)
 //   port_rst       reset copy for the port's valid and ready outputs only
+//   scan_en        clock gates pass the clock in shift
 //   fs_req_*, fs_t* frame store ports
 //   slot_*         slot table: column, slot belongs to brow and is valid,
 //                  rows loaded up to slot_loaded_end - 1
@@ -27,6 +28,7 @@ module ref_fill (
   input  logic clk,
   input  logic rst,
   input  logic port_rst,
+  input  logic scan_en,
 
   // window side state
   input  rse_pkg::cfg_t cfg,
@@ -428,10 +430,17 @@ module ref_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_accept) begin
-      out_spare <= out_incoming;
-    end
+  logic out_spare_clk;
+
+  clock_gate u_gate_out_spare (
+    .clk(clk),
+    .enable(request_accept),
+    .test_enable(scan_en),
+    .gated_clk(out_spare_clk)
+  );
+
+  always_ff @(posedge out_spare_clk) begin
+    out_spare <= out_incoming;
   end
 
   assign fs_req_flush = out_head.flush && out_port_open;
@@ -522,6 +531,9 @@ module ref_fill (
   localparam int BEATS = 4;
 
   beat_t [BEATS-1:0] beat_queue;
+  logic [BEATS-1:0] beat_load;
+  logic [BEATS-1:0] beat_shift;
+  logic [BEATS-1:0] beat_queue_clk;
   logic [2:0] beat_count;
   logic [2:0] beat_count_next;
   logic beat_push;
@@ -546,17 +558,25 @@ module ref_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BEATS; i++) begin
-      if (beat_take) begin
-        if (beat_push && (3'(i) == beat_count - 3'd1)) begin
-          beat_queue[i] <= capture_beat;
-        end
-        else if (i < BEATS - 1) begin
-          beat_queue[i] <= beat_queue[i+1];
-        end
+  // An entry loads the captured beat or shifts from the entry above
+  for (genvar i = 0; i < BEATS; i++) begin : g_beat
+    assign beat_load[i] = beat_push && (3'(i) == (beat_take ? beat_count - 3'd1 : beat_count));
+    assign beat_shift[i] = beat_take && (i < BEATS - 1);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_load[i] || beat_shift[i]),
+      .test_enable(scan_en),
+      .gated_clk(beat_queue_clk[i])
+    );
+
+    if (i < BEATS - 1) begin : g_shift
+      always_ff @(posedge beat_queue_clk[i]) begin
+        beat_queue[i] <= beat_load[i] ? capture_beat : beat_queue[i+1];
       end
-      else if (beat_push && (3'(i) == beat_count)) begin
+    end
+    else begin : g_top
+      always_ff @(posedge beat_queue_clk[i]) begin
         beat_queue[i] <= capture_beat;
       end
     end
@@ -659,22 +679,21 @@ module ref_fill (
   end
 
   // Pending entries: the head advances one row per word
+  logic [PENDING-1:0] pending_load;
+  logic [PENDING-1:0] pending_advance;
+  logic [PENDING-1:0] pending_clk;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < PENDING; i++) begin
-      if (pending_push && (pending_write == PENDING_BITS'(i))) begin
-        pending[i] <= pushed;
+      if (pending_load[i]) begin
+        pending[i].slot <= pushed.slot;
+        pending[i].tag <= pushed.tag;
+        pending[i].live <= pushed.live;
+        pending[i].group <= pushed.group;
       end
       else begin
-        if (word_load && (pending_read == PENDING_BITS'(i))) begin
-          pending[i].row <= pending[i].row + 12'd1;
-          pending[i].count <= pending[i].count - 7'd1;
-          if (pending[i].phase == 3'd5) begin
-            pending[i].phase <= '0;
-            pending[i].group <= pending[i].group + 4'd1;
-          end
-          else begin
-            pending[i].phase <= pending[i].phase + 3'd1;
-          end
+        if (pending_advance[i] && (pending[i].phase == 3'd5)) begin
+          pending[i].group <= pending[i].group + 4'd1;
         end
         if (pic_start) begin
           pending[i].live <= 1'b0;
@@ -683,22 +702,61 @@ module ref_fill (
     end
   end
 
-  // Word buffer
-  always_ff @(posedge clk) begin
-    if (!half && beat_match) begin
-      low_half <= in_beat.data;
+  // Row, count and phase change at every word of the entry
+  for (genvar i = 0; i < PENDING; i++) begin : g_pending
+    assign pending_load[i] = pending_push && (pending_write == PENDING_BITS'(i));
+    assign pending_advance[i] = word_load && (pending_read == PENDING_BITS'(i));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(pending_load[i] || pending_advance[i]),
+      .test_enable(scan_en),
+      .gated_clk(pending_clk[i])
+    );
+
+    always_ff @(posedge pending_clk[i]) begin
+      if (pending_load[i]) begin
+        pending[i].row <= pushed.row;
+        pending[i].count <= pushed.count;
+        pending[i].phase <= pushed.phase;
+      end
+      else begin
+        pending[i].row <= pending[i].row + 12'd1;
+        pending[i].count <= pending[i].count - 7'd1;
+        pending[i].phase <= (pending[i].phase == 3'd5) ? 3'd0 : pending[i].phase + 3'd1;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_load) begin
-      fill_data <= {in_beat.data, low_half};
-      fill_row_bank <= head.phase;
-      fill_col_bank <= head.slot[0];
-      fill_addr <= {head.group, head.slot[2:1]};
-      word_slot <= head.slot;
-      word_row <= head.row;
-    end
+  // Word buffer
+  logic low_half_clk;
+  logic fill_clk;
+
+  clock_gate u_gate_low_half (
+    .clk(clk),
+    .enable(!half && beat_match),
+    .test_enable(scan_en),
+    .gated_clk(low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk) begin
+    low_half <= in_beat.data;
+  end
+
+  clock_gate u_gate_fill (
+    .clk(clk),
+    .enable(word_load),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_data <= {in_beat.data, low_half};
+    fill_row_bank <= head.phase;
+    fill_col_bank <= head.slot[0];
+    fill_addr <= {head.group, head.slot[2:1]};
+    word_slot <= head.slot;
+    word_row <= head.row;
   end
 
   assign fill_valid = word_full;

@@ -452,6 +452,7 @@ module rse (
     .clk(clk),
     .rst(core_rst),
     .port_rst(north_rst),
+    .scan_en(scan_en),
     .cfg(applied_cfg),
     .cfg_valid(applied_valid),
     .pic_start(pic_start),
