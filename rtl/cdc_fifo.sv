@@ -17,6 +17,7 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
+  input  logic             scan_en,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -31,6 +32,7 @@ module cdc_fifo #(
   localparam int AW = $clog2(DEPTH);
 
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0] storage_clk;
 
   logic [AW:0] wr_bin;
   logic [AW:0] wr_gray;
@@ -60,9 +62,16 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_bin[AW-1:0]] <= wr_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_storage
+    clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(write && (wr_bin[AW-1:0] == AW'(i))),
+      .test_enable(scan_en),
+      .gated_clk(storage_clk[i])
+    );
+
+    always_ff @(posedge storage_clk[i]) begin
+      storage[i] <= wr_data;
     end
   end
 

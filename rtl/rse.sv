@@ -255,6 +255,7 @@ module rse (
   ) u_luma_fifo (
     .wr_clk(dec_clk),
     .wr_rst(core_rst_dec),
+    .scan_en(scan_en),
     .wr_en(luma_wr_en),
     .wr_data(luma_wr_data),
     .wr_full(luma_wr_full),
@@ -271,6 +272,7 @@ module rse (
   ) u_record_fifo (
     .wr_clk(dec_clk),
     .wr_rst(core_rst_dec),
+    .scan_en(scan_en),
     .wr_en(record_wr_en),
     .wr_data(record_wr_data),
     .wr_full(record_wr_full),
