@@ -11,6 +11,7 @@ module cfg_regs
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         record_empty,
   input  logic [127:0] record_data,
@@ -41,12 +42,14 @@ module cfg_regs
 
   logic         head_valid;
   logic [127:0] head_data;
+  logic         head_clk;
   logic         head_is_cfg;
   logic         head_consume;
   logic         synced;
   logic         push;
 
   cfg_t       queue [2];
+  logic [1:0] queue_clk;
   logic [1:0] write_ptr;
   logic [1:0] free_ptr;
   logic [1:0] src_ptr;
@@ -85,10 +88,17 @@ module cfg_regs
   end
 
   // Reset, so that no unknown record steers the vector store after power-up
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_head (
+    .clk(clk),
+    .enable(record_read | rst),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (rst) begin
       head_data <= '0;
-    end else if (record_read) begin
+    end else begin
       head_data <= record_data;
     end
   end
@@ -118,9 +128,16 @@ module cfg_regs
   end
 
   // Configuration queue
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_ptr[0]] <= cfg_t'(head_data[CFG_BITS-1:0]);
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (write_ptr[0] == 1'(i))),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      queue[i] <= cfg_t'(head_data[CFG_BITS-1:0]);
     end
   end
 

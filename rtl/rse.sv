@@ -314,6 +314,7 @@ module rse (
   cfg_regs u_cfg_regs (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .record_empty(record_empty),
     .record_data(record_rd_data),
     .record_read(record_read),
