@@ -35,6 +35,7 @@ module mv_store (
   logic [1:0]   write_macro;
   logic [7:0]   write_addr;
   logic [127:0] write_data;
+  logic         write_data_clk;
 
   logic [3:0]   ram_ce;
   logic [3:0]   ram_we;
@@ -105,10 +106,15 @@ module mv_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_data <= vector_data;
-    end
+  clock_gate u_gate_write_data (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= vector_data;
   end
 
   // Macro ports: writes and reads always fall in different halves
