@@ -136,6 +136,9 @@ module win_sched (
   } request_t;
 
   request_t [QUEUE_DEPTH-1:0] queue;
+  logic [QUEUE_DEPTH-1:0] queue_load;
+  logic [QUEUE_DEPTH-1:0] queue_shift;
+  logic [QUEUE_DEPTH-1:0] queue_clk;
   request_t entering;
   logic [1:0] entering_third;
   logic [6:0] entering_row96;
@@ -185,17 +188,25 @@ module win_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop) begin
-        if (queue_push && (3'(i) == queue_count - 3'd1)) begin
-          queue[i] <= entering;
-        end
-        else if (i < QUEUE_DEPTH - 1) begin
-          queue[i] <= queue[i+1];
-        end
+  // An entry loads the entering request or shifts from the entry above
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    assign queue_load[i] = queue_push && (3'(i) == (queue_pop ? queue_count - 3'd1 : queue_count));
+    assign queue_shift[i] = queue_pop && (i < QUEUE_DEPTH - 1);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_load[i] || queue_shift[i]),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk[i])
+    );
+
+    if (i < QUEUE_DEPTH - 1) begin : g_shift
+      always_ff @(posedge queue_clk[i]) begin
+        queue[i] <= queue_load[i] ? entering : queue[i+1];
       end
-      else if (queue_push && (3'(i) == queue_count)) begin
+    end
+    else begin : g_top
+      always_ff @(posedge queue_clk[i]) begin
         queue[i] <= entering;
       end
     end
