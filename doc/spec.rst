@@ -90,8 +90,8 @@ registers, such as the output buffer and pipeline data, have no reset. A
 synchronous reset acts only at the next edge, so every valid and ready output
 is also forced to 0 combinationally by its domain's synchronized reset
 (``luma_tready`` and ``mv_ready`` by ``dec_rst`` or ``core_rst_dec``), and
-every clock-gate enable is forced on during reset so that gated registers see
-the reset edge. The core reset has further synchronized copies for port
+the clock gate of every register with a reset is enabled during reset, so
+that the register sees the reset edge. The core reset has further synchronized copies for port
 gating: one for the valid and ready outputs of the source, hint and release
 ports, placed beside their pins, one for the payload outputs of the east ports (which are 0 while
 the reset is on), one for the window scheduler's and output buffer's valid and
