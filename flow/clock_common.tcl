@@ -124,7 +124,9 @@ proc ::clock_sinks {net} {
     set box [$inst getBBox]
     set kind register
     set weight 1
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    if {[info exists ::cts_memory_buffers] && [lsearch -exact $::cts_memory_buffers [$inst getName]] >= 0} {
+      set kind memory
+    } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
       set kind gate
       set weight 0
       foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -132,8 +134,6 @@ proc ::clock_sinks {net} {
           incr weight
         }
       }
-    } elseif {[info exists ::cts_memory_buffers] && [lsearch -exact $::cts_memory_buffers [$inst getName]] >= 0} {
-      set kind memory
     }
     lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $weight $iterm $kind]
   }

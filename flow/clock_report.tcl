@@ -306,8 +306,16 @@ foreach clock [all_clocks] {
     tap_balance $clock_name $registers
   }
 
+  set late_memories 0
   dict for {pin arrival} $memories {
     note "$clock_name: memory [ps $arrival] ([format %+.1f [expr {$arrival - $mean}]] from the mean) $pin"
+    if {$limited && $arrival > $insertion_max} {
+      fail "$clock_name: memory clock pin [ps $arrival] ps over $insertion_max ps at $pin"
+      incr late_memories
+    }
+  }
+  if {$limited && [dict size $memories] > 0 && $late_memories == 0} {
+    pass "$clock_name: [dict size $memories] memory clock pins within $insertion_max ps, latest [ps [tcl::mathfunc::max {*}[dict values $memories]]] ps"
   }
 
   # Port registers against the mean

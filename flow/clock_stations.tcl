@@ -460,9 +460,11 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
         lappend registers $sink
       }
       memory {
-        # Memory buffer from the tap
+        # Memory gate or buffer from the tap
         set iterm [lindex $sink 3]
-        [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        if {![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        }
         $iterm disconnect
         $iterm connect [dict get $tap_nets $tap]
       }

@@ -121,9 +121,23 @@ proc ::cts_halves {sinks limit span_limit} {
                  [::cts_halves [lrange $sorted $middle end] $limit $span_limit]]
 }
 
+# A gate that drives a macro's clock pin stays whole and is placed beside
+# the pin with the memories below
 set gates {}
+set memory_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macro ""
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      set macro [[$pin getInst] getName]
+    }
+  }
+  if {$macro ne ""} {
+    dict set memory_gates $macro $inst
+  } else {
     lappend gates $inst
   }
 }
@@ -177,7 +191,7 @@ foreach gate $gates {
 }
 puts "cts_pre: [llength $gates] clock gates, $copies copies"
 
-# Memory clock buffers
+# Memory clock gates and buffers
 set step $dbu
 set margin [expr {2 * $dbu}]
 set ::cts_memory_buffers {}
@@ -204,11 +218,19 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  if {[dict exists $memory_gates [$inst getName]]} {
+    set gate [dict get $memory_gates [$inst getName]]
+    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+    $gate setLocation {*}[lmap coordinate $place {expr {round($coordinate * $dbu)}}]
+    $gate setPlacementStatus PLACED
+    lappend ::cts_memory_buffers [$gate getName]
+    continue
+  }
   set buffer [insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx6f_ASAP7_75t_SL \
     -location $place -buffer_name clk_memory -net_name clk_memory]
   lappend ::cts_memory_buffers [get_full_name $buffer]
 }
-puts "cts_pre: [llength $::cts_memory_buffers] memory clock buffers"
+puts "cts_pre: [dict size $memory_gates] memory clock gates, [expr {[llength $::cts_memory_buffers] - [dict size $memory_gates]}] memory clock buffers"
 
 if {$distribution && $::env(CLOCK_DISTRIBUTION) == 2} {
   source [file join [file dirname [info script]] clock_stations.tcl]
@@ -216,4 +238,11 @@ if {$distribution && $::env(CLOCK_DISTRIBUTION) == 2} {
   set ::clock_local_trees_only 1
   regsub {sink_clustering_max_diameter \d+} $::env(CTS_ARGS) {sink_clustering_max_diameter 40} ::env(CTS_ARGS)
   source [file join [file dirname [info script]] clock_distribution.tcl]
+}
+
+# Memory gates and their pin wires are kept from here on: no resizing,
+# swapping or buffering between a gate and its macro
+dict for {macro gate} $memory_gates {
+  set_dont_touch [get_cells [$gate getName]]
+  set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
 }

@@ -39,6 +39,8 @@ measure-cases:
 	@echo "clock_skew: $$(grep -F 'port registers more than' $(CASES)/clock_skew.log)"
 	$(call expect_failure,clock_insertion,FAIL clk: insertion delay,env LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def INSERTION_MAX=100 \
 	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
+	@grep -qF 'FAIL clk: memory clock pin' $(CASES)/clock_insertion.log || { echo "clock_insertion: no memory clock pin failure"; exit 1; }
+	@echo "clock_insertion: $$(grep -F 'FAIL clk: memory clock pin' $(CASES)/clock_insertion.log | head -1)"
 	$(call expect_failure,clock_spef,clock nets have no parasitics,env LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def \
 	  SPEF=$(CASES)/spef_without_clocks.spef openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl)
 	$(call expect_failure,clock_no_tree,no tree is built,env LAYOUT_DEF=$(BUILD)/3_place.def \
