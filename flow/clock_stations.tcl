@@ -423,7 +423,7 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
   set place [dict get $::tap_places $tap]
   set input [dict get $nets [dict get $tap_parent $tap]]
   for {set count 0} {$count < [dict get $match $tap]} {incr count} {
-    set input [::clock_buffer clk_match_${tap}_$count BUFx16f_ASAP7_75t_SL $place $input]
+    set input [::clock_buffer clk_match_${tap}_$count $::env(CLOCK_MATCH_CELL) $place $input]
     lappend held_cells clk_match_${tap}_$count
     lappend held_nets [$input getName]
   }
@@ -478,7 +478,7 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
     foreach part [::cts_halves $registers 16 [expr {20 * $dbu}]] {
       set place [::station_centre $part]
       set name clk_leaf_${tap}_$index
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_CELL)] $name]
       set net [odb::dbNet_create $block ${name}_out]
       $net setSigType CLOCK
       [$inst findITerm Y] connect $net
@@ -498,7 +498,7 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
   }
   set index 0
   foreach part [::cts_halves $loads 16 [expr {50 * $dbu}]] {
-    set net [::clock_buffer clk_mid_${tap}_$index BUFx16f_ASAP7_75t_SL [::station_centre $part] [dict get $tap_nets $tap]]
+    set net [::clock_buffer clk_mid_${tap}_$index $::env(CLOCK_MID_CELL) [::station_centre $part] [dict get $tap_nets $tap]]
     foreach sink $part {
       set iterm [lindex $sink 3]
       $iterm disconnect

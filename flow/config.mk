@@ -86,6 +86,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 # (runs/041-clock-stations.rst); the final revision reads its own file.
 export CLOCK_DISTRIBUTION ?= 2
 export CLOCK_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_base.txt
+# Cells of the stations' tree below the stations
+export CLOCK_MATCH_CELL ?= BUFx16f_ASAP7_75t_SL
+export CLOCK_MID_CELL ?= BUFx16f_ASAP7_75t_SL
+export CLOCK_LEAF_CELL ?= BUFx8_ASAP7_75t_SL
 export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Routing

@@ -10,12 +10,13 @@ ifeq ($(REVISION),final)
 BASE_FLOORPLAN_DEF := $(BUILD)/base_floorplan.def
 REVISION_FLOORPLAN_INPUTS = $(BASE_FLOORPLAN_DEF) flow/base_floorplan_def.py \
   $(addprefix flow/,final_supplies.tcl final_tracks.tcl final_macros.tcl final_pdn.tcl)
+FINAL_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_final.txt
 ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= \
   PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
   MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/final_macros.tcl \
   PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl \
-  CLOCK_STATION_MATCH=$(PROJECT_ROOT)/flow/clock_match_final.txt
+  CLOCK_STATION_MATCH=$(FINAL_STATION_MATCH)
 
 # The base's floorplan, as its own build has it
 $(BASE_BUILD)/2_floorplan.def: FORCE
