@@ -59,3 +59,21 @@ ir-estimate:
 	LAYOUT_DEF=$(BUILD)/$(IR_STAGE).def \
 	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/ir_estimate.tcl > $(BUILD)/reports/ir_$(IR_STAGE).txt 2>&1
 	@grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(BUILD)/reports/ir_$(IR_STAGE).txt
+
+# Price of the power measures on a routed layout and its whole sign-off run
+# (runs/043-power-price.rst): enable groups and memory clock drivers at SS,
+# the memory arrival through a gate, the tree's candidate cells, and the
+# tables from sign-off's power and activity folders
+POWER_SIGNOFF ?= $(BUILD)/signoff_full
+PRICE_DIR = $(BUILD)/reports/power_price
+.PHONY: power-price
+power-price:
+	@test -f $(POWER_SIGNOFF)/parasitics/SS.spef || { echo "$(POWER_SIGNOFF)/parasitics/SS.spef is missing"; exit 1; }
+	@mkdir -p $(PRICE_DIR)
+	LAYOUT_DEF=$(BUILD)/6_final.def SPEF=$(POWER_SIGNOFF)/parasitics/SS.spef OUT=$(abspath $(PRICE_DIR)) \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/power_price.tcl > $(PRICE_DIR)/groups.log 2>&1
+	MEMORIES=$(abspath $(PRICE_DIR))/memories.tsv OUT=$(abspath $(PRICE_DIR)) \
+	  openroad -no_init -exit flow/power_gate_price.tcl > $(PRICE_DIR)/gates.log 2>&1
+	OUT=$(abspath $(PRICE_DIR)) openroad -no_init -exit flow/power_cell_price.tcl > $(PRICE_DIR)/cells.log 2>&1
+	python3 runs/power_price.py $(POWER_SIGNOFF) $(PRICE_DIR) > $(PRICE_DIR)/price.txt
+	@echo "power price: $(PRICE_DIR)/price.txt, cells in $(PRICE_DIR)/cell_price.tsv"
