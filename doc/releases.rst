@@ -44,7 +44,10 @@ repository may not hold, so the commit is the reference.
      - ``5b58816``
      - run 042, ``make signoff`` of both revisions from a fresh clone of
        ``58156e2``; the final revision, rebuilt from its ECO stage at
-       ``e9e4e21``, by ``signoff run --release``
+       ``e9e4e21``, by ``signoff run --release``; reproduced in one go by
+       run 043, ``make signoff`` of both revisions from a fresh clone of
+       ``5b58816`` (both SIGNOFF PASS, the same figures), whose final
+       revision's figures stand in ``runs/signoff.csv``
      - the clock distribution by stations on shortest paths (run 041) is
        the default tree of both revisions: clk insertion 321.2 to 363.4 ps
        (base) and 310.1 to 354.1 ps (final revision), skew 42.2 and

@@ -20,7 +20,7 @@ rse_final,bench_first_row_cycles,7
 rse_final,bench_hint_candidates_max,8
 rse_final,bench_lanes,5
 rse_final,bench_window_cycles,7
-rse_final,cell_area_um2,21714.2
+rse_final,cell_area_um2,21714.3
 rse_final,core_area_um2,115182
 rse_final,die_area_um2,118087
 rse_final,excepted_endpoints,17934
@@ -29,7 +29,7 @@ rse_final,hold_slack_ns,0.005834
 rse_final,max_delays_ns,5.6182
 rse_final,period_ns,0.7092
 rse_final,power_mw,292.872
-rse_final,setup_slack_ns,0.017611
+rse_final,setup_slack_ns,0.017487
 rse_final,synth_cells,93087
 rse_final,timed_endpoints,155390
 rse_final,window_lane_cycles,35
