@@ -31,7 +31,7 @@ module cdc_fifo #(
 
   localparam int AW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [DEPTH-1:0] storage_clk;
 
   logic [AW:0] wr_bin;

@@ -48,7 +48,7 @@ module cfg_regs
   logic         synced;
   logic         push;
 
-  cfg_t       queue [2];
+  cfg_t [1:0] queue;
   logic [1:0] queue_clk;
   logic [1:0] write_ptr;
   logic [1:0] free_ptr;

@@ -159,8 +159,8 @@ module src_ring (
   logic [127:0]      capture_word;
 
   // Output queue
-  logic [127:0] queue_data [QUEUE_DEPTH];
-  logic         queue_last [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][127:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]        queue_last;
   logic [QUEUE_DEPTH-1:0] queue_clk;
   logic [2:0]   queue_write;
   logic [2:0]   queue_read;
