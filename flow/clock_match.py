@@ -31,8 +31,8 @@ def read_report(path):
             found = pattern.search(line)
             if found:
                 tap = int(found.group(1))
-                taps[tap] = {"arrival": float(found.group(2)), "mean": float(found.group(5)),
-                             "latest": float(found.group(6))}
+                taps[tap] = {"arrival": float(found.group(2)), "earliest": float(found.group(4)),
+                             "mean": float(found.group(5)), "latest": float(found.group(6))}
     if not taps:
         sys.exit(f"clock_match: no tap lines in {path}")
     return taps
@@ -72,13 +72,7 @@ def main():
         target = max(bare.values())
         counts[corner] = {tap: max(0, round((target - bare[tap]) / stage)) for tap in taps}
         figures[corner] = (stage, bare, target)
-    print("# Matching stages of the clk taps, written by flow/clock_match.py from")
-    for path in sys.argv[1:]:
-        print(f"#   {path}")
-    for corner in ("SS", "FF"):
-        stage, bare, target = figures[corner]
-        print(f"# {corner}: stage {stage:.1f} ps, target mean without matching {target:.1f} ps")
-    print("# tap       stages   SS: mean, without, lead after   FF: mean, without, lead after")
+    chosen = {}
     for tap in taps:
         count = counts["SS"][tap]
         leads = {}
@@ -89,6 +83,49 @@ def main():
             stage, bare, target = figures["SS"]
             if target - bare[tap] - counts["FF"][tap] * stage >= -stage / 2:
                 count = counts["FF"][tap]
+        chosen[tap] = count
+
+    # Skew: one stage more on the tap of the earliest register, or one less
+    # on the tap of the latest, while that narrows the wider corner's spread
+    # and keeps each tap within one stage of its matched mean
+    def spread(trial, corner):
+        stage = figures[corner][0]
+        report = corners[corner]
+        shift = {tap: (trial[tap] - stages.get(tap, 0)) * stage for tap in taps}
+        return (max(report[tap]["latest"] + shift[tap] for tap in taps)
+                - min(report[tap]["earliest"] + shift[tap] for tap in taps))
+
+    def worst(trial):
+        return max(spread(trial, "SS"), spread(trial, "FF"))
+
+    moves = []
+    while True:
+        best = None
+        for tap in taps:
+            for step in (1, -1):
+                trial = dict(chosen)
+                trial[tap] += step
+                if trial[tap] < 0 or abs(trial[tap] - counts["SS"][tap]) > 1:
+                    continue
+                if worst(trial) < worst(chosen) - 0.5 and (best is None or worst(trial) < worst(best[0])):
+                    best = (trial, tap, step)
+        if best is None:
+            break
+        moves.append(f"clk_tap_{best[1]} {best[2]:+d}: spread {worst(chosen):.1f} to {worst(best[0]):.1f} ps")
+        chosen = best[0]
+
+    print("# Matching stages of the clk taps, written by flow/clock_match.py from")
+    for path in sys.argv[1:]:
+        print(f"#   {path}")
+    for corner in ("SS", "FF"):
+        stage, bare, target = figures[corner]
+        print(f"# {corner}: stage {stage:.1f} ps, target mean without matching {target:.1f} ps, "
+              f"spread {spread(chosen, corner):.1f} ps")
+    for move in moves:
+        print(f"# for skew, {move}")
+    print("# tap       stages   SS: mean, without, lead after   FF: mean, without, lead after")
+    for tap in taps:
+        count = chosen[tap]
         ss_stage, ss_bare, _ = figures["SS"]
         ff_stage, ff_bare, _ = figures["FF"]
         print(f"clk_tap_{tap} {count}")

@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 # Hold margin in ps: the memories' own hold is in their views. At 15 ps the
 # scan links alone took 15,800 hold buffers (run 021).
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Setup margin in ps for the repairs up to global route: the ECO stage's hold
+# cells and the detailed route took up to 19 ps of the routed slack (trial p4 of run 044)
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -87,9 +89,9 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export CLOCK_DISTRIBUTION ?= 2
 export CLOCK_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_base.txt
 # Cells of the stations' tree below the stations
-export CLOCK_MATCH_CELL ?= BUFx16f_ASAP7_75t_SL
-export CLOCK_MID_CELL ?= BUFx16f_ASAP7_75t_SL
-export CLOCK_LEAF_CELL ?= BUFx8_ASAP7_75t_SL
+export CLOCK_MATCH_CELL ?= BUFx4f_ASAP7_75t_SL
+export CLOCK_MID_CELL ?= BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_CELL ?= BUFx6f_ASAP7_75t_SL
 export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Routing
@@ -103,6 +105,13 @@ export DETAILED_ROUTE_END_ITERATION = 25
 
 # ECO on the routed database, ahead of the fill
 export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
+# Hold margin of the ECO stage's repair in ps: at 0 the port input paths to
+# the refill logic's output head ended 0.4 ps over at FF (run 044)
+export ECO_HOLD_MARGIN ?= 4
+# Leakage recovery in the ECO stage (1 is on): SLVT data cells with twice the
+# margin (ps) of setup slack go to LVT while setup keeps the margin
+export ECO_RECOVER_POWER ?= 1
+export ECO_RECOVER_MARGIN ?= 15
 
 # Run
 export NUM_CORES = 8

@@ -146,3 +146,62 @@ if {[::eco_masters] ne $before} {
   global_route -end_incremental
   puts "eco: no slew to repair on the extracted wires"
 }
+
+# Leakage recovery on the extracted wires
+# SLVT data cells whose worst path keeps ECO_RECOVER_MARGIN ps take their
+# LVT twin, which keeps the footprint and the wires. Swaps are undone, the
+# least slack first, while setup at SS is under the margin or under what it
+# was before. Registers, gates and
+# every driver of a clock net keep their masters, and the tree its balance.
+if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
+  set margin $::env(ECO_RECOVER_MARGIN)
+  foreach name [::timing_corners] {
+    if {[string map {slow SS fast FF} $name] eq "SS"} {
+      set corner $name
+    }
+  }
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> footprint] || [regexp {^ICG} $master] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${footprint}_ASAP7_75t_L]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set slack ""
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      set pin_slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$slack eq "" || $pin_slack < $slack} {
+        set slack $pin_slack
+      }
+    }
+    if {!$clocked && $slack ne "" && $slack > 2 * $margin} {
+      lappend candidates [list $slack $inst $master $twin]
+    }
+  }
+  set floor [expr {min($margin, [worst_slack -max -corner $corner])}]
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  foreach candidate $candidates {
+    [lindex $candidate 1] swapMaster [lindex $candidate 3]
+  }
+  set swapped [llength $candidates]
+  while {$swapped > 0 && [worst_slack -max -corner $corner] < $floor} {
+    set undo [expr {max(1, $swapped / 8)}]
+    for {set index [expr {$swapped - $undo}]} {$index < $swapped} {incr index} {
+      set candidate [lindex $candidates $index]
+      [lindex $candidate 1] swapMaster [[ord::get_db] findMaster [lindex $candidate 2]]
+    }
+    incr swapped -$undo
+  }
+  puts "eco: leakage recovery put $swapped of [llength $candidates] SLVT data cells with over [expr {2 * $margin}] ps of slack on LVT"
+  ::eco_figures "after leakage recovery"
+}
