@@ -558,3 +558,81 @@ after detailed routing, and on the whole sign-off runs of run 042.
        14 ps for a straight one); sign-off extracts one width either way.
      - run 041, trials s4 and s5 (stage report)
 
+
+Power recovery
+--------------
+
+The plan for release 1.3 was read against release 1.2's whole sign-off run
+(run 043, whose power and activity folders price every measure in
+``runs/043-power-price.rst``) before anything was built. The cases below
+were then checked on the routed trials of run 044, each judged by sign-off's
+power, slack and clocks groups on its own folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - id
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - P1
+     - The flow swaps every kit gate to ICGx4 (48 to 52 ps into a macro's
+       pin, about 394 ps at the latest pin), and puts its memory buffer on
+       the macro's clock net and reconnects it to the tap, so the macro
+       stays on the ungated clock.
+     - serious
+     - Taken. The gate that drives a macro's clock pin is kept out of the
+       gate swap and the gate copies, becomes an ICGx8DC at the free point
+       nearest the pin in place of the memory buffer, hangs from the tap,
+       and is held with its pin wire, so nothing is sized or buffered
+       between gate and pin. Priced before layout at 29.4 to 40.4 ps into
+       the pin, within -1.2 to +3.0 ps of the buffer; latest gated memory
+       pin 371.2 ps (base) and 357.2 ps (final revision), where an ICGx4
+       would give 403.5 ps. The flow's clock report now fails a memory pin
+       over 380 ps; on the committed defaults (trial p6 of run 044) the
+       latest memory pin reads 349.5 ps (base) and 367.4 ps (final
+       revision) at SS.
+     - run 043 price (memory table); run 044 clock reports; sign-off's
+       clocks and power groups
+   * - P2
+     - Address and write-data registers loaded by the registered chip
+       enable change only at the access edge itself, so the macro would
+       sample the previous access's address.
+     - serious
+     - Taken: the measure is dropped. The macros' pins are worth about
+       6 mW in all, and the registers would add about 5,900 scan flops.
+       The macros' address and data pins are driven as in release 1.2.
+     - none needed
+   * - P3
+     - A gated register group's enable must settle a gate's setup before a
+       clock that arrives about 30 ps ahead of its registers; the base's
+       worst path (``fs_req_ready`` to ``u_ref_fill.out_head``) would miss
+       by 10 to 25 ps.
+     - serious
+     - Taken. A group is gated only where it has 16 flops or more on one
+       enable and the enable path has at least 60 ps of slack at SS in run
+       043 (found by structure, 4,863 flops in 62 groups in the base). Left
+       out: ``out_head`` (27.0 ps), the source ring's port and spare
+       registers (``enc_src_ready`` in the same cycle), the decoder
+       ingress (its valid inputs), the hint unit (edited by the final
+       drop's patch) and fields under 16 flops. The RTL gates 5,265 enable
+       flops behind 58 new gates. Sign-off's slack group times every gate's
+       enable: no gating check misses on the trials, and the worst misses
+       of trials p2 and p3 are data paths of the hint unit, not gates.
+     - run 043 price (register table); run 044, sign-off's slack group
+   * - P4
+     - The plan gave the memories' 210 mW as clock, leakage and 112 mW of
+       pins, and a standard-cell share of 65 mW with no shown path.
+     - serious
+     - Taken. The accounting is corrected (106 mW fixed, 94.8 mW of
+       clock edges, 3.2 mW leakage, about 6 mW pins); the goal is 70 mW of
+       standard cells and 220 mW in all, and each measure is priced from
+       the instance report before it is built. Priced: 66.1 mW (base) and
+       69.3 mW (final revision) with every measure; built (trial p6 of run
+       044): 68.55 and 68.49 mW of standard cells, 204.23 and 204.44 mW
+       in all. The setup margin that p1 to p3 showed to be needed costs
+       about 1.6 mW; the stations' tree above the gate copies and leaf
+       buffers (11.1 mW in the base) is what remains of their cost.
+     - run 043 price (summary); run 044 power figures by trial

@@ -792,11 +792,17 @@ for the encoder's ready at the output head's gates. Under either distribution
 below, a copy takes at most 16 registers within 20 um (half perimeter), which
 an ICGx4 drives with no tree behind it.
 
-The SRAM clock pins are loads of the register tree. Before the tree is built,
-each of the 25 pins is taken off ``clk`` and given a buffer of its own
-(``BUFx6f``, SLVT) at the free point nearest the pin (``flow/cts_pre.tcl``).
-The tree builder then sees these buffers as 25 more sinks among the registers
-and balances them with the registers. Where the free point lies in a channel
+Each SRAM's clock comes through a clock gate in its wrapper, enabled by the
+macro's own chip enable, so that an idle macro sees no edge (see Power). The
+flow keeps that gate whole, out of the gate swap and the gate copies, makes
+it an ICGx8DC (SLVT, 29 to 40 ps into a macro's pin at SS, where an ICGx4
+takes 20 to 28 ps more) and places it at the free point nearest the pin,
+with nothing sized or buffered between gate and pin from the tree on
+(``flow/cts_pre.tcl``). In release 1.2 and before, each of the 25 pins was
+instead taken off ``clk`` and given a buffer of its own (``BUFx6f``, SLVT)
+at that point, as the base still does for a macro without a gate.
+The tree builder then sees these gates or buffers as 25 more sinks among the
+registers and balances them with the registers. Where the free point lies in a channel
 without rows, the legalizer moves the buffer to the nearest rows. We do it
 this way because the builder would otherwise treat the memories apart from the
 registers, and a pin joined to the tree only after it is built is not balanced
@@ -917,19 +923,31 @@ with the square of the span. The script takes the figures in parentheses.
      - 10 ps
 
 Every tap but the latest then gets whole matching stages at its own place,
-after its last station. A stage is a BUFx16f driving the next one at the same
-place (16.7 ps in run 041), and a lead under half a stage stays. The counts
+after its last station. A stage is a BUFx4f driving the next one at the same
+place (15 to 16 ps at SS, the BUFx16f's 16.7 ps of run 041 for a quarter of
+its internal power; runs 043 and 044), and a lead under half a stage stays. The counts
 come from the price, or from the file named by ``CLOCK_STATION_MATCH``, which
 holds one ``clk_tap_N count`` line for every tap of the placement. The base
 and the final revision have files of their own, written by
-``flow/clock_match.py`` from the clock and stage reports of sign-off's SS and
-FF extraction (trial s5 of run 041).
+``flow/clock_match.py`` from the clock and stage reports at SS and FF of a
+layout built with the same placement (trial p4 of run 044, on the ECO
+stage's extraction, after one earlier pass from matching by price). The
+script gives each tap the whole stages that bring its mean nearest the
+latest tap's, and then moves a tap by one stage more or less where that
+narrows the spread from the earliest to the latest register at the wider
+corner, keeping every tap within one stage of its matched mean. A change
+of RTL or placement moves the taps, and the files are then written again
+the same way.
 
-Below each tap, one level of mid buffers (BUFx16f, up to 16 loads within 50
-um) drives the gate copies and the leaf buffers (BUFx8, up to 16 registers
+Below each tap, one level of mid buffers (BUFx12f, up to 16 loads within 50
+um) drives the gate copies and the leaf buffers (BUFx6f, up to 16 registers
 within 20 um), so that every register is three cells below its tap's input,
-gated or not. Each memory's clock buffer drives the wire to the macro's pin,
-so it is sized as a mid buffer and hangs from the tap, one level up.
+gated or not. Up to 30 fF a BUFx12f is as fast as a BUFx16f for two thirds
+of its internal power, and up to 14 fF a BUFx6f is faster than a BUFx8 for
+60% of it (``flow/power_cell_price.tcl``, run 043). The cells are the flow
+settings ``CLOCK_MATCH_CELL``, ``CLOCK_MID_CELL`` and ``CLOCK_LEAF_CELL``.
+Each memory's gate drives the wire to the macro's pin and hangs from the
+tap, one level up.
 
 The stations, matching stages and taps are held on M6 and M7 at the default
 width, and every cell and net of the distribution is kept from the tree
@@ -972,6 +990,54 @@ on estimated parasitics. Each tap's arrival plus its registers' mean latency
 below it is matched to the latest tap's, with one BUFx16f in front of a tap at
 a time while its lead is over half a stage (12 ps), in up to six rounds.
 ``CLOCK_BALANCE = 0`` leaves the balance out, as in trial t3 of run 039.
+
+
+Power
+-----
+
+Power is judged at SS on the workload run of the testbench
+(``test=workload,seed=1``) over its whole length, with the routed
+parasitics. The budget is 220 mW in all and 70 mW for the standard cells
+(everything but the macros) in both revisions. Sign-off adds the limits'
+106 mW of fixed macro power whatever the activity, and the fakeram views
+charge 1.345 pJ on every clock edge with no condition on ``ce_in``, 3.79 mW a
+macro at 1.41 GHz. Note that most of the saving of the macros' gates below is
+on that idle clock energy, which a real macro with its own chip-enable gate
+would not spend, and that the fixed 106 mW does not move.
+
+Four measures bring release 1.2's 289.0 mW (base) and 292.9 mW (final
+revision) down, in the order of their price (run 043):
+
+- Each macro's clock passes a clock gate in its wrapper, enabled by the
+  macro's own chip enable (``bank_enable`` and ``ram_ce``, registered the
+  cycle before the access; the vector store's decoded enable). The source
+  ring's macros are enabled in 2 to 6% of the workload's cycles, the vector
+  store's in 3% and the reference banks in 41 to 43%, so the macros' clock
+  energy falls by about 74 mW. The flow keeps the gate beside the pin (see
+  Clock tree).
+- Register groups of 16 or more enable flops on one enable, whose enable
+  path had at least 60 ps of slack at SS, move to a clock gate of their own
+  and lose their hold multiplexers: 5,265 flops behind 58 gates in the
+  crossing FIFOs' storage, the source ring's queue, word and write data, the
+  refill logic's word, queue and pending entries, the configuration
+  registers, the vector store's write data and the scheduler's queue. A gate
+  of a register with a reset is enabled during reset. Groups whose enable
+  depends on a port input in the same cycle stay enable flops
+  (``u_ref_fill.out_head`` on ``fs_req_ready``, the source ring's output
+  registers on ``enc_src_ready``, the decoder ingress), as does the hint
+  unit, which the final drop edits.
+- The tree's matching stages, mid buffers and leaf buffers are BUFx4f,
+  BUFx12f and BUFx6f (see Clock tree).
+- In the ECO stage, SLVT data cells with more than twice
+  ``ECO_RECOVER_MARGIN`` (15 ps) of setup slack at SS take their LVT twin,
+  which keeps the footprint and the wires, while setup keeps the margin.
+
+The repairs up to global route aim 20 ps past setup (``SETUP_SLACK_MARGIN``),
+because the ECO stage's hold cells and the detailed route took up to 19 ps
+of the routed slack; that costs about 1.6 mW of standard-cell power (run 044).
+Holding the macros' address and data pins still between accesses is left
+out: they are worth about 6 mW, and their registers would add about 5,900
+scan flops.
 
 Scan
 ----

@@ -140,31 +140,31 @@ Left out, and why:
 Measure (c), the tree by stage
 ------------------------------
 
-=================  =====  ==========  ==========  =========  ========  =========
-stage              cells  master      internal    switching  total mW  each uW
-=================  =====  ==========  ==========  =========  ========  =========
-mid buffers        320    BUFx16f     4.36        4.43       8.89      27.8
-leaf buffers       757    BUFx8       5.30        2.67       8.08      10.7
-gate copies        2,799  ICGx4       4.25        1.67       6.70      2.4
-matching stages    115    BUFx16f     1.56        0.17       1.76      15.3
-taps               41     BUFx24      0.91        0.71       1.64      40.0
-stations           46     BUFx16f     0.68        0.46       1.16      25.2
-dec_clk tree       55     BUFx12f/16f 0.41        0.70       1.12      20.3
-memory buffers     25     BUFx16f     0.35        0.39       0.75      30.1
-=================  =====  ==========  ==========  =========  ========  =========
+===============  =====  ================  ========  =========  ========  =======
+stage            cells  master            internal  switching  total mW  each uW
+===============  =====  ================  ========  =========  ========  =======
+mid buffers      320    BUFx16f           4.36      4.43       8.89      27.8
+leaf buffers     757    BUFx8             5.30      2.67       8.08      10.7
+gate copies      2,799  ICGx4             4.25      1.67       6.70      2.4
+matching stages  115    BUFx16f           1.56      0.17       1.76      15.3
+taps             41     BUFx24            0.91      0.71       1.64      40.0
+stations         46     BUFx16f           0.68      0.46       1.16      25.2
+dec_clk tree     55     BUFx12f, BUFx16f  0.41      0.70       1.12      20.3
+memory buffers   25     BUFx16f           0.35      0.39       0.75      30.1
+===============  =====  ================  ========  =========  ========  =======
 
 (Base; leakage is in the totals.) The cells' own internal power at SS,
 driving a like cell and then a load, from ``flow/power_cell_price.tcl``:
 
-=======  ===============  ===============  ===============  ==============
-cell     1.5 fF           8 fF             14 fF            30 fF
-=======  ===============  ===============  ===============  ==============
-BUFx16f  16.4 ps, 13.3 uW 18.7 ps, 13.0 uW 20.8 ps, 12.8 uW 26.3 ps, 12.3 uW
-BUFx12f  13.8 ps, 9.1 uW  16.9 ps, 8.8 uW  19.7 ps, 8.6 uW  26.4 ps, 8.5 uW
-BUFx8    21.3 ps, 7.2 uW  25.8 ps, 6.7 uW  29.7 ps, 6.3 uW  39.6 ps, 6.0 uW
-BUFx6f   14.3 ps, 4.5 uW  19.9 ps, 4.3 uW  24.7 ps, 4.2 uW  37.1 ps, 4.2 uW
-BUFx4f   15.9 ps, 3.2 uW  23.9 ps, 3.1 uW  30.9 ps, 3.1 uW  49.2 ps, 3.1 uW
-=======  ===============  ===============  ===============  ==============
+=======  ================  ================  ================  ================
+cell     1.5 fF            8 fF              14 fF             30 fF
+=======  ================  ================  ================  ================
+BUFx16f  16.4 ps, 13.3 uW  18.7 ps, 13.0 uW  20.8 ps, 12.8 uW  26.3 ps, 12.3 uW
+BUFx12f  13.8 ps, 9.1 uW   16.9 ps, 8.8 uW   19.7 ps, 8.6 uW   26.4 ps, 8.5 uW
+BUFx8    21.3 ps, 7.2 uW   25.8 ps, 6.7 uW   29.7 ps, 6.3 uW   39.6 ps, 6.0 uW
+BUFx6f   14.3 ps, 4.5 uW   19.9 ps, 4.3 uW   24.7 ps, 4.2 uW   37.1 ps, 4.2 uW
+BUFx4f   15.9 ps, 3.2 uW   23.9 ps, 3.1 uW   30.9 ps, 3.1 uW   49.2 ps, 3.1 uW
+=======  ================  ================  ================  ================
 
 So a BUFx12f is as fast as a BUFx16f up to 30 fF for two thirds of its
 internal power, a BUFx6f is faster than a BUFx8 up to 14 fF for 60%, and a

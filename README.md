@@ -32,6 +32,21 @@ same under the changed ECO stage (its ECO DEF is byte-identical). The RTL of
 `1208f14` was corrected once since its freeze, at the cause of a fault that
 a directed bench run found (commit `92e9b71`, `runs/029-bench-gaps.rst`).
 
+Release 1.3, power recovery, is in progress on `main` and not yet signed
+off. Its specification asks for at most 220 mW of workload power and 70 mW
+of standard-cell power in both revisions, against 289.0 and 79.1 mW (base)
+and 292.9 and 82.9 mW (final revision) in release 1.2, which `make
+signoff` from a fresh clone of `5b58816` reproduces (run 043). The measures
+are priced in `runs/043-power-price.rst` and built in the trials of run 044
+(`runs/044-power-trials.rst`): a clock gate for each macro, clock gates for
+5,265 enable flops, smaller cells in the clock tree, a setup margin in the
+repairs and leakage recovery in the ECO stage. With the flow's defaults
+as committed (trial p6, layouts of commit `9158225`), sign-off's power group
+reads 204.2 mW with 68.6 mW of standard cells (base) and 204.4 with 68.5 mW
+(final revision), and every setup and hold item of its slack group passes
+(hold at FF +2.0 and +7.0 ps). The release's whole sign-off has not been
+run, so the table below is still release 1.2's.
+
 Every figure below comes from run 042 (`runs/042-make-signoff.rst`,
 `runs/signoff-042/`): the base from the whole run at commit `58156e2`, the
 final revision from its release run at commit `baf0cd8 (layout of e9e4e21)`, unless another
@@ -54,6 +69,8 @@ run is named.
 | equivalence | proved | final netlist against the synthesized one (sign-off), synthesized against the RTL (`make equiv`, CI) | the same, against the patched RTL (`make equiv-final`, CI) |
 | bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions | pass, with the second-list runs; the twelve design runs alone reach every branch |
 | workload power at SS | figure | 289.0 mW (271.9 mW with run 038's tree) | 292.9 mW (274.1 mW with run 038's tree) |
+| workload power at SS, release 1.3 (open) | <= 220 mW | 289.0 mW; 204.2 mW in trial p6 (run 044) | 292.9 mW; 204.4 mW in trial p6 (run 044) |
+| standard-cell power at SS, release 1.3 (open) | <= 70 mW | 79.1 mW; 68.6 mW in trial p6 (run 044) | 82.9 mW; 68.5 mW in trial p6 (run 044) |
 | first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
 | hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
 | cells after synthesis, planned 82,000 | <= 164,000 | 92,649 | 93,087 |
@@ -64,7 +81,8 @@ run is named.
 | scan | 32 chains, shift test | 32 of 32 on the final netlist | 32 of 32 on the final netlist |
 | four-state reset test | no control output unknown | pass on the final netlist | pass on the final netlist |
 
-Closed: every target above. `signoff/pending` is empty. The stations cost
+Closed: every target above but release 1.3's two power goals.
+`signoff/pending` is empty. The stations cost
 clock power: workload power rose by about 17 mW in each revision (6%), and
 the SLVT share by 1.4 and 1.9 points. The stations near the pin stand 18 to
 66 um apart where the vector store's memories leave only two strips of
