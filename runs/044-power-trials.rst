@@ -173,6 +173,14 @@ A fresh clone of 9158225 through ``.ci/run`` with an empty home folder
 passed in 1,852 s with a 12 GB build folder, and its layouts of both
 revisions are byte-identical DEFs to p6's.
 
+Other sign-off groups were read ahead of the acceptance, each with
+``--only`` on its own folder: rtl, crossings, structure, equiv and size
+pass on p6's base (the rtl check had stopped on the unpacked storage before
+320687f); gatesim passes all 24 items on p4's base (the RTL before the
+packed arrays, with the same cells); the rehearsal's own sign-off jobs pass
+design, bench, coverage, mutants, placement, grid, macros, routing, sdc,
+constrained and exceptions on 9158225.
+
 Not run
 -------
 
