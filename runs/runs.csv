@@ -37,7 +37,7 @@ pw-head,1208f14,placement,119577,,-56.6,-2061,23.9,,,flow of a5f890c on run 028'
 pw-pins,1208f14,placement,120971,,-75.8,-1022,25.6,,,as pw-head with run 024's pin order
 pw-grid,1208f14,placement,120166,,-4.1,-11,25.8,,,as pw-head with run 024's power grid
 pw-gap,1208f14,placement,118080,,-24.7,-229,23.9,,,as pw-head with abutted back-to-back memories as in run 024
-pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid, pins and memory spacing: run 024's figure
+pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,"as pw-head with run 024's grid, pins and memory spacing: run 024's figure"
 031,1208f14,detailed route,91675,,18.0,0.0,5.75,,0,run 028's flow with the ECO timed on extracted wires at each corner; flow figures at SS and FF after the ECO
 033,92e9b71,detailed route,92674,,-44.3,-1809,6.7,,0,corrected refill logic with run 029's tree; setup repaired 10 ps above zero after the tree and hold 2 ps above zero in the ECO; one M6 short routed again by route_post; both margins dropped
 034,92e9b71,detailed route,92674,,9.8,0.0,7.3,,0,corrected refill logic with run 029's tree; clk 361.9-408.5 ps on sign-off's SS parasitics
@@ -46,7 +46,7 @@ pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,as pw-head with run 024's grid,
 037,92e9b71,sign-off,92649,20657,12.1,0.0,6.2,,0,make signoff REVISIONS=base from a fresh clone of 5161673: SIGNOFF PASS (28 groups); clk 364.5-406.2 ps; 69 min 56 s
 038,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.2/4.3,,0,make signoff of both revisions (final first) from a fresh clone of bd0422a: base SIGNOFF PASS (28 groups) and final revision SIGNOFF PASS (29 groups); clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 111 min 14 s; release 1.0 is commit 0ec0313 (tag release-1.0)
 039,92e9b71,detailed route,92649,,,,,,0,clock distribution trials on run 038's placement (t0 run 038's tree; t1 to t6 the distribution to eight taps); clk 364.5-406.2 ps (t0) against 331.1-418.2 ps (t3; skew 87.1 ps) and 381.8-429.9 ps (t6; balanced); distribution kept off
-040,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.8/4.3,,0,make signoff of both revisions (final first) from a fresh clone of 9389cb5: base SIGNOFF PASS (27 groups) and final revision SIGNOFF PASS (28 groups), lock N/A there and passed alone; clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 102 min 45 s; signoff run --release SIGNOFF PASS on both (29 and 30 groups); release 1.1 is commit 622366e (tag release-1.1)
+040,92e9b71,sign-off,92649/93087,20657/20943,12.1/10.0,0.0,6.8/4.3,,0,"make signoff of both revisions (final first) from a fresh clone of 9389cb5: base SIGNOFF PASS (27 groups) and final revision SIGNOFF PASS (28 groups), lock N/A there and passed alone; clk 364.5-406.2 ps (base) and 358.4-405.3 ps (final); 102 min 45 s; signoff run --release SIGNOFF PASS on both (29 and 30 groups); release 1.1 is commit 622366e (tag release-1.1)"
 041,92e9b71,detailed route,92649/93087,,,,,,0,clock distribution by stations on run 040's placements of both revisions (trials s1 to s6); s6 with matching from s5's extraction: clk 321.2-363.4 ps (base; skew 42.2 ps) and 310.1-354.1 ps (final; skew 44.0 ps) against 364.5-406.2 and 358.4-405.3 ps with run 038's tree; made the default
 042,92e9b71,sign-off,92649/93087,21543/21714,11.0/17.5,0.0,8.2/5.8,,0,make signoff of both revisions (final first) from a fresh clone of 58156e2 with the stations: base SIGNOFF PASS (28 groups; clk 321.2-363.4 ps); final revision SIGNOFF FAIL on one slew pin (407 ps) from the ECO stage; ECO changed (e9e4e21) and the final revision rebuilt and judged by signoff run --release: SIGNOFF PASS (30 groups; clk 310.1-354.1 ps); base --release SIGNOFF PASS (29 groups); 119 min 23 s; release 1.2 is commit 5b58816 (tag release-1.2)
 043,92e9b71,sign-off,92649/93087,21543/21714,11.0/17.5,0.0,8.2/5.8,,0,make signoff of both revisions (final first) from a fresh clone of 5b58816 (release 1.2) in one go and without the lock beside it: final revision SIGNOFF PASS (28 groups) and base SIGNOFF PASS (27 groups); every own step passes; figures as run 042 (workload power 288.97 and 292.87 mW; clk 321.2-363.4 and 310.1-354.1 ps); 136 min 51 s; baseline of the power price for release 1.3
