@@ -151,8 +151,9 @@ if {[::eco_masters] ne $before} {
 # SLVT data cells whose worst path keeps ECO_RECOVER_MARGIN ps take their
 # LVT twin, which keeps the footprint and the wires. Swaps are undone, the
 # least slack first, while setup at SS is under the margin or under what it
-# was before. Registers, gates and
-# every driver of a clock net keep their masters, and the tree its balance.
+# was before, and where the LVT twin's output slew passes 288 ps. Registers,
+# gates and every driver of a clock net keep their masters, and the tree its
+# balance.
 if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
   set margin $::env(ECO_RECOVER_MARGIN)
   foreach name [::timing_corners] {
@@ -202,6 +203,29 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
     }
     incr swapped -$undo
   }
-  puts "eco: leakage recovery put $swapped of [llength $candidates] SLVT data cells with over [expr {2 * $margin}] ps of slack on LVT"
+
+  # Swaps that leave an output pin over the slew limit less the repairs'
+  # 10% margin are undone: an LVT driver of a long net can pass 320 ps where
+  # its SLVT twin did not
+  set slew_limit 288.0
+  set kept 0
+  set slew_undone 0
+  for {set index 0} {$index < $swapped} {incr index} {
+    lassign [lindex $candidates $index] slack inst master twin
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slew [expr {max($slew, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      }
+    }
+    if {$slew > $slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr slew_undone
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: leakage recovery put $kept of [llength $candidates] SLVT data cells with over [expr {2 * $margin}] ps of slack on LVT ($slew_undone undone for slew over $slew_limit ps)"
+  puts "eco: worst max slew slack [format %.1f [sta::max_slew_check_slack]] ps"
   ::eco_figures "after leakage recovery"
 }
