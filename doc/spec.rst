@@ -1030,7 +1030,10 @@ revision) down, in the order of their price (run 043):
   BUFx12f and BUFx6f (see Clock tree).
 - In the ECO stage, SLVT data cells with more than twice
   ``ECO_RECOVER_MARGIN`` (15 ps) of setup slack at SS take their LVT twin,
-  which keeps the footprint and the wires, while setup keeps the margin.
+  which keeps the footprint and the wires, while setup keeps the margin; a
+  swap whose output slew passes 288 ps (the 320 ps limit less the repairs'
+  10% margin) is undone. Without that bound an LVT buffer of the reference
+  banks' write data reached 327.9 ps at sign-off (run 045).
 
 The repairs up to global route aim 20 ps past setup (``SETUP_SLACK_MARGIN``),
 because the ECO stage's hold cells and the detailed route took up to 19 ps
