@@ -62,6 +62,32 @@ set before [::eco_masters]
 # wires from the router than the repair assumed.
 global_route -start_incremental
 
+# Input ports that reach logic with no buffer between get one: the
+# placement's timing repair can fold a port buffer into the logic
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer]
+    puts "eco: [$bterm getName] reached logic with no buffer; [get_full_name $buffer] added"
+  }
+}
+
 # Registers and memories keep their masters: a resized register takes its
 # clock leaf with it into the new route, and the tree's balance with it
 set_dont_touch [all_registers -cells]
