@@ -566,7 +566,8 @@ The plan for release 1.3 was read against release 1.2's whole sign-off run
 (run 043, whose power and activity folders price every measure in
 ``runs/043-power-price.rst``) before anything was built. The cases below
 were then checked on the routed trials of run 044, each judged by sign-off's
-power, slack and clocks groups on its own folder.
+power, slack and clocks groups on its own folder. P5 and P6 were found by
+the release's first whole sign-off (run 045) and a trial after it.
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +637,24 @@ power, slack and clocks groups on its own folder.
        about 1.6 mW; the stations' tree above the gate copies and leaf
        buffers (11.1 mW in the base) is what remains of their cost.
      - run 043 price (summary); run 044 power figures by trial
+   * - P5
+     - The ECO stage's leakage recovery gives an SLVT data cell its LVT
+       twin on setup slack alone; a weaker driver of a long net can pass
+       the 320 ps slew limit. The trials of run 044 ran sign-off's power,
+       slack and clocks groups, not the electrical group.
+     - serious
+     - Found by run 045: the final revision's ``rebuffer4692/Y`` (bit 220
+       of six reference banks' write data) read 327.9 ps at SS. Taken: a
+       swap whose output slew passes 288 ps in the flow is undone (72 in
+       the base, 47 in the final revision), commit 26e58cc.
+     - run 045; trial s1 and run 046, sign-off's electrical group
+   * - P6
+     - The placement's timing repair can fold the buffer that the flow puts
+       on every input port into the logic behind it, which sign-off's
+       ``port_buffers`` item fails; no trial group of run 044 judged it.
+     - serious
+     - Found by trial s1's electrical group on the base (``enc_win_ready``
+       into an AND3 and an AO21). Taken: the ECO stage gives every input
+       that reaches a cell other than a buffer a BUFx3 of its own (commit
+       836b074).
+     - trial s2 (the base at 836b074, electrical 13 of 13); run 046

@@ -10,13 +10,15 @@ and nowhere else. What the block does at its ports is given in
 *Row-synchronization engine: specification*. This page gives what the parent
 needs to place, clock, power and time it.
 
-The clock figures, the ``clk`` tree in the Liberty models and the abstract
-timing come from run 042 (release 1.2, the clock distribution by stations):
-its views were built with ``make views`` from each revision's routed
-database and read back with ``make views-check``, which passed. The other
-tables (scan chains, static drop) keep run 038's figures (release 1.0,
-``make signoff`` of both revisions from a fresh clone of commit bd0422a),
-as their titles say; run 042's sign-off figures are in the README.
+The clock figures, the ``clk`` tree in the Liberty models, the abstract
+timing, the static drop and the workload power come from run 046 (release
+1.3, power recovery: ``make signoff`` of both revisions from a fresh clone
+of commit 836b074): its views were built with ``make views`` from each
+revision's routed database in that clone and read back with ``make
+views-check``, which passed (``runs/signoff-046/views_base.txt`` and
+``views_final.txt``, written by ``runs/view_figures.py``). The scan chain
+table keeps run 038's figures (release 1.0), as its title says; run 046's
+sign-off figures are in the README.
 Where the revisions differ, both are given: the base and the final revision
 (the final drop, *Row-synchronization engine: the final drop*). The final
 revision keeps the base's outline, pins, memories and grid, so the pin map and
@@ -130,16 +132,19 @@ middle of its group of registers, with whole matching stages in front of the
 early taps; below each tap one buffer level drives the clock-gate copies and
 leaf buffers, so every register is three cells below its tap
 (``runs/041-clock-stations.rst``). It serves the 30,823 ``clk`` registers and
-the 25 memories. ``dec_clk`` enters on the west edge between the two decoder
+the 25 memories. Each memory's clock passes a clock gate of its own (an
+ICGx8DC beside the pin, enabled by the memory's chip enable and opened by
+``scan_en``), and 58 gates in the RTL stop 5,265 enable flops' clocks
+while they hold; both count in the figures below. ``dec_clk`` enters on the west edge between the two decoder
 streams and drives a small tree of its own.
 
 The port budgets of the specification count from the mean clock arrival at our
 registers, so the encoder core should see its own clock edge at the same time
 as our mean. That is the insertion delay to balance against. By the project's
 clock report with sign-off's parasitics (``make clock-report
-CLOCK_STAGE=6_final``, run 042):
+CLOCK_STAGE=6_final``, run 046):
 
-.. list-table:: ``clk`` insertion delay at SS, run 042 (clock report)
+.. list-table:: ``clk`` insertion delay at SS, run 046 (clock report)
    :header-rows: 1
 
    * - revision and sinks
@@ -147,35 +152,39 @@ CLOCK_STAGE=6_final``, run 042):
      - mean
      - latest
    * - base, 30,826 register clock pins
-     - 321.2 ps
-     - 347.4 ps
-     - 363.4 ps
+     - 315.6 ps
+     - 342.3 ps
+     - 355.9 ps
    * - base, 25 memories
-     - 310.2 ps
+     - 304.0 ps
      -
-     - 372.4 ps
+     - 355.0 ps
    * - final, 31,101 register clock pins
-     - 310.1 ps
-     - 334.7 ps
-     - 354.1 ps
+     - 316.2 ps
+     - 338.1 ps
+     - 357.8 ps
    * - final, 25 memories
-     - 294.6 ps
+     - 294.8 ps
      -
-     - 354.5 ps
+     - 369.9 ps
 
 These are late arrivals with the constraints' 5% derate, within the
-specification's 380 ps. Skew over the registers is 42.2 ps and 44.0 ps
-against 60 ps. ``dec_clk`` reaches its 2,477 registers at 97.6 to
-103.9 ps (base) and 86.6 to 107.5 ps (final).
+specification's 380 ps. Skew over the registers is 40.3 ps and 41.6 ps
+against 60 ps. ``dec_clk`` reaches its 2,477 registers at 110.5 to
+127.6 ps (base) and 110.7 to 126.9 ps (final), about 15 ps later than in
+release 1.2 because the crossing FIFOs' storage now sits behind clock
+gates.
 
 The Liberty models carry the tree as clock tree path tables on the clock pin.
 At the smallest input slew they give the following. The tables carry no
-derate, which is why the latest path at SS (342.5 ps for the base) sits about
-5% under the clock report's 363.4 ps. Only ``minimum_period`` includes the
-constraints' derates. The figures were read from the models of run 042 that
-``make views`` wrote.
+derate, which is why the latest path at SS (329.6 ps for the base) sits about
+7% under the clock report's 355.9 ps: 5% is the derate, and the other 9 ps
+lie between the views' extraction and sign-off's, which the clock report
+reads, and the input slew; the two were not separated here. Only
+``minimum_period`` includes the constraints' derates. The figures
+were read from the models of run 046 that ``make views`` wrote.
 
-.. list-table:: ``clk`` tree in the Liberty models of run 042 (rise, smallest input slew)
+.. list-table:: ``clk`` tree in the Liberty models of run 046 (rise, smallest input slew)
    :header-rows: 1
 
    * - revision, corner
@@ -183,35 +192,35 @@ constraints' derates. The figures were read from the models of run 042 that
      - max_clock_tree_path
      - minimum_period
    * - base, SS
-     - 269.2 ps
-     - 342.5 ps
-     - 695.1 ps
+     - 268.5 ps
+     - 329.6 ps
+     - 690.1 ps
    * - base, TT
-     - 221.3 ps
-     - 283.2 ps
-     - 602.2 ps
+     - 213.8 ps
+     - 271.0 ps
+     - 609.8 ps
    * - base, FF
-     - 193.2 ps
-     - 253.6 ps
-     - 573.7 ps
+     - 184.8 ps
+     - 244.0 ps
+     - 586.8 ps
    * - final, SS
-     - 260.0 ps
-     - 328.0 ps
-     - 690.7 ps
+     - 261.7 ps
+     - 341.8 ps
+     - 683.9 ps
    * - final, TT
-     - 210.1 ps
-     - 272.8 ps
-     - 632.9 ps
+     - 208.3 ps
+     - 278.4 ps
+     - 580.3 ps
    * - final, FF
-     - 184.9 ps
-     - 246.8 ps
-     - 609.1 ps
+     - 180.7 ps
+     - 246.6 ps
+     - 552.1 ps
 
 A parent flow that balances its own tree against the model will therefore aim
 at these values and apply its own derates on top. We suggest balancing the
-encoder core's registers to our mean arrival at SS: 347.4 ps for the base and
-334.7 ps for the final revision with the 5% derate (about 331 ps and 319 ps
-without it). The final revision's clock arrives about 13 ps earlier on
+encoder core's registers to our mean arrival at SS: 342.3 ps for the base and
+338.1 ps for the final revision with the 5% derate (about 326 ps and 322 ps
+without it). The final revision's clock arrives about 4 ps earlier on
 average, so a parent that takes it in place of the base should balance
 against its own figure.
 
@@ -304,7 +313,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
 only an inverted output, so a chain with an odd number of inversions delivers
 the complement of what was shifted in, and the pattern generator must know
 which chains do. The shift simulation of all 32 chains passes on the final
-netlist of each revision (``make scan-shift``, run 038, and in CI). The 14 flops of the seven reset
+netlist of each revision (``make scan-shift``, run 046, and in CI). The 14 flops of the seven reset
 synchronizers are left out of the chains.
 
 Power
@@ -323,28 +332,31 @@ The requirements allow a static drop of 3% per rail, and in a hierarchy the
 levels' drops add. The block's own drop, measured by sign-off with its M8 pins
 as ideal sources and the specification's memory powers, is:
 
-.. list-table:: Static drop at SS, run 038 (sign-off)
+.. list-table:: Static drop at SS, run 046 (sign-off)
    :header-rows: 1
 
    * - revision and rail
      - block's own drop
      - left for the parent's grid within 3% (18.9 mV)
    * - base, ``VDD``
-     - 2.37% (15.0 mV)
-     - 0.63% (3.9 mV)
+     - 1.72% (10.8 mV)
+     - 1.28% (8.1 mV)
    * - base, ``VSS``
-     - 2.10% (13.3 mV)
-     - 0.90% (5.6 mV)
+     - 1.51% (9.5 mV)
+     - 1.49% (9.4 mV)
    * - final, ``VDD``
-     - 2.37% (14.9 mV)
-     - 0.63% (4.0 mV)
+     - 1.69% (10.7 mV)
+     - 1.31% (8.2 mV)
    * - final, ``VSS``
-     - 2.10% (13.2 mV)
-     - 0.90% (5.7 mV)
+     - 1.49% (9.4 mV)
+     - 1.51% (9.5 mV)
 
-The worst drop lies at a reference bank in the east half in both. Sign-off's
-workload power at SS is 271.9 mW for the base and 274.1 mW for the final
-revision, about 432 and 435 mA at 0.63 V. If the chip's budget for this block is
+The worst drop lies at the reference bank near the middle of the north half
+(148.4, 295.6 um) in both. Sign-off's workload power at SS is 204.2 mW for
+the base and 204.4 mW for the final revision, about 324 and 325 mA at
+0.63 V; release 1.2 drew 289.0 and 292.9 mW and dropped 2.39% and 2.38%
+on ``VDD``. Of the 204 mW, 106 mW is the specification's fixed memory power
+and 68.6 and 68.5 mW are the standard cells. If the chip's budget for this block is
 divided differently, the parent must hold its own grid to what is left after
 these figures.
 
@@ -355,7 +367,7 @@ The abstract was timed in a top that holds only the block, with both clocks
 ideal at the block's pins and no outside delay (``make views-check``). The
 figures are the block's own part of each port path:
 
-.. list-table:: Abstract timing of run 042's views
+.. list-table:: Abstract timing of run 046's views
    :header-rows: 1
 
    * - revision, corner
@@ -364,53 +376,61 @@ figures are the block's own part of each port path:
      - input hold after the ``clk`` edge, largest
      - ``dec_clk`` to output, latest
    * - base, SS
-     - 627.2 ps (``enc_win_data``)
-     - 405.3 ps
-     - 238.8 ps (``fs_tvalid``)
-     - 299.7 ps (``luma_tready``)
+     - 616.0 ps (``enc_win_data``)
+     - 398.0 ps
+     - 251.0 ps (``fs_req_ready``)
+     - 352.1 ps (``luma_tready``)
    * - base, TT
-     - 480.9 ps
-     - 321.1 ps
-     - 205.2 ps
-     - 217.7 ps
+     - 462.5 ps
+     - 315.1 ps
+     - 211.9 ps
+     - 251.0 ps
    * - base, FF
-     - 408.4 ps
-     - 274.0 ps
-     - 185.2 ps
-     - 172.3 ps
+     - 391.1 ps (``enc_done_ready``)
+     - 265.8 ps
+     - 190.2 ps
+     - 194.8 ps
    * - final, SS
-     - 644.0 ps (``enc_win_data``)
-     - 395.2 ps
-     - 224.8 ps (``enc_src_ready``)
-     - 306.9 ps (``luma_tready``)
+     - 610.9 ps (``enc_win_data``)
+     - 400.8 ps
+     - 244.3 ps (``fs_req_ready``)
+     - 361.8 ps (``luma_tready``)
    * - final, TT
-     - 482.0 ps
-     - 308.2 ps
-     - 193.7 ps (``fs_tvalid``)
-     - 224.2 ps
+     - 462.1 ps (``enc_done_ready``)
+     - 318.1 ps
+     - 205.3 ps
+     - 256.1 ps
    * - final, FF
-     - 398.9 ps
-     - 261.0 ps
-     - 185.1 ps
-     - 179.0 ps
+     - 385.7 ps (``enc_win_data``)
+     - 263.7 ps
+     - 184.7 ps
+     - 197.9 ps
 
 All of these include the block's clock tree and carry no derate. For example,
-with the encoder core clocked at our mean arrival (about 331 ps at SS without
-derate for the base, 319 ps for the final revision), the latest output
-reaches our pin about 296 ps (base) and 325 ps (final) after the core's edge,
+with the encoder core clocked at our mean arrival (about 326 ps at SS without
+derate for the base, 322 ps for the final revision), the latest output
+reaches our pin about 290 ps (base) and 289 ps (final) after the core's edge,
 within the 403.2 ps that the 285 ps budget leaves us, and an input must hold
-only until about 92 ps and 94 ps before the core's edge, which any register in
+only until about 75 ps and 78 ps before the core's edge, which any register in
 the core does. The parent applies its own derates to these arcs, as for any
 cell.
 
 Flat timing of the views' netlist, SPEF and SDC in OpenROAD (``make
-views-check``, run 042) reads a setup slack of 2.9 ps and a hold slack of
-23.9 ps at SS in ``func`` for the base, and 15.2 ps and 17.7 ps for the
-final revision, against sign-off's 11.0 ps and 23.8 ps, and 17.5 ps
-and 18.6 ps. The views' SPEF comes from the flow's extraction with the
-kit's rules, which read the base's worst setup path 8.1 ps more
-pessimistically than sign-off's extraction; on run 028 the same session with
-sign-off's SPEF in its place came within 0.1 ps of sign-off.
+views-check``, run 046) reads a setup slack of 19.0 ps and a hold slack of
+25.7 ps at SS in ``func`` for the base, and 24.6 ps and 24.2 ps for the
+final revision, against sign-off's 30.3 ps and 25.8 ps, and 28.5 ps
+and 23.9 ps. The views' SPEF comes from the flow's extraction with the
+kit's rules, which reads setup 11.3 ps (base) and 3.9 ps (final) below
+sign-off's extraction; on run 028 the same session with sign-off's SPEF in
+its place came within 0.1 ps of sign-off.
+
+The thinnest margin at the boundary is hold at FF on the input
+``fs_req_ready`` into the refill logic's output head: +2.0 ps in the base
+and +6.4 ps in the final revision (sign-off, run 046), against the
+specification's minimum input delay for that port. A block timed flat in
+its parent can read hold a few picoseconds worse than alone, so the parent
+should hold ``fs_req_ready`` at or above its budget's minimum delay with
+some margin of its own; the block keeps no more than these figures.
 
 Figures on typical-only memory views
 ------------------------------------
@@ -422,8 +442,8 @@ that view and are estimates:
 - every arc through a memory in the TT and FF Liberty models, and the memory
   paths in their ``minimum_period``;
 - hold at FF on every path that starts or ends at a memory (each memory
-  input needs 50 ps after its clock edge in the view), where run 042's worst
-  hold slack over all paths is 8.2 ps (base) and 5.8 ps (final);
+  input needs 50 ps after its clock edge in the view), where run 046's worst
+  hold slack over all paths is 2.0 ps (base) and 6.4 ps (final);
 - the memory clock pins' arrivals above, whose pin loads come from the same
   view.
 
@@ -487,7 +507,7 @@ between the two clocks, which lie inside the block and reach no port.
 - the netlist with the SS parasitics and each mode's constraints must time,
   with parasitics on every net that has a load.
 
-On run 042's views of both revisions every check passes (``make views
+On run 046's views of both revisions every check passes (``make views
 BUILD=build/flow`` and ``make views BUILD=build/final REVISION=final``, then
 ``make views-check`` on each). The GDS holds one top cell ``rse`` within the
 die, and the three memories as cells without shapes; the abstract has 2,010
