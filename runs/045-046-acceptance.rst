@@ -139,6 +139,30 @@ trial p6's to within 0.01 mW: the two mends moved no clock or register.
 (``--record``). Excerpts: ``runs/signoff-046/base.txt`` and
 ``final.txt``.
 
+Release runs
+------------
+
+``signoff run --release`` was run on each build of run 046 in the same
+clone, one at a time, once the target had ended, with ``runs/signoff.csv``
+as the whole runs had recorded it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - time
+   * - ``signoff/rse.toml`` (base)
+     - SIGNOFF PASS, 29 groups (lock 3 of 3, record 20 of 20 against
+       ``runs/signoff.csv``); every item as in the whole run
+     - 2,523 s
+   * - ``signoff/rse_final.toml`` (final revision)
+     - SIGNOFF PASS, 30 groups (lock 2 of 2, frozen 5 of 5, record 21 of
+       21); every item as in the whole run
+     - 2,567 s
+
+Excerpts: ``runs/signoff-046/base_release.txt`` and ``final_release.txt``.
+
 Views
 -----
 
