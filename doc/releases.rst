@@ -2,11 +2,13 @@ Releases
 ========
 
 A release is named by the commit that it ships. Its figures come from one
-``make signoff`` run of both revisions from a fresh clone, at the commit
-given with the run; later commits up to the release change only records,
-documents and the list of open items. Each release commit also carries a
-tag (``release-1.0``, ``release-1.1``, ``release-1.2``), which a fresh clone of the
-repository may not hold, so the commit is the reference.
+``make signoff`` run of both revisions from a fresh clone, at the commit given
+with the run; later commits up to the release change only records, documents
+and the list of open items. From release 1.3 on, ``runs/signoff.csv`` holds
+the figures of the whole runs of the run that the release names. Each release
+commit also carries a tag (``release-1.0``, ``release-1.1``, ``release-1.2``,
+``release-1.3``), which a fresh clone of the repository may not hold, so the
+commit is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +58,20 @@ repository may not hold, so the commit is the reference.
      - none in ``signoff/pending``; workload power about 17 mW (6%) above
        release 1.1's; stations near the pin closer than planned; the base's
        latest register 3.4 ps over the plan's trial target of 360 ps
+   * - 1.3
+     - this commit
+     - run 046, ``make signoff`` of both revisions from a fresh clone of
+       ``836b074`` with the locked limits beside it, in one go (both
+       SIGNOFF PASS, every own step passing); ``signoff run --release`` on
+       each of its builds; its whole runs' figures stand in
+       ``runs/signoff.csv``
+     - power recovery: a clock gate for each memory beside its pin, 58
+       register-group clock gates, smaller tree cells, a setup margin in
+       the repairs and leakage recovery in the ECO stage; workload power
+       204.2 mW (base) and 204.4 mW (final revision) with 68.6 and 68.5 mW
+       of standard cells, against the goals of 220 and 70 mW; the ECO stage
+       bounds the leakage recovery's slew and buffers bare input ports
+       (run 045)
+     - none in ``signoff/pending``; base hold at FF +2.0 ps on the input
+       ``fs_req_ready``; matching stages tied to the placement; the
+       stations' tree above the leaves still about 11 mW

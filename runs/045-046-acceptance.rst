@@ -177,3 +177,35 @@ and the check's logs; ``doc/integration.rst`` takes its clock, Liberty,
 boundary, drop and power figures from them and from the run's reports. The
 views of run 045's layouts (byte-identical to p6's) had given the same
 figures to 0.1 ps.
+
+Continuous integration
+----------------------
+
+``.ci/run`` was rehearsed from a fresh clone of c3625fb (the flow and RTL
+of 836b074; the commits between change records and documents only), with
+the lock beside it, an empty home folder and ``CI=true``, once run 046's
+release runs had ended and nothing else ran: exit 0 after 1,065 s, a 12 GB
+build folder, 60 GB free before and 48 GB after. Its layouts of both
+revisions are DEFs byte-identical to run 046's. The gate cases failed as
+they must (the slack gate on a hold miss, the router gate on violations
+and open nets, the scan shift on a cut chain).
+
+Weaknesses and what was not run
+-------------------------------
+
+- The base's hold at FF is +2.0 ps, on the input ``fs_req_ready`` into
+  ``u_ref_fill.out_head``, against the port's budgeted minimum delay. A
+  block timed flat in its parent can read hold a few picoseconds worse
+  than alone; the integration notes ask the parent for margin there.
+- The final revision's worst slew is 313.8 ps (``load_slew39419/A``), 6.2 ps
+  under the limit; the 288 ps bound of the ECO stage covers only the
+  leakage recovery's swaps.
+- The ECO stage's port rule buffers any input with a load other than a
+  buffer, so it also buffered ``scan_in[2]`` (base) and ``test_mode``
+  (final revision), which sign-off's ``port_buffers`` item did not name.
+- The power trials of run 044 had judged power, slack and clocks only;
+  both faults above were outside those groups. Trial s1 ran electrical,
+  power and slack; trial s2 electrical alone.
+- Not run: sign-off's groups on run 045's base (stopped), and ``--only``
+  groups other than electrical on trial s2 (run 046 ran them all on the
+  same layout).
