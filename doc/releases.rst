@@ -59,7 +59,7 @@ commit is the reference.
        release 1.1's; stations near the pin closer than planned; the base's
        latest register 3.4 ps over the plan's trial target of 360 ps
    * - 1.3
-     - this commit
+     - ``353f33a``
      - run 046, ``make signoff`` of both revisions from a fresh clone of
        ``836b074`` with the locked limits beside it, in one go (both
        SIGNOFF PASS, every own step passing); ``signoff run --release`` on

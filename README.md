@@ -15,7 +15,7 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.3, power recovery, is this commit (tag `release-1.3`; every
+Release 1.3, power recovery, is commit `353f33a` (tag `release-1.3`; every
 release with its commit, results and open items is listed in
 `doc/releases.rst`). It meets the specification's two power goals in both
 revisions, at most 220 mW of workload power and 70 mW of standard-cell power
