@@ -1042,6 +1042,12 @@ Holding the macros' address and data pins still between accesses is left
 out: they are worth about 6 mW, and their registers would add about 5,900
 scan flops.
 
+With all four, run 046 reads 204.24 mW (base) and 204.44 mW (final revision)
+at SS, of which 68.55 and 68.50 mW are the standard cells: clock 23.94 and
+24.38 mW, sequential 23.25 and 23.95 mW, combinational 21.36 and 20.17 mW,
+and the macros 135.69 and 135.95 mW, leakage 5.23 and 5.25 mW of the
+whole.
+
 Scan
 ----
 
@@ -1506,7 +1512,12 @@ ps). A pre-built clock distribution to eight taps (run 039) did not beat the
 tree in use, and run 040 signs off both revisions again for release 1.1. A
 distribution by stations on shortest paths (run 041) meets the limit: run 042
 reads 321.2 to 363.4 ps (base) and 310.1 to 354.1 ps (final revision), and
-signs off both revisions with it. Other figures on this page are arithmetic on the planned sizes and the
+signs off both revisions with it. For release 1.3 the RTL changed again for power,
+each change citing the price of run 043: a clock gate for each memory in its
+wrapper, register groups behind 58 clock gates, and packed arrays for the
+gated storage; ``make signoff`` of both revisions (run 046) signs them off
+at 204.2 mW (base) and 204.4 mW (final revision) of workload power, with
+68.6 and 68.5 mW of standard cells. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.
