@@ -81,6 +81,7 @@ module rse (
 
   // Resets
   logic core_rst;
+  logic core_rst_first;
   logic dec_rst;
   logic core_rst_dec;
   logic east_rst;
@@ -179,38 +180,43 @@ module rse (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst(core_rst)
+    .rst(core_rst),
+    .first(core_rst_first)
   );
 
   // Copies of the core reset for port gating at the east and north edges
-  reset_sync u_rst_east (
+  reset_copy u_rst_east (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
+    .first(core_rst_first),
     .rst(east_rst)
   );
 
   // East payload gating on a copy of its own, so that the valid and ready
   // outputs keep a small load
-  reset_sync u_rst_east_payload (
+  reset_copy u_rst_east_payload (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
+    .first(core_rst_first),
     .rst(east_payload_rst)
   );
 
   // Window-side valid and ready outputs on a copy placed with their logic
-  reset_sync u_rst_window (
+  reset_copy u_rst_window (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
+    .first(core_rst_first),
     .rst(window_port_rst)
   );
 
-  reset_sync u_rst_north (
+  reset_copy u_rst_north (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
+    .first(core_rst_first),
     .rst(north_rst)
   );
 
@@ -218,14 +224,16 @@ module rse (
     .clk(dec_clk),
     .arst_n(dec_rst_n),
     .test_mode(test_mode),
-    .rst(dec_rst)
+    .rst(dec_rst),
+    .first()
   );
 
   reset_sync u_core_rst_dec (
     .clk(dec_clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst(core_rst_dec)
+    .rst(core_rst_dec),
+    .first()
   );
 
   // Decoder side
