@@ -155,6 +155,7 @@ module ref_fill (
   // Step 1: needs of every slot
   logic [SLOTS-1:0] need_resident;
   logic [SLOTS-1:0] need_other;
+  logic [SLOTS-1:0] need_waiting;
   logic [SLOTS-1:0][COLW-1:0] need_col;
   logic [SLOTS-1:0][7:0] need_brow;
   logic [SLOTS-1:0][ROWW-1:0] need_first;
@@ -251,10 +252,12 @@ module ref_fill (
     if (rst) begin
       need_resident <= '0;
       need_other <= '0;
+      need_waiting <= '0;
     end
     else begin
       need_resident <= want_resident & want_ok;
       need_other <= want_other & want_ok;
+      need_waiting <= want_resident & want_room & ~want_ok;
     end
   end
 
@@ -268,15 +271,20 @@ module ref_fill (
     end
   end
 
-  // Step 2: pick, residents first, lowest slot first
+  // Step 2: pick, residents first, lowest slot first. A resident slot that
+  // has rows to fetch but still waits for its earlier answer holds back the
+  // column ahead and the next block row, so that its rows go out first.
   logic pick_found;
   logic [2:0] pick_index;
+  logic other_allowed;
+
+  assign other_allowed = !(|need_waiting);
 
   always_comb begin
     pick_found = 1'b0;
     pick_index = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (need_other[s]) begin
+      if (need_other[s] && other_allowed) begin
         pick_found = 1'b1;
         pick_index = 3'(s);
       end
