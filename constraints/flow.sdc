@@ -15,7 +15,8 @@ source constraints/ports_test.sdc
 source constraints/resets.sdc
 source constraints/crossings.sdc
 
-# scan_en changes only in shift, whose 4 ns period the shift mode times at
-# sign-off, and is held at 0 in the functional mode. The flow times its paths
-# for hold only, so that repair does not chase a 709 ps budget that no mode has.
+# scan_en changes only in shift, and is held at 0 in the functional mode. The
+# shift mode times its setup against the 4 ns test clock with a 1 ns budget, so
+# the flow times its paths for hold only and repair does not chase a 709 ps
+# budget that no mode has.
 set_false_path -setup -from [get_ports scan_en]

@@ -2,8 +2,9 @@
 source /opt/signoff/sdc.tcl
 source constraints/clocks_shift.sdc
 
-# Shift with the reset synchronizers bypassed
-set_case_analysis 1 [get_ports scan_en]
+# Shift with the reset synchronizers bypassed. scan_en is left free, so that its
+# paths to every scan flop and clock-gate test enable are timed here against the
+# test clock with its port budget.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/electrical.sdc

@@ -98,6 +98,10 @@ the reset is on), one for the window scheduler's and output buffer's valid and
 ready outputs, left free so that it is placed beside their logic, and one for
 the north ports beside their pins, so that the small load of a
 valid or ready output does not share a buffer tree with 1,500 payload bits.
+Each copy (``reset_copy``) is a second-stage flop that samples the first flop
+of ``core_rst``'s synchronizer, a path timed to one period. Every copy therefore
+asserts and releases on the same edge as ``core_rst``, and no port opens
+before the logic behind it.
 With ``test_mode`` at 1 the synchronizer output follows the
 input directly, so that scan controls the reset. The synchronizer flops are the
 only flops left out of the scan chains.
@@ -162,8 +166,10 @@ Modes
 ~~~~~
 
 The constraints and sign-off use two modes. In ``func``, ``scan_en`` and
-``test_mode`` are held at 0 by case analysis. In ``shift``, ``scan_en`` is 1
-and both clocks run at 250 MHz (4.0 ns). The scan ports have their own input
+``test_mode`` are held at 0 by case analysis. In ``shift``, ``test_mode`` is
+1, both clocks run at 250 MHz (4.0 ns), and ``scan_en`` is timed as an input
+with a 1 ns budget, so its paths to every scan flop and clock-gate test enable
+are checked. The scan ports have their own input
 and output delays in ``shift`` only. In both modes the reset inputs are
 asynchronous and bounded by a maximum delay to their synchronizers.
 
@@ -228,7 +234,7 @@ Data flow and units
 
 SRAMs, clock gates, synchronizers and reset synchronizers are used only
 through the wrappers ``sram_256x256``, ``sram_64x256``, ``sram_256x128``,
-``clock_gate``, ``sync_cell`` and ``reset_sync``. The package ``rse_pkg``
+``clock_gate``, ``sync_cell``, ``reset_sync`` and ``reset_copy``. The package ``rse_pkg``
 holds ``LANES`` (5 since the first synthesis, accepted 2 to 6) and the record
 formats.
 
