@@ -254,7 +254,9 @@ the decoder.
      - the same
 
 A port can still transfer at the first two edges of its clock after its reset
-falls and transfers again from the third edge after it rises. With
+falls, or at the first three when the reset falls inside the setup window of
+an edge. It can transfer again from the third edge after the reset rises, or
+the fourth in the same case. With
 ``test_mode`` at 1 the synchronizers are bypassed, so that the tester drives
 the reset directly.
 

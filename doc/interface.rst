@@ -14,8 +14,9 @@ Conventions
 
 Every channel is valid/ready. A transfer happens at a rising edge of the
 channel's clock at which both ``valid`` and ``ready`` are 1. A sender holds its
-payload and ``valid`` until the transfer. The engine drives every payload
-output to 0 while its ``valid`` is 0. Pixels are 8-bit luma samples, and a
+payload and ``valid`` until the transfer, with the one exception given under
+Frame store refill. The engine drives every payload output to 0 while its
+``valid`` is 0. Pixels are 8-bit luma samples, and a
 group of pixels is packed with the leftmost pixel in the lowest bits. Rows and
 columns count from 0 at the top left of the picture. Picture numbers are 8 bits
 and wrap; picture ``a`` comes after ``b`` when ``(a - b) mod 256`` lies in 1 to
@@ -43,7 +44,8 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.41 GHz; enters at the southwest corner
+     - core clock, 1.41 GHz; enters at the southwest corner. The two clocks
+       may run at any ratio, each at or below its rated frequency.
    * - ``rst_n``
      - in
      - 1
@@ -51,7 +53,9 @@ Ports
    * - ``dec_clk``
      - in
      - 1
-     - decoder clock, 1.1 GHz, asynchronous to ``clk``
+     - decoder clock, 1.1 GHz, asynchronous to ``clk`` and at any ratio to
+       it; must run for at least one edge after the last luma or record
+       transfer before it stops
    * - ``dec_rst_n``
      - in
      - 1
@@ -300,7 +304,8 @@ the other. Records of a block row may arrive before or after its luma.
 A configuration packet is applied by each unit when that unit reaches the
 picture's first block, not when it arrives: the source ring when it serves the
 first source block, the hint unit when it starts the first hint, and the window
-side when the encoder has finished the previous picture.
+side when the encoder has finished the previous picture. After a reset the
+window side applies the first configuration when it arrives.
 
 Source blocks
 -------------
@@ -316,8 +321,9 @@ Released rows
 
 A token (``enc_rel_pic``, ``enc_rel_rows``) says that the encoder will not read
 rows below ``enc_rel_rows`` of that picture again; a token for a later picture
-releases every row of the earlier ones. Tokens never move back. ``enc_rel_ready``
-is 1 outside reset.
+releases every row of the earlier ones. A token frees only rows that the ring
+holds when it arrives. Tokens never move back. ``enc_rel_ready`` is 1 outside
+reset.
 
 Reference tokens
 ----------------
@@ -345,9 +351,12 @@ The engine reads the reference picture from the frame store one word column
 at a time. A request (``fs_req_pic``, ``fs_req_col``, ``fs_req_row``,
 ``fs_req_count``, ``fs_req_tag``) asks for pixels ``32 x col`` to
 ``32 x col + 31`` of rows ``row`` to ``row + count - 1``. The engine asks only
-for rows that the sibling has reported. The frame store answers requests in
-order, with two beats a row (pixels 0 to 15 of the word, then 16 to 31), the
-request's tag on ``fs_tid`` and ``fs_tlast`` on the last beat. Beats whose tag
+for rows that the sibling has reported. The engine chooses a request once the
+frame store has taken the request three before it, so while ``fs_req_ready``
+is low a request can reach the port after the window has moved past its
+column. The frame store answers requests in order, with two beats a row
+(pixels 0 to 15 of the word, then 16 to 31), the request's tag on ``fs_tid``
+and ``fs_tlast`` on the last beat. Beats whose tag
 is not that of the oldest request awaiting data are dropped. Tags count up by
 one for each request and wrap.
 
@@ -361,7 +370,9 @@ the acknowledges of earlier flushes included, so that after two core resets in
 quick succession no acknowledge of the first flush can end the second. The
 engine drops every beat until that acknowledge, so data in flight from before
 the reset is never taken for a new request, and issues no other request until
-it has arrived.
+it has arrived. When it takes a flush, the frame store may withdraw a beat that
+it offers, which is the one exception to holding valid until the transfer. The
+engine drops that beat either way.
 
 Reference window
 ----------------
@@ -370,11 +381,13 @@ The window side follows the encoder's current block pair ``p`` in block row
 ``b``. It starts at pair 0 of block row 0 when the configuration of a picture
 is applied, and moves to the next pair at each ``enc_done`` token, and from
 the last pair of a block row to pair 0 of the next. After the last pair of the
-last block row it applies the next configuration. ``enc_done_ready`` is 1 only
-while the request queue is empty and no window is being read, so the encoder
-must send a pair's done token after the last beat of every window that it
-requested for that pair, and send no request for the next pair until the done
-token has been accepted.
+last block row it applies the next configuration. The done token of a
+picture's last pair is taken at once, and a request sent before the next
+configuration is applied waits for it and is judged by it. ``enc_done_ready``
+is 1 only while the request queue is empty and no window is being read, so
+the encoder must send a pair's done token after the last beat of every window
+that it requested for that pair, and send no request for the next pair until
+the done token has been accepted.
 
 The window holds, for the current pair, word columns ``p - 3`` to ``p + 3``
 (those inside the picture) and the column ahead, ``p + 4``. Once ``p + 4``
@@ -385,8 +398,10 @@ only one that a request may wait for; columns of the next block row serve only
 to shorten the wait at the row turn, which is therefore shortest when ``Wc``
 is a multiple of 8. Its rows are
 the band ``16b - 40`` to ``16b + 55``, cut to the picture. Each column is
-refilled top to bottom as the sibling reports rows. Rows newly reported for
-the resident columns are refilled before the column ahead.
+refilled top to bottom as the sibling reports rows. A column that stays in the
+window across a block-row turn keeps the rows of the new band that its slot
+holds, and is refilled from where they end. Rows newly reported for the
+resident columns are refilled before the column ahead.
 
 Window requests
 ---------------
@@ -599,12 +614,13 @@ Both resets are synchronized, assertion and release, into every domain that
 they reach, so that no register sees a reset change inside its setup window.
 ``rst_n`` reaches both domains; ``dec_rst_n`` reaches only the ``dec_clk``
 domain. Each reset input must stay low for at least 16 cycles of the slower
-running clock (16 cycles of ``dec_clk``, 14.6 ns). A port can still transfer at the
-first two edges of its clock after its reset input falls. From the third edge
-it neither accepts nor offers a transfer until the reset input has risen, and
-it may transfer again from the third edge after that. Every clock gate is
-enabled while its domain is in reset, so gated
-registers see the reset.
+running clock (16 cycles of ``dec_clk``, 14.6 ns). A port can still transfer
+at the first two edges of its clock after its reset input falls, or at the
+first three when the input falls inside the setup window of an edge. It can
+transfer again from the third edge after the input rises, or the fourth in the
+same case, and in between it neither accepts nor offers a transfer. Every
+clock gate is enabled while its domain is in reset, so gated registers see the
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -635,4 +651,5 @@ reaches its start first is held there until the other's picture number is
 known. Then, while the picture numbers of the two differ, it drops the stream
 that is behind up to its next start of picture or configuration packet. The sibling and the
 encoder offer their latest tokens again once the engine is out of reset, and
-the engine sends its flush request before any refill.
+the engine sends its flush request before any refill. No port tells the
+encoder which picture follows a core reset, so the system must tell it.

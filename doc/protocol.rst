@@ -129,9 +129,10 @@ tag-1 request then arrives while the engine waits for data of its own tag-1
 request, which it would take. The engine has no state that survives the reset,
 so it cannot tell the two runs apart. The model takes the fix that the frame
 store, when it takes a flush, drops everything it still holds for the engine,
-earlier flushes included, and from the next edge offers nothing but that
-flush's acknowledge (``FLUSH_DROPS``). A rule that no core reset may start
-while a flush waits for its acknowledge would also do.
+earlier flushes included, and then offers nothing but that flush's acknowledge
+(``FLUSH_DROPS``). A beat that it offers at the edge that takes the flush may
+be withdrawn, and the engine drops it either way. A rule that no core reset
+may start while a flush waits for its acknowledge would also do.
 
 Slot address map (plan, 'Memories'). The address ``((y mod 96) / 6) x 4 +
 (x / 64) mod 4`` with column bank ``(x / 32) mod 2`` puts word column ``c`` in
@@ -140,11 +141,12 @@ R13) then falls on a slot still in use whenever ``Wc`` is not a multiple of 8.
 At W = 1920 (``Wc`` = 60) and ``p`` = 56 the column ahead is column 0 of the
 next block row, and its slot 0 holds column 56, the current pair, so refill
 writes overwrite rows that windows read. The G-stage model with
-``MAP_PLAN`` = true fails at the first wrap. The fix taken in the model is
-to count word columns on across block rows and pictures (``n = b x Wc + c``),
-use slot ``n mod 8`` and column bank ``n mod 2``. The eight columns held are
-then always eight consecutive counts, so they fall in eight different slots
-and adjacent columns stay in different column banks.
+``MAP_PLAN`` = true fails at the first wrap. The model counts word columns on
+across block rows and pictures (``n = b x Wc + c``) and uses slot ``n mod 8``
+and column bank ``n mod 2``, so the eight columns held fall in eight
+different slots. The design keeps slot ``c mod 8`` and loads a column of the
+next block row only into a slot that no column of the current block row holds
+(interface, 'Reference window').
 
 Columns taken ahead from the next block row (interface, 'Reference window').
 The text names one column ahead, ``p + 4`` or ``p + 4 - Wc``. Read that way,
@@ -153,8 +155,9 @@ next pair and refilled, so the row turn waits as in R13. The G-stage model
 found a second effect: a slot given up and taken again for the same column
 and band while a refill word is still due counts that old word as its first
 row ("refill rows out of order"). The models hold columns 0 to ``p + 4 - Wc``
-of the next block row, and give each outstanding refill request a bit that
-is cleared when its slot is given up. The message model also showed that
+of the next block row (the design only those whose slots are free), and give
+each outstanding refill request a bit that is cleared when its slot is given
+up. The message model also showed that
 matching old words by picture number fails once the number wraps while an
 answer is held, which the same bit prevents.
 
@@ -188,15 +191,17 @@ reach (so rule 3 never fires there), two requests in the queue at once, two
 beats per refill row and tags wider than one bit. The G-stage model leaves
 out the output buffer credits, more than one lane and the row banks, window
 lengths other than two beats and the 16-cycle wait at full length, and
-covers one picture, which starts again from reset. Neither model has a reset
-during a reset or resets of both domains together. The liveness properties
-hold only where no reset remains in the run, because a reset empties every
-queue.
+covers one picture, which starts again from reset. Its slot map, slot
+``n mod 8``, is not the design's, and the message model gives a new column the
+lowest free slot. Neither model has a reset during a reset or resets of both
+domains together. The liveness properties hold only where no reset remains in
+the run, because a reset empties every queue.
 
 The ports give the encoder no picture number for source blocks, so after a
 core reset it cannot tell which picture the engine starts again with. The
 model lets the encoder learn it from the configuration that the window side
-applies.
+applies, which has no port behind it. In the design the system must tell the
+encoder.
 
 Seeded faults
 -------------
