@@ -9,7 +9,9 @@ with open(sys.argv[1]) as source:
     design = json.load(source)
 with open(sys.argv[2], "rb") as source:
     config = tomllib.load(source)
-extra = [args for bench in config.get("extra_bench", []) for args in bench.get("plusargs", [])]
+# only the runs of the main testbench; directed benches have tops of their own
+top = design["bench"]["top"]
+extra = [args for bench in config.get("extra_bench", []) if bench.get("top") == top for args in bench.get("plusargs", [])]
 if not extra:
     sys.exit("bench_runs: no extra bench runs in " + sys.argv[2])
 design["bench"]["plusargs"] = design["bench"]["plusargs"] + extra

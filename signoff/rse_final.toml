@@ -39,6 +39,23 @@ plusargs = [
   "+test=examples +seed=18",
 ]
 
+# The base's directed benches, which the drop does not patch, on the drop's RTL
+[[extra_bench]]
+top = "reset_release_tb"
+files = ["tests/engine_models.sv", "tests/reset_release_tb.sv"]
+plusargs = ["+hold=request", "+hold=token", "+hold=both +seed=3"]
+
+[[extra_bench]]
+top = "refill_order_tb"
+files = ["tests/engine_models.sv", "tests/refill_order_tb.sv"]
+plusargs = ["+input=fixed", "+input=random +seed=3"]
+
+# The mutant check simulates a flattened design; the reset bench forces the
+# core synchronizer's first flop, so that instance must keep its name
+[[mutants.keep]]
+module = "reset_sync"
+reason = "the reset release bench forces dut.u_core_rst.stage1, which flattening would rename"
+
 # Coverage
 [[coverage.exclude]]
 module = "hint_unit"
