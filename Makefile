@@ -23,7 +23,7 @@ include flow/final.mk
 include eco/final.mk
 include flow/views.mk
 
-.PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture equiv equiv-final model bench ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final signoff def early check-layout place-report slack-gate picture equiv equiv-final model bench directed ci clean FORCE
 all: place
 
 # Inputs of each stage
@@ -185,6 +185,11 @@ model:
 bench:
 	@test -x tests/run_bench.sh || { echo "tests/run_bench.sh is missing"; exit 1; }
 	tests/run_bench.sh
+
+# Directed benches of the core reset release and the refill order
+directed:
+	tests/run_bench.sh --top reset_release_tb
+	tests/run_bench.sh --top refill_order_tb
 
 # Negative slack of the placed design must be listed in signoff/pending
 slack-gate: place-report

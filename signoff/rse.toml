@@ -34,3 +34,16 @@ plusargs = ["+input=fixed", "+input=random +seed=3"]
 [[mutants.keep]]
 module = "reset_sync"
 reason = "the reset release bench forces dut.u_core_rst.stage1, which flattening would rename"
+
+# Each directed bench fails on the fault it was written for
+[[fault]]
+name = "reset_copies_apart"
+patch = "tests/faults/reset_copies_apart.patch"
+command = "tests/run_bench.sh --top reset_release_tb"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "refill_ahead_first"
+patch = "tests/faults/refill_ahead_first.patch"
+command = "tests/run_bench.sh --top refill_order_tb"
+says = "BENCH FAIL"

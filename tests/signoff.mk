@@ -45,7 +45,7 @@ gate-cases:
 # CI jobs
 # Each is one node of the graph that make ci runs with -j and -k; the
 # function checks and the four-state tests run beside the layout.
-CI_JOBS = ci-function ci-reset ci-equiv ci-reset-netlist ci-placed ci-route-gate ci-layout-signoff \
+CI_JOBS = ci-function ci-directed ci-reset ci-equiv ci-reset-netlist ci-placed ci-route-gate ci-layout-signoff \
           ci-early ci-routed-slack ci-scan-shift ci-scan-case ci-reset-final ci-equiv-final ci-check-layout \
           ci-gate-cases ci-final-equiv ci-final-bench ci-final-hint ci-final-gates
 .PHONY: ci-jobs ci-synth ci-place ci-final ci-final-netlist ci-final-sources $(CI_JOBS)
@@ -53,6 +53,9 @@ ci-jobs: $(CI_JOBS)
 
 ci-function:
 	signoff run signoff/rse.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff_ci
+
+ci-directed:
+	$(STEP) directed
 
 # The reset tests share their cell models' folder, so they run in turn
 ci-reset:
