@@ -288,16 +288,25 @@ foreach clock [all_clocks] {
     note "$clock_name:   latest   [ps [lindex $entry 1]] [lindex $entry 0]"
   }
 
+  # Skew over every sink: the memory clock pins are sinks of the same tree
+  set sinks [lsort -real -index 1 [concat $timed [lmap {pin arrival} $memories {list $pin $arrival}]]]
+  set sink_earliest [lindex $sinks 0 1]
+  set sink_latest [lindex $sinks end 1]
+  set sink_spread [expr {$sink_latest - $sink_earliest}]
+  note "$clock_name: [llength $sinks] sinks (registers and memories), insertion min [ps $sink_earliest] max [ps $sink_latest] ps, skew [ps $sink_spread] ps"
+  note "$clock_name:   earliest sink [ps $sink_earliest] [lindex $sinks 0 0]"
+  note "$clock_name:   latest sink   [ps $sink_latest] [lindex $sinks end 0]"
+
   if {$limited} {
     if {$latest > $insertion_max} {
       fail "$clock_name: insertion delay [ps $latest] ps over $insertion_max ps"
     } else {
       pass "$clock_name: insertion delay [ps $latest] ps within $insertion_max ps"
     }
-    if {$spread > $skew_max} {
-      fail "$clock_name: skew [ps $spread] ps over $skew_max ps"
+    if {$sink_spread > $skew_max} {
+      fail "$clock_name: skew over all [llength $sinks] sinks [ps $sink_spread] ps over $skew_max ps"
     } else {
-      pass "$clock_name: skew [ps $spread] ps within $skew_max ps"
+      pass "$clock_name: skew over all [llength $sinks] sinks [ps $sink_spread] ps within $skew_max ps (registers alone [ps $spread] ps)"
     }
   }
 

@@ -11,7 +11,7 @@ clock-report:
 	@mkdir -p $(BUILD)/reports
 	LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def SPEF=$(SPEF) \
 	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl > $(BUILD)/reports/clock_$(CLOCK_STAGE).txt 2>&1; \
-	  status=$$?; grep -E '^clock_report: (ok|FAIL|[a-z_]+: [0-9]+ register|[a-z_]+: no )' $(BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
+	  status=$$?; grep -E '^clock_report: (ok|FAIL|[a-z_]+: [0-9]+ (register|sinks)|[a-z_]+: no )' $(BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
 
 # Bad inputs: every case must fail, and with its own message
 CASES := $(BUILD)/cases
