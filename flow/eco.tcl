@@ -159,9 +159,65 @@ proc ::eco_route_changes {before label} {
 # Slew again on the extracted wires
 # A slew buffer in front of a new hold cell gets its wire only from the route
 # above, which can be long.
+# Inverters and buffers whose net's slew passes the repairs' target take
+# the next larger drive of their flavour first. On a routed net a stronger
+# driver keeps the wire, where the repair's buffers split it and add their
+# own delay.
+# Worst slew on the nets that an instance drives, at the driver and loads
+proc ::eco_net_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pin_iterm [[$iterm getNet] getITerms] {
+      set pin [get_pins -quiet "[[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  return $slew
+}
+
+proc ::eco_upsize_slow_drivers {limit} {
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> kind size fast flavour]} {
+        dict lappend sizes $kind$fast/$flavour [list $size [$master getName]]
+      }
+    }
+  }
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} $master -> kind size fast flavour]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || "CLOCK" in [list [$input getSigType] [$output getSigType]]} {
+      continue
+    }
+    if {[::eco_net_slew $inst] <= $limit} {
+      continue
+    }
+    foreach candidate [lsort -integer -index 0 [dict get $sizes $kind$fast/$flavour]] {
+      if {[lindex $candidate 0] > $size} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $candidate 1]]
+        incr resized
+        break
+      }
+    }
+  }
+  puts "eco: $resized inverters and buffers with over $limit ps of slew on their nets sized up"
+}
+
 set before [::eco_masters]
 global_route -start_incremental
 set_dont_touch [all_registers -cells]
+::eco_upsize_slow_drivers 288.0
 repair_design -slew_margin 10
 if {[::eco_masters] ne $before} {
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -230,7 +286,7 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
     incr swapped -$undo
   }
 
-  # Swaps that leave an output pin over the slew limit less the repairs'
+  # Swaps that leave a driven net over the slew limit less the repairs'
   # 10% margin are undone: an LVT driver of a long net can pass 320 ps where
   # its SLVT twin did not
   set slew_limit 288.0
@@ -238,13 +294,7 @@ if {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) > 0} {
   set slew_undone 0
   for {set index 0} {$index < $swapped} {incr index} {
     lassign [lindex $candidates $index] slack inst master twin
-    set slew 0.0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set slew [expr {max($slew, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max])}]
-      }
-    }
-    if {$slew > $slew_limit} {
+    if {[::eco_net_slew $inst] > $slew_limit} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       incr slew_undone
     } else {
