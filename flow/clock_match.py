@@ -2,7 +2,7 @@
 """Matching stages of the clk distribution's taps, from a built tree's
 extracted figures.
 
-    python3 flow/clock_match.py CLOCK_SS CLOCK_FF STAGES_SS STAGES_FF > MATCH
+    python3 flow/clock_match.py CLOCK_SS CLOCK_FF STAGES_SS STAGES_FF [MATCH_NOW] > MATCH
 
 Reads the clock report (flow/clock_report.tcl) and the stage report
 (flow/clock_stages.tcl) at SS and at FF of a tree built by
@@ -15,8 +15,15 @@ gets the whole stages that bring it nearest the target, so that a lead of
 under half a stage stays. The counts come from SS; a tap
 whose SS count leaves it more than half a stage ahead at FF as well is
 counted from FF, since hold pays for it there, unless that count leaves
-it more than half a stage behind at SS. Prints the file that
-CLOCK_STATION_MATCH reads, with each tap's figures as comments.
+it more than half a stage behind at SS.
+
+Memory clock pins are sinks of the same tree. Each memory gets the whole
+matching stages below its tap's station that bring its pin nearest the
+registers' mean at SS, at least one, since the last stage drives the wire
+to the memory's gate. MATCH_NOW, the file the layout was built with, gives
+the stages a memory has now; a memory without a line there hangs from its
+tap's output, whose cell stands in for the last stage. Prints the file that
+CLOCK_STATION_MATCH reads, with each tap's and memory's figures as comments.
 """
 import re
 import sys
@@ -38,6 +45,34 @@ def read_report(path):
     return taps
 
 
+def read_memories(path):
+    memories = {}
+    mean = None
+    pin = re.compile(r"clock_report: clk: memory ([\d.]+) \([-+\d.]+ from the mean\) (\S+)/\S+$")
+    registers = re.compile(r"clock_report: clk: \d+ register clock pins, insertion min [\d.]+ mean ([\d.]+)")
+    with open(path) as report:
+        for line in report:
+            found = pin.search(line.strip())
+            if found:
+                memories[found.group(2)] = float(found.group(1))
+            found = registers.search(line)
+            if found:
+                mean = float(found.group(1))
+    if not memories or mean is None:
+        sys.exit(f"clock_match: no memory pins or register mean in {path}")
+    return memories, mean
+
+
+def read_memory_counts(path):
+    counts = {}
+    with open(path) as listed:
+        for line in listed:
+            found = re.match(r"\s*memory\s+(\S+)\s+(\d+)\s*$", line)
+            if found:
+                counts[found.group(1)] = int(found.group(2))
+    return counts
+
+
 def read_stages(path):
     counts = {}
     delays = []
@@ -56,7 +91,7 @@ def read_stages(path):
 
 
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6):
         sys.exit(__doc__)
     corners = {"SS": read_report(sys.argv[1]), "FF": read_report(sys.argv[2])}
     stages, ss_stage = read_stages(sys.argv[3])
@@ -114,6 +149,27 @@ def main():
         moves.append(f"clk_tap_{best[1]} {best[2]:+d}: spread {worst(chosen):.1f} to {worst(best[0]):.1f} ps")
         chosen = best[0]
 
+    # Memories against the registers' mean, from the tap's input
+    memories = {}
+    for corner, index in (("SS", 1), ("FF", 2)):
+        memories[corner] = read_memories(sys.argv[index])
+    now = read_memory_counts(sys.argv[5]) if len(sys.argv) == 6 else {}
+    if any(count < 1 for count in now.values()):
+        sys.exit(f"clock_match: a memory in {sys.argv[5]} has no stage")
+    if set(memories["SS"][0]) != set(memories["FF"][0]):
+        sys.exit("clock_match: the reports list different memories")
+    memory_rows = []
+    for macro in sorted(memories["SS"][0]):
+        bare = {}
+        for corner in ("SS", "FF"):
+            stage = {"SS": ss_stage, "FF": ff_stage}[corner]
+            arrival = memories[corner][0][macro]
+            bare[corner] = arrival - ((now[macro] - 1) * stage if macro in now else 0.0)
+        count = 1 + max(0, round((memories["SS"][1] - bare["SS"]) / ss_stage))
+        memory_rows.append((macro, count, {corner: (memories[corner][0][macro], bare[corner],
+                                                    bare[corner] + (count - 1) * {"SS": ss_stage, "FF": ff_stage}[corner]
+                                                    - memories[corner][1]) for corner in ("SS", "FF")}))
+
     print("# Matching stages of the clk taps, written by flow/clock_match.py from")
     for path in sys.argv[1:]:
         print(f"#   {path}")
@@ -131,6 +187,12 @@ def main():
         print(f"clk_tap_{tap} {count}")
         print(f"#   {corners['SS'][tap]['mean']:.1f}, {ss_bare[tap]:.1f}, {figures['SS'][2] - ss_bare[tap] - count * ss_stage:.1f}"
               f"   {corners['FF'][tap]['mean']:.1f}, {ff_bare[tap]:.1f}, {figures['FF'][2] - ff_bare[tap] - count * ff_stage:.1f}")
+    print(f"# register mean: SS {memories['SS'][1]:.1f} ps, FF {memories['FF'][1]:.1f} ps")
+    print("# memory    stages   SS: pin, with one stage, offset after   FF: pin, with one stage, offset after")
+    for macro, count, figures_by_corner in memory_rows:
+        print(f"memory {macro} {count}")
+        print("#   " + "   ".join(f"{pin:.1f}, {bare:.1f}, {offset:+.1f}" for pin, bare, offset
+                                    in (figures_by_corner["SS"], figures_by_corner["FF"])))
 
 
 main()

@@ -366,6 +366,7 @@ foreach tap [dict keys $tap_arrival] {
   dict set match $tap [expr {int(round(($latest_input - [dict get $tap_arrival $tap]) / $match_stage))}]
 }
 set match_source price
+set memory_match [dict create]
 if {[info exists ::env(CLOCK_STATION_MATCH)] && $::env(CLOCK_STATION_MATCH) ne ""} {
   set match_source [file tail $::env(CLOCK_STATION_MATCH)]
   set listed [dict create]
@@ -374,21 +375,37 @@ if {[info exists ::env(CLOCK_STATION_MATCH)] && $::env(CLOCK_STATION_MATCH) ne "
     if {[regexp {^\s*(#|$)} $line]} {
       continue
     }
+    if {[regexp {^\s*memory\s+(\S+)\s+(\d+)\s*$} $line -> macro count]} {
+      if {$count < 1} {
+        error "clock_stations: $macro needs at least one matching stage in $::env(CLOCK_STATION_MATCH)"
+      }
+      if {[$block findInst $macro] eq "NULL" || ![[[$block findInst $macro] getMaster] isBlock]} {
+        error "clock_stations: $macro in $::env(CLOCK_STATION_MATCH) is not a memory of the layout"
+      }
+      dict set memory_match $macro $count
+      continue
+    }
     if {![regexp {^\s*clk_tap_(\d+)\s+(\d+)\s*$} $line -> tap count]} {
       error "clock_stations: cannot read '$line' in $::env(CLOCK_STATION_MATCH)"
     }
     dict set listed $tap $count
   }
   close $file
-  foreach tap [dict keys $tap_arrival] {
-    if {![dict exists $listed $tap]} {
-      error "clock_stations: clk_tap_$tap is not in $::env(CLOCK_STATION_MATCH)"
+  # A file that lists memories alone leaves the taps to the price, for the
+  # first layout of a new placement
+  if {[dict size $listed] == 0} {
+    set match_source "price, memories from [file tail $::env(CLOCK_STATION_MATCH)]"
+  } else {
+    foreach tap [dict keys $tap_arrival] {
+      if {![dict exists $listed $tap]} {
+        error "clock_stations: clk_tap_$tap is not in $::env(CLOCK_STATION_MATCH)"
+      }
     }
+    if {[dict size $listed] != $tap_count} {
+      error "clock_stations: $::env(CLOCK_STATION_MATCH) lists [dict size $listed] taps, the placement gives $tap_count"
+    }
+    set match $listed
   }
-  if {[dict size $listed] != $tap_count} {
-    error "clock_stations: $::env(CLOCK_STATION_MATCH) lists [dict size $listed] taps, the placement gives $tap_count"
-  }
-  set match $listed
 }
 
 foreach tap [lsort -integer [dict keys $tap_arrival]] {
@@ -422,10 +439,12 @@ set tap_nets [dict create]
 foreach tap [lsort -integer [dict keys $tap_arrival]] {
   set place [dict get $::tap_places $tap]
   set input [dict get $nets [dict get $tap_parent $tap]]
+  dict set tap_chains $tap [list $input]
   for {set count 0} {$count < [dict get $match $tap]} {incr count} {
     set input [::clock_buffer clk_match_${tap}_$count $::env(CLOCK_MATCH_CELL) $place $input]
     lappend held_cells clk_match_${tap}_$count
     lappend held_nets [$input getName]
+    dict lappend tap_chains $tap $input
   }
   dict set tap_nets $tap [::clock_buffer clk_tap_$tap BUFx24_ASAP7_75t_SL $place $input]
   lappend held_cells clk_tap_$tap
@@ -434,7 +453,6 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
 # spacing the router took detours of up to 34 um on single branches.
 set_net_routing -layers M6-M7 [get_nets $held_nets]
 set_dont_touch [get_cells $held_cells]
-set_dont_touch [get_nets $held_nets]
 
 # Leaf and mid buffers
 proc ::station_centre {members} {
@@ -446,8 +464,17 @@ proc ::station_centre {members} {
   }
   list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
 }
+proc ::clock_memory_of {gate} {
+  foreach load [[[$gate findITerm [expr {[$gate findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return [string map {\\ ""} [[$load getInst] getName]]
+    }
+  }
+  return ""
+}
 set local_cells {}
 set local_nets {}
+set memory_matched 0
 set leaf_count 0
 set mid_count 0
 foreach tap [lsort -integer [dict keys $tap_arrival]] {
@@ -460,13 +487,32 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
         lappend registers $sink
       }
       memory {
-        # Memory gate or buffer from the tap
+        # Memory gate or buffer from the tap. A memory with a count in the
+        # match file is that many matching stages below the tap's station
+        # instead, which moves its pin either way: it branches off the tap's
+        # own matching stages as far as they go, and keeps at least one
+        # stage of its own at the tap to drive the wire to its gate.
         set iterm [lindex $sink 3]
-        if {![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-          [$iterm getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        set gate [$iterm getInst]
+        if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+          $gate swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        }
+        set source [dict get $tap_nets $tap]
+        set macro [::clock_memory_of $gate]
+        if {[dict exists $memory_match $macro]} {
+          set stages [dict get $memory_match $macro]
+          set shared [expr {min([dict get $match $tap], $stages - 1)}]
+          set source [lindex [dict get $tap_chains $tap] $shared]
+          set index [lsearch -exact [lsort [dict keys $memory_match]] $macro]
+          for {set count 0} {$count < $stages - $shared} {incr count} {
+            set source [::clock_buffer clk_memory_match_${index}_$count $::env(CLOCK_MATCH_CELL) [dict get $::tap_places $tap] $source]
+            lappend local_cells clk_memory_match_${index}_$count
+            lappend local_nets [$source getName]
+          }
+          incr memory_matched
         }
         $iterm disconnect
-        $iterm connect [dict get $tap_nets $tap]
+        $iterm connect $source
       }
       default {
         lappend loads $sink
@@ -512,8 +558,11 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
   lappend local_nets [[dict get $tap_nets $tap] getName]
 }
 set_dont_touch [get_cells $local_cells]
-set_dont_touch [get_nets $local_nets]
-puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps"
+set_dont_touch [get_nets [concat $held_nets $local_nets]]
+puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps, $memory_matched of [dict size $memory_match] listed memories below the taps' stations"
+if {$memory_matched != [dict size $memory_match]} {
+  error "clock_stations: [dict size $memory_match] memories listed in the match file, $memory_matched found below the taps"
+}
 
 # Tree builder on dec_clk only
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets dec_clk]]
