@@ -162,7 +162,10 @@ proc ::eco_route_changes {before label} {
 # Inverters and buffers whose net's slew passes the repairs' target take
 # the next larger drive of their flavour first. On a routed net a stronger
 # driver keeps the wire, where the repair's buffers split it and add their
-# own delay.
+# own delay. The router's timer reads slews on long wires well under
+# sign-off's (a BUFx2 over 161 um of wire: 151 against 351 ps), so a driver
+# of drive 1 or 2 also takes the next size when its net spans over 100 um,
+# and one of drive 3 over 200 um.
 # Worst slew on the nets that an instance drives, at the driver and loads
 proc ::eco_net_slew {inst} {
   set slew 0.0
@@ -180,7 +183,8 @@ proc ::eco_net_slew {inst} {
   return $slew
 }
 
-proc ::eco_upsize_slow_drivers {limit} {
+proc ::eco_upsize_slow_drivers {limit span_limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sizes [dict create]
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -200,7 +204,17 @@ proc ::eco_upsize_slow_drivers {limit} {
     if {$input eq "NULL" || $output eq "NULL" || "CLOCK" in [list [$input getSigType] [$output getSigType]]} {
       continue
     }
-    if {[::eco_net_slew $inst] <= $limit} {
+    set xs {}
+    set ys {}
+    foreach pin_iterm [$output getITerms] {
+      lassign [[$pin_iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {[::eco_net_slew $inst] <= $limit && ($size > 3 || $span <= $span_limit * max(1, $size - 1))} {
       continue
     }
     foreach candidate [lsort -integer -index 0 [dict get $sizes $kind$fast/$flavour]] {
@@ -211,13 +225,13 @@ proc ::eco_upsize_slow_drivers {limit} {
       }
     }
   }
-  puts "eco: $resized inverters and buffers with over $limit ps of slew on their nets sized up"
+  puts "eco: $resized inverters and buffers sized up for slew or span"
 }
 
 set before [::eco_masters]
 global_route -start_incremental
 set_dont_touch [all_registers -cells]
-::eco_upsize_slow_drivers 288.0
+::eco_upsize_slow_drivers 288.0 100
 repair_design -slew_margin 10
 if {[::eco_masters] ne $before} {
   repair_timing -hold -hold_margin $hold_margin -verbose
