@@ -229,7 +229,10 @@ Resets
 
 Both resets are active low and asynchronous to both clocks. Each is
 synchronized on assertion and on release by two plain flops in every domain
-that it reaches, so the parent may drive them from any clock or none. They are
+that it reaches, so the parent may drive them from any clock or none. The
+copies of ``rst_n`` that gate the ports in the ``clk`` domain are second
+flops of the core synchronizer, so they change on the same edge as the core
+reset. They are
 constrained only by a maximum delay of one period to the synchronizers. The
 interface specification gives their full behaviour and the resume rules for
 the decoder.
@@ -315,8 +318,8 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
 only an inverted output, so a chain with an odd number of inversions delivers
 the complement of what was shifted in, and the pattern generator must know
 which chains do. The shift simulation of all 32 chains passes on the final
-netlist of each revision (``make scan-shift``, run 046, and in CI). The 14 flops of the seven reset
-synchronizers are left out of the chains.
+netlist of each revision (``make scan-shift``, run 046, and in CI). The 10 flops of the three reset
+synchronizers and the four port copies are left out of the chains.
 
 Power
 -----

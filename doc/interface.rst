@@ -396,12 +396,14 @@ next block row, each into its slot (column ``c`` in slot ``c mod 8``) as soon
 as no column of the current block row holds that slot. Column ``p + 4`` is the
 only one that a request may wait for; columns of the next block row serve only
 to shorten the wait at the row turn, which is therefore shortest when ``Wc``
-is a multiple of 8. Its rows are
+is a multiple of 8. The window's rows are
 the band ``16b - 40`` to ``16b + 55``, cut to the picture. Each column is
 refilled top to bottom as the sibling reports rows. A column that stays in the
 window across a block-row turn keeps the rows of the new band that its slot
 holds, and is refilled from where they end. Rows newly reported for the
-resident columns are refilled before the column ahead.
+resident columns are refilled before the column ahead and the next block
+row's columns, also while a resident column's slot still receives an
+earlier answer.
 
 Window requests
 ---------------

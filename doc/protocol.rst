@@ -5,7 +5,7 @@ The token rules are checked in two Murphi models in ``model/``, run by
 ``make -C model model`` with rumur (two threads, C compiled with
 ``-O2 -mcx16``). A run fails on a failed assertion, a state without progress,
 a liveness property that cannot be reached again, or a run longer than five
-minutes. The models were written from doc/interface.rst and the plan's
+minutes. The models were written from *Row-synchronization engine: interface* and the plan's
 sections on the memories and the window path, before the RTL of
 ``token_throttle``, ``ref_fill`` and ``win_sched``.
 

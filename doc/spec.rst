@@ -817,39 +817,12 @@ memory input needs 50 ps of hold after the memory's clock edge (in the
 memories' views), so a memory clocked late against the registers that drive it
 costs hold buffers.
 
-The memory clock pins of run 028 arrive as follows, by the project's clock
-report (``make clock-report CLOCK_STAGE=6_final`` with sign-off's SS
-parasitics). Arrivals are late, at SS, with the constraints' derates. The
-30,823 register clock pins arrive at 360.6 to 399.9 ps, with a mean of
-375.5 ps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - store
-     - macros
-     - clock arrival
-     - against the register mean
-   * - source ring
-     - 9
-     - 334.6 to 411.9 ps
-     - -40.9 to +36.4 ps
-   * - reference window
-     - 12
-     - 387.9 to 403.8 ps
-     - +12.4 to +28.3 ps
-   * - vector store
-     - 4
-     - 385.6 to 389.1 ps
-     - +10.1 to +13.6 ps
-
-The spread lies in the source ring. Its west column (macros 0 to 2) is clocked
-34 to 41 ps ahead of the mean and its east column (macros 6 to 8) 17 to 36 ps
-after it. The skew limit of 60 ps is set for the registers, and counted with
-the memories the spread is 77.3 ps. The latest memory pin, at 411.9 ps, is
-also past the insertion limit of 380 ps, which the registers already miss.
-Timing is judged with these arrivals as built, and run 028 meets setup and hold
-at every corner (sign-off, setup +18.9 ps at SS and hold +5.5 ps at FF).
+The skew limit of 60 ps counts every sink of ``clk``: the 25 memory clock
+pins as well as the registers. Each memory is therefore matched like a tap,
+with whole stages below its tap's station (see Distribution by stations), so
+that its pin lands near the registers' mean. The clock report
+(``make clock-report CLOCK_STAGE=6_final``) gives the spread over all sinks,
+and the registers' own spread beside it.
 
 Registers on port paths must arrive within 30 ps of the mean. No more than 35%
 of instances may be SLVT, clock buffers included.
@@ -933,17 +906,20 @@ after its last station. A stage is a BUFx4f driving the next one at the same
 place (15 to 16 ps at SS, the BUFx16f's 16.7 ps of run 041 for a quarter of
 its internal power; runs 043 and 044), and a lead under half a stage stays. The counts
 come from the price, or from the file named by ``CLOCK_STATION_MATCH``, which
-holds one ``clk_tap_N count`` line for every tap of the placement. The base
-and the final revision have files of their own, written by
+holds one ``clk_tap_N count`` line for every tap of the placement and one
+``memory NAME count`` line for every memory. A file with memory lines alone
+leaves the taps to the price, for the first layout of a new placement. The
+base and the final revision have files of their own, written by
 ``flow/clock_match.py`` from the clock and stage reports at SS and FF of a
-layout built with the same placement (trial p4 of run 044, on the ECO
-stage's extraction, after one earlier pass from matching by price). The
-script gives each tap the whole stages that bring its mean nearest the
-latest tap's, and then moves a tap by one stage more or less where that
-narrows the spread from the earliest to the latest register at the wider
-corner, keeping every tap within one stage of its matched mean. A change
-of RTL or placement moves the taps, and the files are then written again
-the same way.
+layout built with the same placement, on the ECO stage's extraction (run
+047). The script gives each tap the whole stages that bring its mean
+nearest the latest tap's, and then moves a tap by one stage more or less
+where that narrows the spread from the earliest to the latest register at
+the wider corner, keeping every tap within one stage of its matched mean.
+It gives each memory the stages below its tap's station that bring its pin
+nearest the registers' mean at SS. A change of RTL or placement moves the
+taps, and the files are then written again the same way, two or three times
+until the spread settles.
 
 Below each tap, one level of mid buffers (BUFx12f, up to 16 loads within 50
 um) drives the gate copies and the leaf buffers (BUFx6f, up to 16 registers
@@ -952,8 +928,12 @@ gated or not. Up to 30 fF a BUFx12f is as fast as a BUFx16f for two thirds
 of its internal power, and up to 14 fF a BUFx6f is faster than a BUFx8 for
 60% of it (``flow/power_cell_price.tcl``, run 043). The cells are the flow
 settings ``CLOCK_MATCH_CELL``, ``CLOCK_MID_CELL`` and ``CLOCK_LEAF_CELL``.
-Each memory's gate drives the wire to the macro's pin and hangs from the
-tap, one level up.
+Each memory's gate drives the wire to the macro's pin. It hangs from its
+tap's station through the number of stages that its memory line gives: it
+branches off the tap's own matching stages as far as they go, and has at
+least one stage of its own at the tap, which drives the wire to the gate. A
+memory far from its tap can then leave the chain early, where hanging from
+the tap would clock it up to 50 ps after the registers' mean.
 
 The stations, matching stages and taps are held on M6 and M7 at the default
 width, and every cell and net of the distribution is kept from the tree
