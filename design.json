@@ -3,7 +3,6 @@
   "files": [
     "rtl/rse_pkg.sv",
     "rtl/reset_sync.sv",
-    "rtl/reset_copy.sv",
     "rtl/sync_cell.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x256.sv",

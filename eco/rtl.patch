@@ -360,7 +360,7 @@ diff -ru a/rtl/hint_unit.sv b/rtl/hint_unit.sv
 diff -ru a/rtl/rse.sv b/rtl/rse.sv
 --- a/rtl/rse.sv
 +++ b/rtl/rse.sv
-@@ -373,6 +373,8 @@
+@@ -341,6 +341,8 @@
      .hint_cfg_width_words(hint_cfg.width_words),
      .hint_cfg_height_brows(hint_cfg.height_brows),
      .hint_cfg_scale(hint_cfg.scale_l0),

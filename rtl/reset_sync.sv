@@ -3,8 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst,
-  output logic first
+  output logic rst
 );
 
   logic stage1;
@@ -18,9 +17,5 @@ module reset_sync (
 
   // Scan controls reset directly in test mode
   assign rst = test_mode ? !arst_n : stage2;
-
-  // First stage for the copies of reset_copy, so that every copy in this
-  // domain changes on the same edge as rst
-  assign first = stage1;
 
 endmodule

@@ -81,7 +81,6 @@ module rse (
 
   // Resets
   logic core_rst;
-  logic core_rst_first;
   logic dec_rst;
   logic core_rst_dec;
   logic east_rst;
@@ -180,60 +179,29 @@ module rse (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst(core_rst),
-    .first(core_rst_first)
+    .rst(core_rst)
   );
 
-  // Copies of the core reset for port gating at the east and north edges
-  reset_copy u_rst_east (
-    .clk(clk),
-    .arst_n(rst_n),
-    .test_mode(test_mode),
-    .first(core_rst_first),
-    .rst(east_rst)
-  );
-
-  // East payload gating on a copy of its own, so that the valid and ready
-  // outputs keep a small load
-  reset_copy u_rst_east_payload (
-    .clk(clk),
-    .arst_n(rst_n),
-    .test_mode(test_mode),
-    .first(core_rst_first),
-    .rst(east_payload_rst)
-  );
-
-  // Window-side valid and ready outputs on a copy placed with their logic
-  reset_copy u_rst_window (
-    .clk(clk),
-    .arst_n(rst_n),
-    .test_mode(test_mode),
-    .first(core_rst_first),
-    .rst(window_port_rst)
-  );
-
-  reset_copy u_rst_north (
-    .clk(clk),
-    .arst_n(rst_n),
-    .test_mode(test_mode),
-    .first(core_rst_first),
-    .rst(north_rst)
-  );
+  // The ports close and open on the core reset itself, so that no port
+  // accepts a transfer while the logic behind it is in reset. A copy with
+  // a synchronizer of its own could release an edge before core_rst.
+  assign east_rst = core_rst;
+  assign east_payload_rst = core_rst;
+  assign window_port_rst = core_rst;
+  assign north_rst = core_rst;
 
   reset_sync u_dec_rst (
     .clk(dec_clk),
     .arst_n(dec_rst_n),
     .test_mode(test_mode),
-    .rst(dec_rst),
-    .first()
+    .rst(dec_rst)
   );
 
   reset_sync u_core_rst_dec (
     .clk(dec_clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst(core_rst_dec),
-    .first()
+    .rst(core_rst_dec)
   );
 
   // Decoder side
