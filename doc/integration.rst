@@ -230,9 +230,8 @@ Resets
 Both resets are active low and asynchronous to both clocks. Each is
 synchronized on assertion and on release by two plain flops in every domain
 that it reaches, so the parent may drive them from any clock or none. The
-copies of ``rst_n`` that gate the ports in the ``clk`` domain are second
-flops of the core synchronizer, so they change on the same edge as the core
-reset. They are
+ports of the ``clk`` domain are gated by the core reset itself, so they
+close and open on the same edge as the logic behind them. They are
 constrained only by a maximum delay of one period to the synchronizers. The
 interface specification gives their full behaviour and the resume rules for
 the decoder.
@@ -318,8 +317,8 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
 only an inverted output, so a chain with an odd number of inversions delivers
 the complement of what was shifted in, and the pattern generator must know
 which chains do. The shift simulation of all 32 chains passes on the final
-netlist of each revision (``make scan-shift``, run 046, and in CI). The 10 flops of the three reset
-synchronizers and the four port copies are left out of the chains.
+netlist of each revision (``make scan-shift``, run 046, and in CI). The 6 flops of the three reset
+synchronizers are left out of the chains.
 
 Power
 -----

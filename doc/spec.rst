@@ -91,17 +91,13 @@ synchronous reset acts only at the next edge, so every valid and ready output
 is also forced to 0 combinationally by its domain's synchronized reset
 (``luma_tready`` and ``mv_ready`` by ``dec_rst`` or ``core_rst_dec``), and
 the clock gate of every register with a reset is enabled during reset, so
-that the register sees the reset edge. The core reset has further synchronized copies for port
-gating: one for the valid and ready outputs of the source, hint and release
-ports, placed beside their pins, one for the payload outputs of the east ports (which are 0 while
-the reset is on), one for the window scheduler's and output buffer's valid and
-ready outputs, left free so that it is placed beside their logic, and one for
-the north ports beside their pins, so that the small load of a
-valid or ready output does not share a buffer tree with 1,500 payload bits.
-Each copy (``reset_copy``) is a second-stage flop that samples the first flop
-of ``core_rst``'s synchronizer, a path timed to one period. Every copy therefore
-asserts and releases on the same edge as ``core_rst``, and no port opens
-before the logic behind it.
+that the register sees the reset edge. The ports' valid, ready and payload
+gating takes ``core_rst`` itself, so every port closes and opens on the same
+edge as the logic behind it. Copies of the reset with synchronizers of their
+own, placed beside the pins, could release an edge before ``core_rst`` and let
+a port take a transfer that the logic behind it then dropped, and a copy's
+second flop fed from ``core_rst``'s first flop would break the rule that a
+synchronizer's first flop feeds only its second.
 With ``test_mode`` at 1 the synchronizer output follows the
 input directly, so that scan controls the reset. The synchronizer flops are the
 only flops left out of the scan chains.
@@ -234,7 +230,7 @@ Data flow and units
 
 SRAMs, clock gates, synchronizers and reset synchronizers are used only
 through the wrappers ``sram_256x256``, ``sram_64x256``, ``sram_256x128``,
-``clock_gate``, ``sync_cell``, ``reset_sync`` and ``reset_copy``. The package ``rse_pkg``
+``clock_gate``, ``sync_cell`` and ``reset_sync``. The package ``rse_pkg``
 holds ``LANES`` (5 since the first synthesis, accepted 2 to 6) and the record
 formats.
 
