@@ -16,7 +16,8 @@ source constraints/resets.sdc
 source constraints/crossings.sdc
 
 # scan_en changes only in shift, and is held at 0 in the functional mode. The
-# shift mode times its setup against the 4 ns test clock with a 1 ns budget, so
-# the flow times its paths for hold only and repair does not chase a 709 ps
-# budget that no mode has.
-set_false_path -setup -from [get_ports scan_en]
+# shift mode times it against the 4 ns test clock with a 1 ns budget. The flow
+# bounds its paths to 2.5 ns instead of the functional period, so that repair
+# builds its fan-out to every scan flop and clock-gate test enable within the
+# shift budget and does not chase a 709 ps budget that no mode has.
+set_max_delay 2500 -from [get_ports scan_en]
