@@ -75,3 +75,11 @@ commit is the reference.
      - none in ``signoff/pending``; base hold at FF +2.0 ps on the input
        ``fs_req_ready``; matching stages tied to the placement; the
        stations' tree above the leaves still about 11 mW
+
+After release 1.3, commit b5310cf and the commits up to the one that the
+README names mend four faults (run 047): the ports' reset gating, the
+refill order of resident columns, the timing of ``scan_en`` in shift and
+the clock's skew over every sink. They are not a release: no whole
+sign-off has run on that RTL, the standard-cell power is over its goal in
+trials and the final revision's setup at SS is open in the flow
+(``signoff/pending``).

@@ -11,84 +11,60 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 046's base layout, drawn from trial s2's byte-identical DEF by make picture STAGE=6_final)](doc/layout_final.png)
+![base revision, final layout, cell density (run 047's base layout of the present RTL, by make picture STAGE=6_final)](doc/layout_final.png)
 
 ## Status
 
-Release 1.3, power recovery, is commit `353f33a` (tag `release-1.3`; every
-release with its commit, results and open items is listed in
-`doc/releases.rst`). It meets the specification's two power goals in both
-revisions, at most 220 mW of workload power and 70 mW of standard-cell power
-at SS, against 289.0 and 79.1 mW (base) and 292.9 and 82.9 mW (final
-revision) in release 1.2, with every other target kept. The measures,
-priced first (`runs/043-power-price.rst`) and built in the trials of run
-044 (`runs/044-power-trials.rst`): a clock gate for each of the 25 memories
-beside its pin, 58 clock gates for 5,265 enable flops, smaller cells in the
-clock tree, a setup margin in the repairs and leakage recovery in the ECO
-stage. The release's first whole sign-off (run 045) failed one slew pin that
-the leakage recovery had caused, and a trial then found an input port
-without its buffer; the ECO stage now bounds the one and mends the other
-(`runs/045-046-acceptance.rst`).
+Release 1.3, power recovery, is commit `353f33a` (tag `release-1.3`), signed
+off in run 046; every release with its commit, results and open items is
+listed in `doc/releases.rst`.
 
-`make signoff REVISIONS="final base"` from a fresh clone of commit
-`836b074`, with the specification's locked limits beside it and in one go
-(run 046), ended in **SIGNOFF PASS** for both revisions (final revision 29
-groups, frozen included; base 28 groups; lock in both) and every own script
-passing, in 1 h 45 min. `signoff run --release` on each of its builds then
-read **SIGNOFF PASS** on both: 29 groups for the base (lock and record
-included) and 30 for the final revision (lock, frozen and record included),
-every item as in the whole runs. The commits after `836b074` up to the
-release change only records and documents. Release 1.2 is commit `5b58816`, reproduced by run
-043.
+The commits after it mend four faults, and none of them is signed off yet
+(run 047, `runs/047-reset-refill-clock.rst`):
 
-Every figure below comes from run 046 (`runs/045-046-acceptance.rst`,
-`runs/signoff-046/`), the whole sign-off runs of `make signoff` at commit
-`836b074`, unless another run is named; figures in brackets are release
-1.2's (run 043).
+- The ports of the `clk` domain are gated by the core reset itself. Copies
+  with synchronizers of their own could open a port one edge before the
+  logic behind it, which then dropped a window request or a sibling token.
+- A resident column whose slot waits for an earlier answer is refilled
+  before the column ahead and the next block row.
+- `scan_en` is timed in the shift mode, against the 4 ns test clock.
+- The clock report counts every sink of `clk` in the skew, the 25 memory
+  clock pins as well as the registers. The memories are now matched like
+  the taps, with stages below their tap's station.
+
+Two directed benches (`make directed`, in CI and in sign-off's coverage and
+mutant checks) fail on the two RTL faults and pass on the mended RTL.
+
+Sign-off ran on an earlier form of the reset mend (commit `d0e6c84`, whose
+copies took the core synchronizer's first flop): the final revision's whole
+run failed only sign-off's crossings check on that structure before it was
+stopped in DRC, and trials of the electrical, slack and power groups passed
+on both revisions. Those trials also put the standard-cell power at about
+71.0 mW (base) and 70.7 mW (final revision), over the 70 mW goal. That is
+open in `signoff/pending`. The layouts of the present RTL are judged by the
+flow alone, below.
 
 ## Targets against results
 
+The figures below are the flow's own (the ECO stage's extraction and `make
+routed-timing`) on the layouts of commit `5f5e805` (run 047), unless another
+run is named. None of them is sign-off's.
+
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups; `--release` 29 (record included) | **SIGNOFF PASS**, 29 groups (frozen included); `--release` 30 (record included) |
-| workload power at SS (`test=workload,seed=1`) | <= 220 mW | 204.2 mW (289.0) | 204.4 mW (292.9) |
-| standard-cell power at SS (workload power less the memories') | <= 70 mW | 68.6 mW (79.1) | 68.5 mW (82.9) |
-| setup after routing, func, SS / TT / FF | >= 0 | +30.3 / +105.8 / +129.6 ps | +28.5 / +108.2 / +147.6 ps |
-| hold after routing, SS / TT / FF | >= 0 | +25.8 / +11.8 / +2.0 ps | +23.9 / +12.9 / +6.4 ps |
-| clk insertion delay at SS, registers (clock report) | <= 380 ps | 315.6 to 355.9 ps | 316.2 to 357.8 ps |
-| clk insertion delay at SS, memory clock pins (clock report) | <= 380 ps | 304.0 to 355.0 ps | 294.8 to 369.9 ps |
-| clk skew at SS | <= 60 ps | 40.3 ps | 41.6 ps |
-| port registers against the mean clock arrival | <= 30 ps | -21.4 to +9.0 ps | -18.9 to +17.6 ps |
-| routing, signals on M1 to M7 | no violation, open or short | pass | pass |
-| DRC on sign-off's windows, LVS | pass | pass | pass |
-| slew, capacitance; inputs buffered | <= 320 ps, limits | 294.3 ps worst; pass | 313.8 ps worst; pass |
-| static IR drop at SS | <= 3% per rail | 1.72% VDD, 1.51% VSS | 1.69% VDD, 1.49% VSS |
-| equivalence | proved | final netlist against the synthesized one (sign-off), synthesized against the RTL (`make equiv`, CI) | the same, against the patched RTL (`make equiv-final`, CI) |
-| bench, coverage, mutants, gate-level runs | pass | pass; lines and branches 100% with three exclusions | pass, with the second-list runs; the twelve design runs alone reach every branch |
-| first window row after request; lanes x cycles a window | <= 7; <= 36 | 7; 5 x 7 = 35 | 7; 35 |
-| hints for a block with every second-list source | 8 (own goal) | n/a | 8 |
-| cells after synthesis, planned 82,000 | <= 164,000 | 85,483 | 86,636 |
-| utilization (cells after scan plus memories, over the core) | <= 64% | 58.54% | 58.66% |
-| die | 118,080 to 118,095 um2 | 290.412 x 406.62 um (118,087 um2) | same outline |
-| outline, pins, memories and grid as the base's | identical | n/a | identical (`make frozen-compare`; sign-off's frozen group) |
-| SLVT share | <= 35% | 10.12% | 10.30% |
-| scan | 32 chains, shift test | 32 of 32 on the final netlist | 32 of 32 on the final netlist |
-| four-state reset test | no control output unknown | pass on the final netlist | pass on the final netlist |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | not run on this RTL | not run on this RTL; at `d0e6c84`, SIGNOFF FAIL on crossings (the earlier reset mend), every other finished group passing |
+| standard-cell power at SS (workload power less the memories') | <= 70 mW | about 71.0 mW (trial at `d0e6c84`) | about 70.7 mW (whole run at `d0e6c84`) |
+| setup after routing, func, SS / TT / FF | >= 0 | +11.4 / +87.3 / +116.8 ps | **-47.6** / +32.9 / +81.7 ps (open) |
+| hold after routing, SS / TT / FF | >= 0 | +25.3 / +16.6 / +8.9 ps | +21.0 / +12.6 / +6.8 ps |
+| shift, setup at SS (scan_en included) | >= 0 | +1,076.5 ps | +959.3 ps |
+| clk insertion delay at SS, all sinks (clock report) | <= 380 ps | 306.7 to 351.4 ps | 308.5 to 364.0 ps |
+| clk skew at SS over all sinks (registers and memories) | <= 60 ps | 44.7 ps (47.7 ps at FF) | 55.5 ps (59.4 ps at FF) |
+| port registers against the mean clock arrival | <= 30 ps | -20.5 to +9.5 ps | one of 230 over 30 ps (open) |
+| routing, signals on M1 to M7 | no violation, open or short | router clean | router clean |
+| bench, coverage, mutants, directed benches, faults | pass | pass (`signoff run --only lock,design,bench,coverage,mutants,faults` at `0989979`'s RTL and `make directed` at `5f5e805`) | the drop's bench and directed benches in CI |
 
-Closed: every target above. `signoff/pending` is empty. Most of the saving
-is the memories' clock gates, and most of that is the fakeram views' clock
-energy on idle edges, which a real memory with its own chip-enable gate would
-not spend; the specification's fixed 106 mW of memory power does not move.
-The standard cells stay above release 1.1's 62 and 64 mW because the
-stations' tree above the gate copies and leaf buffers remains (about 11 mW,
-run 044). The thinnest margin is the base's hold at FF, +2.0 ps on the
-input `fs_req_ready` into the refill logic (a port budget); the worst slew
-of the final revision is 6.2 ps under its limit. The matching stages of the
-clock tree depend on the placement, so any change to the RTL or the
-placement needs them taken again (the specification, Clock tree). Other
-weaknesses stand in `doc/final_drop.rst`, `doc/integration.rst` and the run
-records. What the drop changed is in `doc/final_drop.rst`; what chip
-integration needs, with the hand-off views, in `doc/integration.rst`.
+Release 1.3's figures (run 046) are in `doc/releases.rst` and
+`runs/045-046-acceptance.rst`.
 
 ## Using it
 
