@@ -89,11 +89,12 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `c3625fb` (release 1.3's RTL and flow;
-later commits change records and documents only), with an empty HOME and
-`CI=true` on an otherwise idle machine, passed in 1,065 s (18 min) at its
-defaults (six jobs, four sign-off cores), and its layouts of both revisions
-are DEFs byte-identical to run 046's; its build folder came to 12 GB, so CI
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `f672022` (the flow and RTL of
+`5f5e805`; later commits change the README only), with an empty HOME and
+`CI=true` on an otherwise idle machine, passed in 1,470 s (25 min) at its
+defaults (six jobs, four sign-off cores), with the final revision's setup
+miss at SS passed by its row in `signoff/pending`; its build folder came to
+13 GB, so CI
 needs at least that much free disk (a full disk stops it with
 "No space left on device", and `.ci/run` prints the free space before and
 after). CI goes
