@@ -16,6 +16,9 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl $(SYNTH_NETLIST) $(RTL_FILE_LIST) constra
 # Place and route
 # The platform sets DONT_USE_CELLS with '=', so the project's list goes on the
 # command line. Flops without a scan twin stay out, as in synthesis.
+# laypnr's setup repair closes the ends within reach where others still miss
+# (PNR_CLOSE_REACHABLE), rather than stopping at the worst one; the ECO stage
+# sources tools/routed_repair.tcl for its routed repair.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
@@ -24,6 +27,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(LAYPNR) \
        SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(SYNTH_NETLIST) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       ECO_ROUTED_REPAIR_TCL=$(PROJECT_ROOT)/tools/routed_repair.tcl \
+       PNR_CLOSE_REACHABLE=1 \
        NUM_CORES=$(TOOL_THREADS) $(ORFS_ARGS)
 
 # A script on a saved layout, in the router's session
