@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(REVISI
 PLACE_INPUTS = $(STAMPS)/floorplan.sha $(FLOW_COMMON) flow/place.tcl flow/place_resize.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS = $(STAMPS)/place.sha $(FLOW_COMMON) flow/cts.tcl flow/cts_pre.tcl flow/clock_common.tcl flow/clock_distribution.tcl flow/clock_stations.tcl flow/clock_balance.tcl flow/clock_match_base.txt flow/clock_match_final.txt
 ROUTE_INPUTS = $(STAMPS)/cts.sha $(FLOW_COMMON) flow/global_route.tcl flow/route_post.tcl
-ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl flow/corner_timing.tcl
+ECO_INPUTS = $(STAMPS)/route.sha $(FLOW_COMMON) flow/eco.tcl flow/corner_timing.tcl tools/routed_repair.tcl
 FINAL_INPUTS = $(STAMPS)/eco.sha $(FLOW_COMMON) flow/final_report.tcl flow/final_timing.tcl flow/corner_timing.tcl
 
 # $(call stamp,FILES,COMMAND): the hash of the names and contents of FILES and

@@ -112,6 +112,11 @@ export ECO_HOLD_MARGIN ?= 4
 # margin (ps) of setup slack go to LVT while setup keeps the margin
 export ECO_RECOVER_POWER ?= 1
 export ECO_RECOVER_MARGIN ?= 15
+# Routed repair of setup and hold ahead of the leakage recovery, by the
+# router's own command (ECO_ROUTED_REPAIR_TCL, set with the tools): setup
+# aims at ECO_SETUP_MARGIN ps, in at most ECO_ROUTED_ROUNDS rounds
+export ECO_SETUP_MARGIN ?= 5
+export ECO_ROUTED_ROUNDS ?= 3
 
 # Run
 export NUM_CORES = 8

@@ -58,8 +58,9 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 set before [::eco_masters]
 
 # Hold repair on the extracted figures
-# Setup is not repaired here, because its new and resized cells get longer
-# wires from the router than the repair assumed.
+# Setup is not repaired in this round, because its new and resized cells
+# get longer wires from the router than the repair assumed; the routed
+# repair below routes and extracts after each of its rounds.
 global_route -start_incremental
 
 # Input ports that reach logic with no buffer between get one: the
@@ -241,6 +242,17 @@ if {[::eco_masters] ne $before} {
   unset_dont_touch [all_registers -cells]
   global_route -end_incremental
   puts "eco: no slew to repair on the extracted wires"
+}
+
+# Setup and hold repair on the extracted wires, in rounds that route and
+# extract again, by the script that ECO_ROUTED_REPAIR_TCL names. Registers
+# keep their masters, so that no clock leaf moves.
+if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)] && $::env(ECO_ROUTED_REPAIR_TCL) ne ""} {
+  set_dont_touch [all_registers -cells]
+  source $::env(ECO_ROUTED_REPAIR_TCL)
+  unset_dont_touch [all_registers -cells]
+  ::extract_corners $::env(RCX_RULES) $::eco_spef
+  ::eco_figures "after routed repair"
 }
 
 # Leakage recovery on the extracted wires
