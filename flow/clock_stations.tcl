@@ -505,7 +505,8 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
           set source [lindex [dict get $tap_chains $tap] $shared]
           set index [lsearch -exact [lsort [dict keys $memory_match]] $macro]
           for {set count 0} {$count < $stages - $shared} {incr count} {
-            set source [::clock_buffer clk_memory_match_${index}_$count $::env(CLOCK_MATCH_CELL) [dict get $::tap_places $tap] $source]
+            set cell [expr {$count == $stages - $shared - 1 ? $::env(CLOCK_MATCH_DRIVE_CELL) : $::env(CLOCK_MATCH_CELL)}]
+            set source [::clock_buffer clk_memory_match_${index}_$count $cell [dict get $::tap_places $tap] $source]
             lappend local_cells clk_memory_match_${index}_$count
             lappend local_nets [$source getName]
           }
@@ -557,6 +558,23 @@ foreach tap [lsort -integer [dict keys $tap_arrival]] {
   }
   lappend local_nets [[dict get $tap_nets $tap] getName]
 }
+# The core reset's second flop gates every output of the north and east
+# ports, across the die, and its tap's mean can lie late. It takes its
+# clock from its leaf buffer's input, one level up, so that those paths
+# start a leaf buffer's delay early; it stays a sink of the skew window.
+set early_flops [lmap inst [$block getInsts] {expr {[string match {u_core_rst.stage2*} [$inst getName]] ? $inst : [continue]}}]
+if {[llength $early_flops] != 1} {
+  error "clock_stations: [llength $early_flops] instances u_core_rst.stage2*, one expected"
+}
+set early_pin [[lindex $early_flops 0] findITerm CLK]
+set early_leaf [[[$early_pin getNet] getFirstOutput] getInst]
+if {![string match clk_leaf_* [$early_leaf getName]]} {
+  error "clock_stations: u_core_rst.stage2 hangs from [$early_leaf getName], not from a leaf buffer"
+}
+$early_pin disconnect
+$early_pin connect [[$early_leaf findITerm A] getNet]
+puts "clock_stations: u_core_rst.stage2 clocked from the input of [$early_leaf getName]"
+
 set_dont_touch [get_cells $local_cells]
 set_dont_touch [get_nets [concat $held_nets $local_nets]]
 puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps, $memory_matched of [dict size $memory_match] listed memories below the taps' stations"

@@ -88,10 +88,24 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 # (runs/041-clock-stations.rst); the final revision reads its own file.
 export CLOCK_DISTRIBUTION ?= 2
 export CLOCK_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_base.txt
-# Cells of the stations' tree below the stations
-export CLOCK_MATCH_CELL ?= BUFx4f_ASAP7_75t_SL
+# Cells of the stations' tree below the stations. A matching stage is a
+# BUFx2, which takes about the delay of a BUFx4f at half its energy; the
+# last stage of a memory's own chain, which drives the wire to the memory's
+# gate, stays a BUFx4f. A copy of a clock gate with up to
+# CLOCK_GATE_BUSY_LOADS registers is an LVT ICGx4, which leaks a sixth of
+# the SLVT one and spends less internal power (3.2 mW less over the base's
+# copies at SS, run 048); one with more keeps the SLVT ICGx4, whose delay
+# grows less with its load (30.5 against 37.0 ps into 11.5 fF at SS), so
+# that the latest registers stay within the insertion limit and each tap's
+# spread stays narrow. Leaf buffers are LVT too, so that ungated registers
+# keep their place against gated ones.
+export CLOCK_MATCH_CELL ?= BUFx2_ASAP7_75t_SL
+export CLOCK_MATCH_DRIVE_CELL ?= BUFx4f_ASAP7_75t_SL
+export CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_L
+export CLOCK_GATE_BUSY_CELL ?= ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_BUSY_LOADS ?= 8
 export CLOCK_MID_CELL ?= BUFx12f_ASAP7_75t_SL
-export CLOCK_LEAF_CELL ?= BUFx6f_ASAP7_75t_SL
+export CLOCK_LEAF_CELL ?= BUFx6f_ASAP7_75t_L
 export CTS_ARGS = -max_skew 45 -max_slew 50 -sink_clustering_size 64 -sink_clustering_max_diameter 60 -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Routing

@@ -101,10 +101,18 @@ if {!$distribution} {
 set group_size 64
 set group_span ""
 set gate_master ICGx1_ASAP7_75t_SL
+set busy_master ICGx1_ASAP7_75t_SL
+set busy_loads $group_size
 if {$distribution} {
   set group_size 16
   set group_span [expr {20 * $dbu}]
-  set gate_master ICGx4_ASAP7_75t_SL
+  set gate_master $::env(CLOCK_GATE_CELL)
+  set busy_master $::env(CLOCK_GATE_BUSY_CELL)
+  set busy_loads $::env(CLOCK_GATE_BUSY_LOADS)
+}
+# A gate or copy with more than busy_loads registers takes busy_master
+proc ::cts_gate_master {count light busy limit} {
+  return [[ord::get_db] findMaster [expr {$count > $limit ? $busy : $light}]]
 }
 proc ::cts_halves {sinks limit span_limit} {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
@@ -142,9 +150,7 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
-set fast_gate [[ord::get_db] findMaster $gate_master]
 foreach gate $gates {
-  $gate swapMaster $fast_gate
   set gated [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach pin [$gated getITerms] {
@@ -154,6 +160,7 @@ foreach gate $gates {
     }
   }
   set groups [::cts_halves $sinks $group_size $group_span]
+  $gate swapMaster [::cts_gate_master [llength [lindex $groups 0]] $gate_master $busy_master $busy_loads]
   if {[llength $groups] < 2} {
     continue
   }
@@ -170,7 +177,7 @@ foreach gate $gates {
     if {$index == 0} {
       $gate setLocation $x $y
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set copy [odb::dbInst_create $block [::cts_gate_master [llength $group] $gate_master $busy_master $busy_loads] "[$gate getName]_copy$index"]
       foreach name {CLK ENA SE} {
         [$copy findITerm $name] connect [[$gate findITerm $name] getNet]
       }
