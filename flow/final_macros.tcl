@@ -14,3 +14,6 @@ if {$macros != 25} {
   error "final floorplan: $macros memories, the base has 25"
 }
 puts "final floorplan: $macros memories fixed at the base's places"
+
+# The core reset synchronizer, by the memories just placed
+source [file join [file dirname [info script]] reset_region.tcl]

@@ -104,3 +104,6 @@ namespace eval floorplan {
     }
   }
 }
+
+# The core reset synchronizer, by the memories just placed
+source [file join [file dirname [info script]] reset_region.tcl]
