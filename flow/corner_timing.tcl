@@ -1,7 +1,8 @@
 # Extracted parasitics and slack for each corner of a timing session
 
+# The router's timer gives scene objects, OpenROAD's the names
 proc ::timing_corners {} {
-  lmap scene [sta::scenes] { $scene name }
+  lmap scene [sta::scenes] { expr {[catch {$scene name} name] ? $scene : $name} }
 }
 
 # The extraction reaches the timer only through a SPEF. Each corner reads the

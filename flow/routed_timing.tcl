@@ -1,5 +1,11 @@
-# Setup and hold of a routed stage at each corner of one mode, on extracted wires
+# Setup and hold of a routed stage at each corner of one mode, on extracted
+# wires, in OpenROAD's timer on the stage's DEF (env LAYOUT_DEF): the router's
+# own timer takes an output's budget from the reference register's early
+# clock arrival, where sign-off takes its late one, and read the core
+# reset's paths to the north outputs 41 ps worse than both (run 048:
+# fs_req_col[5] at -32.6 against +8.3 ps on the same layout and SPEF).
 source [file join [file dirname [info script]] corner_timing.tcl]
+source [file join [file dirname [info script]] layout_views.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set mode $::env(TIMING_MODE)
@@ -19,7 +25,7 @@ foreach corner $::env(TIMING_CORNERS) {
   }
 }
 
-read_db $::env(LAYOUT_ODB)
+layout_views::read_layout $::env(LAYOUT_DEF)
 
 # Parasitics: a given SPEF (sign-off's, to compare), else our own extraction
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

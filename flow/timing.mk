@@ -19,16 +19,17 @@ PARASITICS = $(if $(SPEF),$(SPEF),$(BUILD)/$(STAGE).spef)
 routed-timing:
 	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@test -z "$(SPEF)" || test -f "$(SPEF)" || { echo "$(SPEF) is missing"; exit 1; }
+	@$(MAKE) --no-print-directory def STAGE=$(STAGE)
 	@mkdir -p $(BUILD)/reports $(LOGS)
 	@rm -f $(TIMING_REPORT) $(TIMING_REPORT).* $(BUILD)/reports/routed_paths_$(STAGE).txt $(if $(SPEF),,$(PARASITICS))
 	@for mode in func shift; do for corner in $(TIMING_CORNERS); do \
 	  spef=$(PARASITICS); test -f $$spef || spef=; \
 	  log=$(LOGS)/routed_timing_$(STAGE)_$${mode}_$$corner.log; \
 	  echo "routed timing: $$mode $$corner, log $$log"; \
-	  LAYOUT_ODB=$(RESULTS)/$(STAGE).odb TIMING_MODE=$$mode TIMING_CORNERS=$$corner \
+	  LAYOUT_DEF=$(BUILD)/$(STAGE).def TIMING_MODE=$$mode TIMING_CORNERS=$$corner \
 	    SPEF=$$spef SPEF_OUT=$(PARASITICS) PROJECT_ROOT=$(PROJECT_ROOT) \
 	    REPORT=$(TIMING_REPORT).part PATHS=$(BUILD)/reports/routed_paths_$(STAGE).txt \
-	    $(call LAYOUT_SCRIPT,flow/routed_timing.tcl,$$log) || { grep -E '^Error' $$log; exit 1; }; \
+	    openroad -no_init -threads $(TOOL_THREADS) -exit flow/routed_timing.tcl > $$log 2>&1 || { grep -E '^Error' $$log; exit 1; }; \
 	  cat $(TIMING_REPORT).part >> $(TIMING_REPORT).new; \
 	done; done
 	@mv $(TIMING_REPORT).new $(TIMING_REPORT)
