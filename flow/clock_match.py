@@ -24,6 +24,17 @@ to the memory's gate. MATCH_NOW, the file the layout was built with, gives
 the stages a memory has now; a memory without a line there hangs from its
 tap's output, whose cell stands in for the last stage. Prints the file that
 CLOCK_STATION_MATCH reads, with each tap's and memory's figures as comments.
+
+    --paths PATHS [--skew-cap PS]
+
+PATHS is the setup path report at SS (flow/clock_paths.tcl) of the same
+layout. While a listed path misses, one stage more on the capture tap or
+one less on the launch tap of a missing path is taken where that raises
+the worst slack of all listed paths, or keeps it and lowers their summed
+miss, as predicted by whole stages at SS; every tap stays within one stage
+of its count from the means, and the spread at each corner within the cap
+(default 55 ps) or the spread before these moves. A fixed end (port,
+memory) does not move.
 """
 import re
 import sys
@@ -90,9 +101,47 @@ def read_stages(path):
     return counts, sum(delays) / len(delays)
 
 
+def read_paths(path):
+    paths = []
+    pattern = re.compile(r"clock_paths: path (-?[\d.]+) (\S+) (\S+) (\S+)$")
+    ended = False
+    with open(path) as report:
+        for line in report:
+            found = pattern.search(line.strip())
+            if found:
+                taps = []
+                for name in (found.group(2), found.group(3)):
+                    tap = re.fullmatch(r"clk_tap_(\d+)", name)
+                    if not tap and name != "fixed":
+                        sys.exit(f"clock_match: unknown tap {name} in {path}")
+                    taps.append(int(tap.group(1)) if tap else None)
+                paths.append((float(found.group(1)), taps[0], taps[1], found.group(4)))
+            elif re.search(r"clock_paths: \d+ endpoints", line):
+                ended = True
+    if not ended:
+        sys.exit(f"clock_match: {path} has no closing line from flow/clock_paths.tcl")
+    return paths
+
+
 def main():
-    if len(sys.argv) not in (5, 6):
+    args = sys.argv[1:]
+    paths_file = None
+    skew_cap = 55.0
+    while "--paths" in args or "--skew-cap" in args:
+        for flag in ("--paths", "--skew-cap"):
+            if flag in args:
+                index = args.index(flag)
+                if index + 1 >= len(args):
+                    sys.exit(__doc__)
+                value = args[index + 1]
+                del args[index:index + 2]
+                if flag == "--paths":
+                    paths_file = value
+                else:
+                    skew_cap = float(value)
+    if len(args) not in (4, 5):
         sys.exit(__doc__)
+    sys.argv[1:] = args
     corners = {"SS": read_report(sys.argv[1]), "FF": read_report(sys.argv[2])}
     stages, ss_stage = read_stages(sys.argv[3])
     ff_stages, ff_stage = read_stages(sys.argv[4])
@@ -149,6 +198,62 @@ def main():
         moves.append(f"clk_tap_{best[1]} {best[2]:+d}: spread {worst(chosen):.1f} to {worst(best[0]):.1f} ps")
         chosen = best[0]
 
+    # Useful skew by whole stages on the worst setup paths at SS
+    setup_moves = []
+    if paths_file:
+        paths = read_paths(paths_file)
+        for _, capture, launch, _ in paths:
+            for tap in (capture, launch):
+                if tap is not None and tap not in chosen:
+                    sys.exit(f"clock_match: clk_tap_{tap} of {paths_file} is not in the clock report")
+
+        def predicted(trial):
+            def shift(tap):
+                return 0 if tap is None else trial[tap] - stages.get(tap, 0)
+            return [slack + (shift(capture) - shift(launch)) * ss_stage
+                    for slack, capture, launch, _ in paths]
+
+        caps = {corner: max(skew_cap, spread(chosen, corner)) for corner in ("SS", "FF")}
+
+        def allowed(trial):
+            return (all(trial[tap] >= 0 and abs(trial[tap] - counts["SS"][tap]) <= 1 for tap in taps)
+                    and all(spread(trial, corner) <= caps[corner] for corner in ("SS", "FF")))
+
+        def score(trial):
+            slacks = predicted(trial)
+            return min(slacks), sum(min(0.0, slack) for slack in slacks)
+
+        while True:
+            slacks = predicted(chosen)
+            now = score(chosen)
+            if now[0] >= 0:
+                break
+            candidates = set()
+            for slack, (_, capture, launch, _) in zip(slacks, paths):
+                if slack < 0:
+                    if capture is not None:
+                        candidates.add((capture, 1))
+                    if launch is not None:
+                        candidates.add((launch, -1))
+            best = None
+            for tap, step in sorted(candidates):
+                trial = dict(chosen)
+                trial[tap] += step
+                if not allowed(trial):
+                    continue
+                after = score(trial)
+                better = after[0] > now[0] + 0.5 or (after[0] >= now[0] - 0.05 and after[1] > now[1] + 1.0)
+                if better and (best is None or after > best[3]):
+                    best = (trial, tap, step, after)
+            if best is None:
+                break
+            worst = min(range(len(paths)), key=lambda index: slacks[index])
+            setup_moves.append(f"clk_tap_{best[1]} {best[2]:+d}: listed setup at SS {now[0]:.1f} to "
+                               f"{best[3][0]:.1f} ps (worst end {paths[worst][3]}), missed {now[1]:.0f} to "
+                               f"{best[3][1]:.0f} ps, spread {spread(best[0], 'SS'):.1f} / "
+                               f"{spread(best[0], 'FF'):.1f} ps")
+            chosen = best[0]
+
     # Memories against the registers' mean, from the tap's input
     memories = {}
     for corner, index in (("SS", 1), ("FF", 2)):
@@ -179,6 +284,8 @@ def main():
               f"spread {spread(chosen, corner):.1f} ps")
     for move in moves:
         print(f"# for skew, {move}")
+    for move in setup_moves:
+        print(f"# for setup, {move}")
     print("# tap       stages   SS: mean, without, lead after   FF: mean, without, lead after")
     for tap in taps:
         count = chosen[tap]

@@ -1,6 +1,6 @@
 # Layout measurements against the specification's targets, included by the root Makefile
 
-.PHONY: clock-report measure-cases ir-estimate
+.PHONY: clock-report clock-match measure-cases ir-estimate
 
 # Insertion delay and skew of a built tree at SS, from a SPEF when given,
 # else from wires estimated on placement
@@ -12,6 +12,29 @@ clock-report:
 	LAYOUT_DEF=$(BUILD)/$(CLOCK_STAGE).def SPEF=$(SPEF) \
 	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl > $(BUILD)/reports/clock_$(CLOCK_STAGE).txt 2>&1; \
 	  status=$$?; grep -E '^clock_report: (ok|FAIL|[a-z_]+: [0-9]+ (register|sinks)|[a-z_]+: no )' $(BUILD)/reports/clock_$(CLOCK_STAGE).txt; exit $$status
+
+# Matching stages for the next layout of a revision (flow/clock_match.py),
+# from the clock and stage reports at SS and FF and the setup paths at SS of
+# the built layout, on the ECO stage's extraction; MATCH_NOW is the file the
+# layout was built with. Writes $(BUILD)/match/match.txt, which becomes
+# flow/clock_match_REVISION.txt under a header that names the run.
+MATCH_NOW ?= flow/clock_match_$(REVISION).txt
+clock-match:
+	$(MAKE) def STAGE=6_final
+	@mkdir -p $(BUILD)/match
+	@for corner in SS FF; do \
+	  LAYOUT_DEF=$(BUILD)/6_final.def SPEF=$(RESULTS)/5_3_eco.spef CORNER=$$corner \
+	    openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_report.tcl > $(BUILD)/match/clock_$$corner.txt 2>&1 & \
+	  LAYOUT_DEF=$(BUILD)/6_final.def SPEF=$(RESULTS)/5_3_eco.spef CORNER=$$corner \
+	    openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_stages.tcl > $(BUILD)/match/stages_$$corner.txt 2>&1 & \
+	done; \
+	LAYOUT_DEF=$(BUILD)/6_final.def SPEF=$(RESULTS)/5_3_eco.spef \
+	  openroad -no_init -threads $(TOOL_THREADS) -exit flow/clock_paths.tcl > $(BUILD)/match/paths_SS.txt 2>&1; \
+	status=$$?; wait; exit $$status
+	python3 flow/clock_match.py $(BUILD)/match/clock_SS.txt $(BUILD)/match/clock_FF.txt \
+	  $(BUILD)/match/stages_SS.txt $(BUILD)/match/stages_FF.txt $(MATCH_NOW) \
+	  --paths $(BUILD)/match/paths_SS.txt > $(BUILD)/match/match.txt
+	@grep -E '^# (SS|FF|for)' $(BUILD)/match/match.txt
 
 # Bad inputs: every case must fail, and with its own message
 CASES := $(BUILD)/cases
