@@ -278,6 +278,8 @@ def main():
     print("# Matching stages of the clk taps, written by flow/clock_match.py from")
     for path in sys.argv[1:]:
         print(f"#   {path}")
+    if paths_file:
+        print(f"#   --paths {paths_file}")
     for corner in ("SS", "FF"):
         stage, bare, target = figures[corner]
         print(f"# {corner}: stage {stage:.1f} ps, target mean without matching {target:.1f} ps, "
