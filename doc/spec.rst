@@ -792,7 +792,14 @@ two levels behind it, the insertion delay was 502 to 542 ps (run 024), and the
 gates were clocked about 190 ps ahead of their registers, which was too early
 for the encoder's ready at the output head's gates. Under either distribution
 below, a copy takes at most 16 registers within 20 um (half perimeter), which
-an ICGx4 drives with no tree behind it.
+an ICGx4 drives with no tree behind it. A copy with up to eight registers is
+an LVT ICGx4 and one with more an SLVT ICGx4 (``CLOCK_GATE_CELL``,
+``CLOCK_GATE_BUSY_CELL`` and ``CLOCK_GATE_BUSY_LOADS``). The LVT gate leaks
+a sixth of the SLVT one and takes less internal power; the SLVT gate's delay
+grows less with its load (30.5 against 37.0 ps into 11.5 fF at SS), which
+keeps the latest registers under the insertion limit and each tap's spread
+narrow. With every copy LVT the final revision's latest register reached
+385.7 ps at SS (run 048).
 
 Each SRAM's clock comes through a clock gate in its wrapper, enabled by the
 macro's own chip enable, so that an idle macro sees no edge (see Power). The
@@ -898,9 +905,11 @@ with the square of the span. The script takes the figures in parentheses.
      - 10 ps
 
 Every tap but the latest then gets whole matching stages at its own place,
-after its last station. A stage is a BUFx4f driving the next one at the same
-place (15 to 16 ps at SS, the BUFx16f's 16.7 ps of run 041 for a quarter of
-its internal power; runs 043 and 044), and a lead under half a stage stays. The counts
+after its last station. A stage is a BUFx2 driving the next one at the same
+place (17 to 18 ps at SS, run 048; a BUFx4f took 15 to 16 ps for about twice
+the energy, runs 043, 044 and 047), and a lead under half a stage stays. A
+memory's last stage of its own, which drives the wire to its gate, is a
+BUFx4f. The counts
 come from the price, or from the file named by ``CLOCK_STATION_MATCH``, which
 holds one ``clk_tap_N count`` line for every tap of the placement and one
 ``memory NAME count`` line for every memory. A file with memory lines alone
@@ -908,19 +917,29 @@ leaves the taps to the price, for the first layout of a new placement. The
 base and the final revision have files of their own, written by
 ``flow/clock_match.py`` from the clock and stage reports at SS and FF of a
 layout built with the same placement, on the ECO stage's extraction (run
-047). The script gives each tap the whole stages that bring its mean
+048). The script gives each tap the whole stages that bring its mean
 nearest the latest tap's, and then moves a tap by one stage more or less
 where that narrows the spread from the earliest to the latest register at
 the wider corner, keeping every tap within one stage of its matched mean.
 It gives each memory the stages below its tap's station that bring its pin
-nearest the registers' mean at SS. A change of RTL or placement moves the
-taps, and the files are then written again the same way, two or three times
-until the spread settles.
+nearest the registers' mean at SS. Last, with the setup paths at SS of the
+same layout (``flow/clock_paths.tcl``: every endpoint with less than 40 ps of
+slack, with the taps of its capture and launch registers), it takes one stage
+more on a missing path's capture tap or one less on its launch tap where that
+raises the worst listed slack, or keeps it and lowers the summed miss, keeping
+every tap within one stage of its matched count and the spread at each corner
+within 55 ps. ``make clock-match`` runs the reports and the script on a built
+layout. A change of RTL or placement moves the taps, and the files are then
+written again the same way until the spread and the paths settle: seven
+layouts of each revision in run 048, where the final revision's paths from the
+scheduler's queue (``clk_tap_7``) to its sequencer (``clk_tap_24``) went from
+-42.8 to -5.9 ps in OpenROAD's timer.
 
 Below each tap, one level of mid buffers (BUFx12f, up to 16 loads within 50
-um) drives the gate copies and the leaf buffers (BUFx6f, up to 16 registers
-within 20 um), so that every register is three cells below its tap's input,
-gated or not. Up to 30 fF a BUFx12f is as fast as a BUFx16f for two thirds
+um) drives the gate copies and the leaf buffers (BUFx6f, LVT, up to 16
+registers within 20 um), so that every register is three cells below its
+tap's input, gated or not (the core reset's second flop aside, see
+Placement and routing). Up to 30 fF a BUFx12f is as fast as a BUFx16f for two thirds
 of its internal power, and up to 14 fF a BUFx6f is faster than a BUFx8 for
 60% of it (``flow/power_cell_price.tcl``, run 043). The cells are the flow
 settings ``CLOCK_MATCH_CELL``, ``CLOCK_MID_CELL`` and ``CLOCK_LEAF_CELL``.
@@ -1008,8 +1027,9 @@ revision) down, in the order of their price (run 043):
   (``u_ref_fill.out_head`` on ``fs_req_ready``, the source ring's output
   registers on ``enc_src_ready``, the decoder ingress), as does the hint
   unit, which the final drop edits.
-- The tree's matching stages, mid buffers and leaf buffers are BUFx4f,
-  BUFx12f and BUFx6f (see Clock tree).
+- The tree's matching stages are BUFx2 and its mid buffers BUFx12f, both
+  SLVT; its leaf buffers are LVT BUFx6f, and gate copies of up to eight
+  registers LVT ICGx4 (see Clock tree).
 - In the ECO stage, SLVT data cells with more than twice
   ``ECO_RECOVER_MARGIN`` (15 ps) of setup slack at SS take their LVT twin,
   which keeps the footprint and the wires, while setup keeps the margin; a
@@ -1044,6 +1064,18 @@ tied to 0 in the RTL until scan is inserted.
 Placement and routing
 ---------------------
 
+The core reset's synchronizer (``u_core_rst``) is held in a square of 12 um
+at the point whose longest Manhattan distance to the north and east outputs
+is least, or the nearest place clear of the memories
+(``flow/reset_region.tcl``, after the memories are placed): its second flop
+gates every output of both edges, and placement alone had put it 365 um from
+the farthest in run 048's first final-revision layout (``fs_tready`` at -49.8
+ps at SS in the router's timer, which reads output budgets about 41 ps
+tighter than sign-off).
+In the clock tree that flop takes its clock from its leaf buffer's input,
+one level up, so that those paths start a leaf buffer's delay early; it
+stays a sink of the skew window.
+
 The thinned strips at the reference array's pin edges (10 um at 35% density)
 only steer global placement. They are removed before the placed design is
 repaired, so that legalizing may use those rows and their taps stand clear of
@@ -1072,9 +1104,10 @@ routes the changed nets again and leaves every other wire in place. A change
 of threshold flavour keeps the footprint (the kit's masters differ only in
 their suffix), so its wires stand. Registers and memories keep their masters,
 because a resized register would take its clock leaf into the new route, and
-the tree's balance with it. Only hold is repaired. A setup repair at this
-stage resized and buffered on wires that the router then laid longer, and took
-setup from -16.2 to -101.5 ps (run 024). The repair must run on the extracted
+the tree's balance with it. The first rounds repair hold alone: a setup
+repair that resized and buffered on the extracted wires and routed once
+afterwards took setup from -16.2 to -101.5 ps (run 024), because the router
+then laid the new wires longer. The repair must run on the extracted
 figures. Without the SPEF read, run 028 timed the layout with no wires at all,
 and its hold repair ran on estimates and found nothing. Hold cells are weak
 (one that drove 14.5 fF reached 335 ps of slew at SS in run 024), so slew is
@@ -1087,7 +1120,20 @@ repaired once more on the extracted wires, and hold after it where that
 changed anything. A slew buffer in front of a new hold cell gets its wire only
 from the route, and in run 042's final revision one BUFx3 drove 172 um to its
 hold cell, 407 ps of slew at SS. A layout with nothing to repair in this round
-is left as it is.
+is left as it is. Setup and hold are then repaired in rounds that route and
+extract again after each change and take back a round that loses
+(``tools/routed_repair.tcl``, at most ``ECO_ROUTED_ROUNDS`` = 3 rounds,
+aiming at ``ECO_SETUP_MARGIN`` = 5 ps of setup slack), with the registers
+kept as they are; the leakage recovery comes last.
+
+The router's timer takes an output's budget from the reference register's
+early clock arrival, where sign-off takes its late one, and so reads every
+output about 41 ps tighter (run 048: ``fs_req_col[5]`` at -32.6 ps at SS in
+the router's timer and +8.3 ps in OpenROAD's on the same layout and SPEF).
+The routed repair is therefore told to close the other ends within reach
+where outputs still miss in its own reading, and the flow's routed timing
+(``make routed-timing``, which the routed slack gate reads) runs in
+OpenROAD's timer on the stage's DEF.
 
 Size by unit
 ------------
