@@ -27,14 +27,9 @@ foreach corner $::env(TIMING_CORNERS) {
 
 layout_views::read_layout $::env(LAYOUT_DEF)
 
-# Parasitics: a given SPEF (sign-off's, to compare), else our own extraction
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef $::env(SPEF)
-  ::read_corner_parasitics $spef
-} else {
-  set spef $::env(SPEF_OUT)
-  ::extract_corners $platform_dir/rcx_patterns.rules $spef
-}
+# Parasitics: the router's extraction (flow/extract.tcl) or sign-off's
+set spef $::env(SPEF)
+::read_corner_parasitics $spef
 
 # Constraints of the mode, read from the project's root as after the tree
 set ::clock_tree_built 1

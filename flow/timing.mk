@@ -2,8 +2,10 @@
 
 .PHONY: routed-timing
 
-# Setup and hold of a saved routed stage in both modes at each corner, on our
-# own extraction, or on a SPEF when one is given (sign-off's, to compare).
+# Setup and hold of a saved routed stage in both modes at each corner, on the
+# router's extraction (flow/extract.tcl, as the ECO stage extracts), or on a
+# SPEF when one is given (sign-off's, to compare); the timing runs in
+# OpenROAD's timer on the stage's DEF (flow/routed_timing.tcl).
 # $(BUILD)/reports/routed_timing_STAGE.txt has one line a mode and corner:
 #   MODE CORNER wns WNS tns TNS whs WHS ths THS
 # in ps, where wns and whs are the worst setup and hold slack (negative when
@@ -15,15 +17,21 @@ PARASITICS = $(if $(SPEF),$(SPEF),$(BUILD)/$(STAGE).spef)
 
 # Each corner has a session of its own, as at sign-off: with several corners
 # loaded, the port budgets took another reference register, and setup at SS
-# moved by 1 ps (run 028). The first session extracts, unless a SPEF is given.
+# moved by 1 ps (run 028).
 routed-timing:
 	@test -f $(RESULTS)/$(STAGE).odb || { echo "$(RESULTS)/$(STAGE).odb is missing"; exit 1; }
 	@test -z "$(SPEF)" || test -f "$(SPEF)" || { echo "$(SPEF) is missing"; exit 1; }
 	@$(MAKE) --no-print-directory def STAGE=$(STAGE)
 	@mkdir -p $(BUILD)/reports $(LOGS)
 	@rm -f $(TIMING_REPORT) $(TIMING_REPORT).* $(BUILD)/reports/routed_paths_$(STAGE).txt $(if $(SPEF),,$(PARASITICS))
+	@if [ -z "$(SPEF)" ]; then \
+	  echo "routed timing: extraction, log $(LOGS)/routed_timing_$(STAGE)_extract.log"; \
+	  LAYOUT_ODB=$(RESULTS)/$(STAGE).odb SPEF_OUT=$(PARASITICS) \
+	    $(call LAYOUT_SCRIPT,flow/extract.tcl,$(LOGS)/routed_timing_$(STAGE)_extract.log) || \
+	    { grep -E '^Error' $(LOGS)/routed_timing_$(STAGE)_extract.log; exit 1; }; \
+	fi
 	@for mode in func shift; do for corner in $(TIMING_CORNERS); do \
-	  spef=$(PARASITICS); test -f $$spef || spef=; \
+	  spef=$(PARASITICS); \
 	  log=$(LOGS)/routed_timing_$(STAGE)_$${mode}_$$corner.log; \
 	  echo "routed timing: $$mode $$corner, log $$log"; \
 	  LAYOUT_DEF=$(BUILD)/$(STAGE).def TIMING_MODE=$$mode TIMING_CORNERS=$$corner \
