@@ -1133,7 +1133,9 @@ the router's timer and +8.3 ps in OpenROAD's on the same layout and SPEF).
 The routed repair is therefore told to close the other ends within reach
 where outputs still miss in its own reading, and the flow's routed timing
 (``make routed-timing``, which the routed slack gate reads) runs in
-OpenROAD's timer on the stage's DEF.
+OpenROAD's timer on the stage's DEF, with the router's extraction
+(``flow/extract.tcl``): on the final revision it read setup at SS at -6.0
+ps, sign-off -8.2 ps, where OpenROAD's own extraction read +4.7 ps.
 
 Size by unit
 ------------
