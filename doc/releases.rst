@@ -76,10 +76,16 @@ commit is the reference.
        ``fs_req_ready``; matching stages tied to the placement; the
        stations' tree above the leaves still about 11 mW
 
-After release 1.3, commit b5310cf and the commits up to the one that the
-README names mend four faults (run 047): the ports' reset gating, the
-refill order of resident columns, the timing of ``scan_en`` in shift and
-the clock's skew over every sink. They are not a release: no whole
-sign-off has run on that RTL, the standard-cell power is over its goal in
-trials and the final revision's setup at SS is open in the flow
-(``signoff/pending``).
+After release 1.3, commit b5310cf mends four faults (run 047): the ports'
+reset gating, the refill order of resident columns, the timing of
+``scan_en`` in shift and the clock's skew over every sink. Run 048 laid both
+revisions out again with cheaper clock cells, the core reset's region and
+early clock, a routed repair in the ECO stage and matching stages that
+answer the setup paths, and ran ``make signoff REVISIONS="final base"`` from
+a fresh clone of ``5ac3fa9`` with the locked limits beside it: the base
+SIGNOFF PASS (29 groups, 66.43 mW of standard cells), the final revision
+SIGNOFF OPEN (setup at SS -8.2 ps on 8 endpoints; 68.94 mW), and the base's
+own clock report 61.0 ps of skew over all sinks on sign-off's SPEF against
+60 ps. They are not a release: the final revision is not signed off, the
+base's skew is open (``signoff/pending``), and no ``signoff run --release``
+has run.

@@ -935,6 +935,15 @@ layouts of each revision in run 048, where the final revision's paths from the
 scheduler's queue (``clk_tap_7``) to its sequencer (``clk_tap_24``) went from
 -42.8 to -5.9 ps in OpenROAD's timer.
 
+Skew is taken over every sink of ``clk``, registers and memory clock pins.
+On sign-off's SPEF at SS, run 048's whole runs read 313.8 to 374.8 ps in the
+base, 61.0 ps against the 60 ps limit, and 325.6 to 377.3 ps (51.7 ps) in the
+final revision. The base's earliest sink is the core reset's second flop,
+clocked a leaf buffer early (see Placement and routing); the next one is at
+322.0 ps, 52.8 ps from the latest. On the ECO stage's extraction, by which
+the matching stages were taken, the base read 56.5 ps. The base's miss is
+open.
+
 Below each tap, one level of mid buffers (BUFx12f, up to 16 loads within 50
 um) drives the gate copies and the leaf buffers (BUFx6f, LVT, up to 16
 registers within 20 um), so that every register is three cells below its

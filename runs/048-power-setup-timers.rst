@@ -144,4 +144,66 @@ logic.
 Whole sign-off
 --------------
 
-Not yet run at the time of writing.
+``make signoff REVISIONS="final base"`` in a fresh clone of 5ac3fa9 with the
+specification's locked limits beside it, 8 threads, in one go: 11:25 to
+13:33 (2 h 8 min). Both layouts came out as DEFs byte-identical to the
+eighth final-revision and seventh base layouts above. The target fails, on
+two steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - figures
+   * - final_signoff
+     - SIGNOFF OPEN: 28 groups passed; slack open (listed); antenna,
+       rebuilt, levels, faults and record not applicable
+     - setup at SS -8.2 ps, 8 endpoints, from ``u_win_sched.queue[14]`` to
+       ``u_win_sched.seq_phase[0]``; TT +87.1, FF +110.9 ps; hold +6.3 ps
+       at FF; shift at SS +1,197.0 ps; workload power 204.70 mW, standard
+       cells 68.94 mW (clock 22.51, sequential 24.28, combinational 22.15);
+       goals 7 of 7
+   * - final_frozen, final_clock_report, final_layout_check,
+       final_scan_shift, final_reset_x
+     - PASS
+     - clk 325.6 to 377.3 ps on sign-off's SPEF, skew 51.7 ps over all
+       sinks, port registers -16.8 to +12.3 ps; 32 of 32 chains; 150,186
+       supply wires compared, none differ
+   * - base_signoff
+     - SIGNOFF PASS: 29 groups; frozen, antenna, rebuilt, levels and
+       record not applicable
+     - setup at SS +2.2 ps (TT +84.2, FF +115.8); hold +8.6 ps at FF;
+       shift at SS +1,032.5 ps; workload power 202.02 mW, standard cells
+       66.43 mW (clock 22.01, sequential 23.29, combinational 21.13);
+       goals 6 of 6; faults 2 of 2
+   * - base_clock_report
+     - FAIL
+     - clk 313.8 to 374.8 ps on sign-off's SPEF: skew over all sinks 61.0
+       ps against 60 ps. The earliest sink is ``u_core_rst.stage2``, which
+       takes its clock a leaf buffer early; the next is at 322.0 ps (52.8
+       ps). Port registers -10.0 to +20.0 ps. On the ECO stage's
+       extraction the same layout read 56.5 ps.
+   * - base_layout_check, base_scan_shift, base_reset_x
+     - PASS
+     - utilization 58.57%
+
+Excerpts: ``runs/signoff-048/base.txt`` and ``final.txt``. The runs wrote
+their figures to the clone's ``runs/signoff.csv`` (``--record``), which is
+not committed: it holds release 1.3's figures, and run 048 made no release.
+
+Not run: ``signoff run --release`` on either revision, since the final
+revision is not signed off and time was short; the views; a matching pass on
+sign-off's SPEF, which the base's skew would want; a base without the core
+reset's early clock, which would take the skew to about 53 ps and its reset
+paths about a leaf buffer's delay (about 20 ps) later.
+
+Open
+----
+
+- ``rse_final:slack:setup/func/SS``: the final revision's setup at SS, -8.2
+  ps on 8 endpoints.
+- ``clk_skew_all_sinks``: the base's skew over all sinks, 61.0 ps on
+  sign-off's SPEF.
+- ``rse_routed_wns_func_SS``: the flow's routed timing reads the final
+  revision's miss at -5.98 ps.

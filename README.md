@@ -11,7 +11,7 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 047's base layout of the present RTL, by make picture STAGE=6_final)](doc/layout_final.png)
+![base revision, final layout, cell density (run 048's base layout, by make picture STAGE=6_final)](doc/layout_final.png)
 
 ## Status
 
@@ -19,8 +19,8 @@ Release 1.3, power recovery, is commit `353f33a` (tag `release-1.3`), signed
 off in run 046; every release with its commit, results and open items is
 listed in `doc/releases.rst`.
 
-The commits after it mend four faults, and none of them is signed off yet
-(run 047, `runs/047-reset-refill-clock.rst`):
+The commits after it mend four faults (run 047,
+`runs/047-reset-refill-clock.rst`):
 
 - The ports of the `clk` domain are gated by the core reset itself. Copies
   with synchronizers of their own could open a port one edge before the
@@ -29,39 +29,50 @@ The commits after it mend four faults, and none of them is signed off yet
   before the column ahead and the next block row.
 - `scan_en` is timed in the shift mode, against the 4 ns test clock.
 - The clock report counts every sink of `clk` in the skew, the 25 memory
-  clock pins as well as the registers. The memories are now matched like
-  the taps, with stages below their tap's station.
+  clock pins as well as the registers.
 
 Two directed benches (`make directed`, in CI and in sign-off's coverage and
 mutant checks) fail on the two RTL faults and pass on the mended RTL.
 
-Sign-off ran on an earlier form of the reset mend (commit `d0e6c84`, whose
-copies took the core synchronizer's first flop): the final revision's whole
-run failed only sign-off's crossings check on that structure before it was
-stopped in DRC, and trials of the electrical, slack and power groups passed
-on both revisions. Those trials also put the standard-cell power at about
-71.0 mW (base) and 70.7 mW (final revision), over the 70 mW goal. That is
-open in `signoff/pending`. The layouts of the present RTL are judged by the
-flow alone, below.
+Run 048 (`runs/048-power-setup-timers.rst`) laid both revisions out again and
+brought the standard-cell power back under its goal (66.4 mW base, 68.9 mW
+final revision, against 70 mW) with LVT copies of lightly loaded clock gates,
+BUFx2 matching stages and LVT leaf buffers. The core reset's synchronizer has
+a region by the ports it gates and an early clock, the ECO stage repairs setup
+on routed wires, the matching stages also answer the worst setup paths, and
+the flow's routed timing runs in OpenROAD's timer, which reads output budgets
+as sign-off does. The whole sign-off of both revisions (`make signoff
+REVISIONS="final base"` from a fresh clone of `5ac3fa9` with the locked limits
+beside it) gives the base SIGNOFF PASS (29 groups) and the final revision
+SIGNOFF OPEN: of its groups only slack fails, with setup at SS 8.2 ps short
+on 8 endpoints from the scheduler's queue to its sequencer. The
+project's own clock report on sign-off's SPEF then reads the base's skew over
+all sinks at 61.0 ps against 60 ps; its earliest sink is the core reset's
+early-clocked flop (52.8 ps without it). Both misses stand in
+`signoff/pending`. No release has been made from it; `signoff run --release`,
+the views and a new release were not run.
 
 ## Targets against results
 
-The figures below are the flow's own (the ECO stage's extraction and `make
-routed-timing`) on the layouts of commit `5f5e805` (run 047), unless another
-run is named. None of them is sign-off's.
+The figures come from run 048's whole runs (`make signoff` from a fresh
+clone of `5ac3fa9`, the locked limits beside it), whose layouts the later
+commits rebuild byte for byte (they change the flow's own routed timing,
+records and documents only); the flow's routed timing of the final
+revision is `make routed-timing` at `86fd4af` on the same layout.
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | not run on this RTL | not run on this RTL; at `d0e6c84`, SIGNOFF FAIL on crossings (the earlier reset mend), every other finished group passing |
-| standard-cell power at SS (workload power less the memories') | <= 70 mW | about 71.0 mW (trial at `d0e6c84`) | about 70.7 mW (whole run at `d0e6c84`) |
-| setup after routing, func, SS / TT / FF | >= 0 | +11.4 / +87.3 / +116.8 ps | **-47.6** / +32.9 / +81.7 ps (open) |
-| hold after routing, SS / TT / FF | >= 0 | +25.3 / +16.6 / +8.9 ps | +21.0 / +12.6 / +6.8 ps |
-| shift, setup at SS (scan_en included) | >= 0 | +1,076.5 ps | +959.3 ps |
-| clk insertion delay at SS, all sinks (clock report) | <= 380 ps | 306.7 to 351.4 ps | 308.5 to 364.0 ps |
-| clk skew at SS over all sinks (registers and memories) | <= 60 ps | 44.7 ps (47.7 ps at FF) | 55.5 ps (59.4 ps at FF) |
-| port registers against the mean clock arrival | <= 30 ps | -20.5 to +9.5 ps | one of 230 over 30 ps (open) |
-| routing, signals on M1 to M7 | no violation, open or short | router clean | router clean |
-| bench, coverage, mutants, directed benches, faults | pass | pass (`signoff run --only lock,design,bench,coverage,mutants,faults` at `0989979`'s RTL and `make directed` at `5f5e805`) | the drop's bench and directed benches in CI |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS (29 groups) | SIGNOFF OPEN (28 groups passed; slack open) |
+| standard-cell power at SS (workload power less the memories') | <= 70 mW | 66.43 mW (workload 202.02 mW) | 68.94 mW (workload 204.70 mW) |
+| setup, func, SS / TT / FF (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | **-8.2** (8 endpoints, open) / +87.1 / +110.9 ps |
+| hold, worst of both modes and corners (sign-off, at FF) | >= 0 | +8.6 ps | +6.3 ps |
+| shift, setup at SS (sign-off, scan_en included) | >= 0 | +1,032.5 ps | +1,197.0 ps |
+| setup at SS, the flow's routed timing (slack gate) | >= 0 | see the CI rehearsal below | -5.98 ps (listed) |
+| clk insertion delay at SS, all sinks (clock report on sign-off's SPEF) | <= 380 ps | 313.8 to 374.8 ps | 325.6 to 377.3 ps |
+| clk skew at SS over all sinks (registers and memories) | <= 60 ps | **61.0 ps** (open; 52.8 ps without the core reset's flop) | 51.7 ps |
+| port registers against the mean clock arrival | <= 30 ps | -10.0 to +20.0 ps | -16.8 to +12.3 ps |
+| sign-off's clocks group (every corner, registers on port paths within 30 ps) | pass | pass (16 of 16) | pass (16 of 16) |
+| bench, coverage, mutants, directed benches, faults | pass | passed in the whole run | passed in the whole run (no fault cases are listed for it) |
 
 Release 1.3's figures (run 046) are in `doc/releases.rst` and
 `runs/045-046-acceptance.rst`.
@@ -119,7 +130,9 @@ Other targets: `make final` (layout to GDS; `BUILD=build/final
 REVISION=final` for the final revision), `make views` (GDS, LEF abstract,
 Liberty at SS, TT and FF, netlist, SPEF by corner, SDC by mode, see
 `doc/integration.rst`), `make routed-timing STAGE=6_final` (setup and hold of
-a routed stage by corner and mode), `make clock-report CLOCK_STAGE=6_final`,
+a routed stage by corner and mode, in OpenROAD's timer), `make clock-match`
+(the next matching stages of a built layout, from its clock, stage and
+setup path reports), `make clock-report CLOCK_STAGE=6_final`,
 `make frozen-compare`, `make equiv`, `make equiv-final`, `make bench`, `make
 final-bench`, `make ir-estimate`, `make picture STAGE=...`. The clock report,
 the drop estimate and the picture write the stage's DEF again first, so they
