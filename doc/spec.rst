@@ -1053,11 +1053,13 @@ Holding the macros' address and data pins still between accesses is left
 out: they are worth about 6 mW, and their registers would add about 5,900
 scan flops.
 
-With all four, run 046 reads 204.24 mW (base) and 204.44 mW (final revision)
-at SS, of which 68.55 and 68.50 mW are the standard cells: clock 23.94 and
-24.38 mW, sequential 23.25 and 23.95 mW, combinational 21.36 and 20.17 mW,
-and the macros 135.69 and 135.95 mW, leakage 5.23 and 5.25 mW of the
-whole.
+With all four, run 046 read 204.24 mW (base) and 204.44 mW (final revision)
+at SS, of which 68.55 and 68.50 mW were the standard cells. On the present
+RTL, with the LVT gate copies, BUFx2 matching stages and LVT leaves, run
+048's whole runs read 202.02 mW and 204.70 mW, of which 66.43 and 68.94 mW
+are the standard cells: clock 22.01 and 22.51 mW, sequential 23.29 and
+24.28 mW, combinational 21.13 and 22.15 mW, and the macros 135.60 and 135.76
+mW, leakage 4.87 and 5.37 mW of the whole.
 
 Scan
 ----
