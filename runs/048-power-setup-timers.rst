@@ -198,6 +198,15 @@ sign-off's SPEF, which the base's skew would want; a base without the core
 reset's early clock, which would take the skew to about 53 ps and its reset
 paths about a leaf buffer's delay (about 20 ps) later.
 
+Continuous integration
+----------------------
+
+``.ci/run`` from a fresh clone of 311ffaa with the lock beside it, an empty
+home folder and ``CI=true``, once the whole runs had ended: exit 0 after
+2,206 s, a 13 GB build folder. The routed slack gate read setup at SS at
+-0.94 ps (base) and -5.98 ps (final revision), both listed; the gate cases
+and the cut scan chain failed as they must.
+
 Open
 ----
 

@@ -67,7 +67,7 @@ revision is `make routed-timing` at `86fd4af` on the same layout.
 | setup, func, SS / TT / FF (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | **-8.2** (8 endpoints, open) / +87.1 / +110.9 ps |
 | hold, worst of both modes and corners (sign-off, at FF) | >= 0 | +8.6 ps | +6.3 ps |
 | shift, setup at SS (sign-off, scan_en included) | >= 0 | +1,032.5 ps | +1,197.0 ps |
-| setup at SS, the flow's routed timing (slack gate) | >= 0 | see the CI rehearsal below | -5.98 ps (listed) |
+| setup at SS, the flow's routed timing (slack gate) | >= 0 | -0.94 ps (listed; CI rehearsal) | -5.98 ps (listed) |
 | clk insertion delay at SS, all sinks (clock report on sign-off's SPEF) | <= 380 ps | 313.8 to 374.8 ps | 325.6 to 377.3 ps |
 | clk skew at SS over all sinks (registers and memories) | <= 60 ps | **61.0 ps** (open; 52.8 ps without the core reset's flop) | 51.7 ps |
 | port registers against the mean clock arrival | <= 30 ps | -10.0 to +20.0 ps | -16.8 to +12.3 ps |
@@ -100,12 +100,13 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `f672022` (the flow and RTL of
-`5f5e805`; later commits change the README only), with an empty HOME and
-`CI=true` on an otherwise idle machine, passed in 1,470 s (25 min) at its
-defaults (six jobs, four sign-off cores), with the final revision's setup
-miss at SS passed by its row in `signoff/pending`; its build folder came to
-13 GB, so CI
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `311ffaa` (the flow of run 048; the
+later commits change records, documents and the open items' wording only),
+with the locked limits beside it, an empty HOME and `CI=true`, passed in
+2,206 s (37 min) at its defaults (six jobs, four sign-off cores), run after
+the whole sign-off had ended; the routed slack gate passed the misses at SS
+by the row `rse_routed_wns_func_SS` (base -0.94 ps, final revision -5.98
+ps). Its build folder came to 13 GB, so CI
 needs at least that much free disk (a full disk stops it with
 "No space left on device", and `.ci/run` prints the free space before and
 after). CI goes
