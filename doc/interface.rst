@@ -54,8 +54,8 @@ Ports
      - in
      - 1
      - decoder clock, 1.1 GHz, asynchronous to ``clk`` and at any ratio to
-       it; must run for at least one edge after the last luma or record
-       transfer before it stops
+       it; must run after the last luma or record transfer until that
+       port's ready has been 1 at a later edge
    * - ``dec_rst_n``
      - in
      - 1
