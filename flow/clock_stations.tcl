@@ -575,6 +575,123 @@ $early_pin disconnect
 $early_pin connect [[$early_leaf findITerm A] getNet]
 puts "clock_stations: u_core_rst.stage2 clocked from the input of [$early_leaf getName]"
 
+# Registers named by CLOCK_LATE_FLOPS (glob patterns, empty for none) take
+# their clock later, for setup paths into them whose launch is already at
+# its tap's earliest and whose capture tap holds the latest register. The
+# named registers of each tap are split by place into groups of about
+# CLOCK_LATE_GROUP, and each group gets a CLOCK_LATE_CELL of its own on the
+# input net of its first register's leaf buffer. Such a BUFx2 (LVT) came
+# about 2 ps later than the leaf a register that it drives, less 1 ps (run
+# 049's first final layout, 1 to 9 registers), so the group's size sets the
+# delay. A leaf left without registers is removed.
+set late_patterns [expr {[info exists ::env(CLOCK_LATE_FLOPS)] ? $::env(CLOCK_LATE_FLOPS) : ""}]
+if {[llength $late_patterns]} {
+  set late_by_tap [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $late_patterns {
+      if {[string match $pattern $name]} {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+          error "clock_stations: $name matches CLOCK_LATE_FLOPS but has no clock pin on a net"
+        }
+        set leaf [[[$pin getNet] getFirstOutput] getInst]
+        if {![regexp {^clk_leaf_(\d+)_\d+$} [$leaf getName] -> tap]} {
+          error "clock_stations: $name hangs from [$leaf getName], not from a leaf buffer"
+        }
+        dict lappend late_by_tap $tap [list {*}[$inst getLocation] $pin $leaf]
+        break
+      }
+    }
+  }
+  if {[dict size $late_by_tap] == 0} {
+    error "clock_stations: no register matches CLOCK_LATE_FLOPS ($late_patterns)"
+  }
+  set late_count 0
+  foreach tap [lsort -integer [dict keys $late_by_tap]] {
+    set members [lsort -integer -index 0 [dict get $late_by_tap $tap]]
+    set groups_n [expr {max(1, int(round([llength $members] / double($::env(CLOCK_LATE_GROUP)))))}]
+    set leaves {}
+    for {set index 0} {$index < $groups_n} {incr index} {
+      set first [expr {$index * [llength $members] / $groups_n}]
+      set last [expr {($index + 1) * [llength $members] / $groups_n - 1}]
+      set group [lrange $members $first $last]
+      set leaf [lindex $group 0 3]
+      set name clk_late_${tap}_$index
+      set net [::clock_buffer $name $::env(CLOCK_LATE_CELL) [::station_centre $group] [[$leaf findITerm A] getNet]]
+      foreach member $group {
+        lappend leaves [lindex $member 3]
+        set pin [lindex $member 2]
+        $pin disconnect
+        $pin connect $net
+      }
+      lappend local_cells $name
+      lappend local_nets [$net getName]
+      incr late_count [llength $group]
+      puts "clock_stations: $name, a $::env(CLOCK_LATE_CELL) beside [$leaf getName], clocks [llength $group] registers"
+    }
+    foreach leaf [lsort -unique $leaves] {
+      set out [[$leaf findITerm Y] getNet]
+      if {[llength [$out getITerms]] == 1} {
+        set leaf_name [$leaf getName]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $out
+        set index [lsearch -exact $local_cells $leaf_name]
+        set local_cells [lreplace $local_cells $index $index]
+        set index [lsearch -exact $local_nets ${leaf_name}_out]
+        set local_nets [lreplace $local_nets $index $index]
+        puts "clock_stations: $leaf_name removed, all its registers clocked late"
+      }
+    }
+  }
+  puts "clock_stations: $late_count registers clocked late ($late_patterns)"
+}
+
+# Clock gates named by CLOCK_EARLY_GATES (glob patterns, empty for none)
+# launch setup paths whose capture registers are already late (see above):
+# they leave their mid buffer for a CLOCK_EARLY_CELL of their own on the
+# tap's output net, which, with a few gates to drive, is about a third of a
+# mid buffer's delay early.
+set early_patterns [expr {[info exists ::env(CLOCK_EARLY_GATES)] ? $::env(CLOCK_EARLY_GATES) : ""}]
+# Brackets in a pattern are literal, as in the names of generate blocks
+set early_globs [lmap pattern $early_patterns {string map {\[ \\[ \] \\]} $pattern}]
+if {[llength $early_patterns]} {
+  set early_by_tap [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $early_globs {
+      if {[string match $pattern $name]} {
+        set pin [$inst findITerm CLK]
+        if {![regexp {^ICG} [[$inst getMaster] getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+          error "clock_stations: $name matches CLOCK_EARLY_GATES but is no clock gate on a net"
+        }
+        set mid [[[$pin getNet] getFirstOutput] getInst]
+        if {![regexp {^clk_mid_(\d+)_\d+$} [$mid getName] -> tap]} {
+          error "clock_stations: $name hangs from [$mid getName], not from a mid buffer"
+        }
+        dict lappend early_by_tap $tap [list {*}[$inst getLocation] $pin $mid]
+        break
+      }
+    }
+  }
+  if {[dict size $early_by_tap] == 0} {
+    error "clock_stations: no clock gate matches CLOCK_EARLY_GATES ($early_patterns)"
+  }
+  foreach tap [lsort -integer [dict keys $early_by_tap]] {
+    set members [dict get $early_by_tap $tap]
+    set name clk_early_$tap
+    set net [::clock_buffer $name $::env(CLOCK_EARLY_CELL) [::station_centre $members] [dict get $tap_nets $tap]]
+    foreach member $members {
+      set pin [lindex $member 2]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend local_cells $name
+    lappend local_nets [$net getName]
+    puts "clock_stations: $name, a $::env(CLOCK_EARLY_CELL) on clk_tap_$tap, clocks [llength $members] gates ($early_patterns)"
+  }
+}
+
 set_dont_touch [get_cells $local_cells]
 set_dont_touch [get_nets [concat $held_nets $local_nets]]
 puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps, $memory_matched of [dict size $memory_match] listed memories below the taps' stations"

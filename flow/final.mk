@@ -11,12 +11,27 @@ BASE_FLOORPLAN_DEF := $(BUILD)/base_floorplan.def
 REVISION_FLOORPLAN_INPUTS = $(BASE_FLOORPLAN_DEF) flow/base_floorplan_def.py \
   $(addprefix flow/,final_supplies.tcl final_tracks.tcl final_macros.tcl final_pdn.tcl)
 FINAL_STATION_MATCH ?= $(PROJECT_ROOT)/flow/clock_match_final.txt
+# The window scheduler's sequencer registers in the capture tap of the
+# queue's paths take their clock late, from a BUFx2 (LVT) for about seven of
+# them (flow/clock_stations.tcl): those paths start at the earliest tap and
+# end at the tap that holds the latest register, so that no matching stage
+# could move them.
+FINAL_LATE_FLOPS ?= u_win_sched.seq_beats* u_win_sched.seq_col_enable* u_win_sched.seq_error* u_win_sched.seq_group* u_win_sched.seq_phase* u_win_sched.seq_rows*
+FINAL_LATE_CELL ?= BUFx2_ASAP7_75t_L
+FINAL_LATE_GROUP ?= 7
+# The head entry of the queue, whose gates launch those paths, takes its
+# clock from a BUFx12f (SLVT) of its own on its tap, ahead of the mid buffers.
+FINAL_EARLY_GATES ?= u_win_sched.g_queue[0].u_gate.*
+FINAL_EARLY_CELL ?= BUFx12f_ASAP7_75t_SL
 ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= \
   PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
   MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/flow/final_macros.tcl \
   PDN_TCL=$(PROJECT_ROOT)/flow/final_pdn.tcl \
-  CLOCK_STATION_MATCH=$(FINAL_STATION_MATCH)
+  CLOCK_STATION_MATCH=$(FINAL_STATION_MATCH) \
+  CLOCK_LATE_FLOPS='$(FINAL_LATE_FLOPS)' CLOCK_LATE_CELL=$(FINAL_LATE_CELL) \
+  CLOCK_LATE_GROUP=$(FINAL_LATE_GROUP) \
+  CLOCK_EARLY_GATES='$(FINAL_EARLY_GATES)' CLOCK_EARLY_CELL=$(FINAL_EARLY_CELL)
 
 # The base's floorplan, as its own build has it
 $(BASE_BUILD)/2_floorplan.def: FORCE
