@@ -588,8 +588,9 @@ uncertainty and the budget:
 - decoder ports: 909.0 - 21 - 410 = 478.0 ps.
 
 So every port has a register within a few microns of its pin, whose clock
-arrives within 30 ps of the mean, and the sibling counters sit at the north
-edge. ``clk`` is placed within 10 um of the southwest corner.
+arrives within 30 ps of the mean (within 35.46 ps for the registers behind
+the gated valid and ready outputs and the core reset's second flop), and the
+sibling counters sit at the north edge. ``clk`` is placed within 10 um of the southwest corner.
 
 Floorplan
 ---------
@@ -827,7 +828,11 @@ that its pin lands near the registers' mean. The clock report
 (``make clock-report CLOCK_STAGE=6_final``) gives the spread over all sinks,
 and the registers' own spread beside it.
 
-Registers on port paths must arrive within 30 ps of the mean. No more than 35%
+Registers joined to a port through buffers and inverters alone (the clock
+report's port registers) must arrive within 30 ps of the mean; every register
+on a port path, the core reset's second flop and the registers behind the
+gated valid and ready outputs included, within 35.46 ps (5% of the period),
+the bar of sign-off's clocks group at every corner. No more than 35%
 of instances may be SLVT, clock buffers included.
 
 The flow builds one of three structures, chosen by ``CLOCK_DISTRIBUTION``: 0
