@@ -692,6 +692,32 @@ if {[llength $early_patterns]} {
   }
 }
 
+# Clock gates named by CLOCK_FAST_GATES (glob patterns, brackets literal,
+# empty for none) become CLOCK_FAST_GATE_CELL, a faster gate of the same
+# function, where one of the gates above still launches the worst paths.
+set fast_patterns [expr {[info exists ::env(CLOCK_FAST_GATES)] ? $::env(CLOCK_FAST_GATES) : ""}]
+if {[llength $fast_patterns]} {
+  set fast_globs [lmap pattern $fast_patterns {string map {\[ \\[ \] \\]} $pattern}]
+  set fast_count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $fast_globs {
+      if {[string match $pattern $name]} {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+          error "clock_stations: $name matches CLOCK_FAST_GATES but is no clock gate"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_FAST_GATE_CELL)]
+        incr fast_count
+        puts "clock_stations: $name is a $::env(CLOCK_FAST_GATE_CELL)"
+        break
+      }
+    }
+  }
+  if {$fast_count == 0} {
+    error "clock_stations: no clock gate matches CLOCK_FAST_GATES ($fast_patterns)"
+  }
+}
+
 set_dont_touch [get_cells $local_cells]
 set_dont_touch [get_nets [concat $held_nets $local_nets]]
 puts "clock_stations: $mid_count mid buffers and $leaf_count leaf buffers below $tap_count taps, $memory_matched of [dict size $memory_match] listed memories below the taps' stations"

@@ -23,6 +23,10 @@ FINAL_LATE_GROUP ?= 7
 # clock from a BUFx12f (SLVT) of its own on its tap, ahead of the mid buffers.
 FINAL_EARLY_GATES ?= u_win_sched.g_queue[0].u_gate.*
 FINAL_EARLY_CELL ?= BUFx12f_ASAP7_75t_SL
+# Of those, the copy whose sixteen registers launch the worst paths is an
+# ICGx4DC (SLVT), about 6 ps faster than the ICGx4 into their load.
+FINAL_FAST_GATES ?= u_win_sched.g_queue[0].u_gate.u_icg_copy2
+FINAL_FAST_GATE_CELL ?= ICGx4DC_ASAP7_75t_SL
 ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_AREA= FOOTPRINT_TCL= \
   PRE_FLOORPLAN_TCL=$(PROJECT_ROOT)/flow/final_supplies.tcl \
   MAKE_TRACKS=$(PROJECT_ROOT)/flow/final_tracks.tcl \
@@ -31,7 +35,8 @@ ORFS_ARGS += FLOORPLAN_DEF=$(PROJECT_ROOT)/$(BASE_FLOORPLAN_DEF) DIE_AREA= CORE_
   CLOCK_STATION_MATCH=$(FINAL_STATION_MATCH) \
   CLOCK_LATE_FLOPS='$(FINAL_LATE_FLOPS)' CLOCK_LATE_CELL=$(FINAL_LATE_CELL) \
   CLOCK_LATE_GROUP=$(FINAL_LATE_GROUP) \
-  CLOCK_EARLY_GATES='$(FINAL_EARLY_GATES)' CLOCK_EARLY_CELL=$(FINAL_EARLY_CELL)
+  CLOCK_EARLY_GATES='$(FINAL_EARLY_GATES)' CLOCK_EARLY_CELL=$(FINAL_EARLY_CELL) \
+  CLOCK_FAST_GATES='$(FINAL_FAST_GATES)' CLOCK_FAST_GATE_CELL=$(FINAL_FAST_GATE_CELL)
 
 # The base's floorplan, as its own build has it
 $(BASE_BUILD)/2_floorplan.def: FORCE
