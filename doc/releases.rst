@@ -89,3 +89,14 @@ own clock report 61.0 ps of skew over all sinks on sign-off's SPEF against
 60 ps. They are not a release: the final revision is not signed off, the
 base's skew is open (``signoff/pending``), and no ``signoff run --release``
 has run.
+
+Run 049 closes the final revision's setup with moves of single registers and
+gates within their clock taps. ``make signoff REVISIONS="final base"`` from
+a fresh clone of ``37f3942`` gave the base SIGNOFF PASS (29 groups; its
+layout is run 048's) and ``signoff run --release`` on that build SIGNOFF
+PASS (30 groups); the final revision of ``59866da`` (``make signoff
+REVISIONS=final`` from a fresh clone, its sign-off step run again alone at
+``171e05d``) SIGNOFF PASS (29 groups, setup at SS +5.0 ps, 68.46 mW of
+standard cells). They are not a release: the final revision's release run
+and the views were not run, and the base's skew over all sinks (61.0 ps) is
+open.

@@ -590,7 +590,8 @@ uncertainty and the budget:
 So every port has a register within a few microns of its pin, whose clock
 arrives within 30 ps of the mean (within 35.46 ps for the registers behind
 the gated valid and ready outputs and the core reset's second flop), and the
-sibling counters sit at the north edge. ``clk`` is placed within 10 um of the southwest corner.
+sibling counters sit at the north edge. ``clk`` is placed within 10 um of the
+southwest corner.
 
 Floorplan
 ---------
@@ -941,8 +942,8 @@ scheduler's queue (``clk_tap_7``) to its sequencer (``clk_tap_24``) went from
 -42.8 to -5.9 ps in OpenROAD's timer.
 
 Skew is taken over every sink of ``clk``, registers and memory clock pins.
-On sign-off's SPEF at SS, run 048's whole runs read 313.8 to 374.8 ps in the
-base, 61.0 ps against the 60 ps limit, and 325.6 to 377.3 ps (51.7 ps) in the
+On sign-off's SPEF at SS, run 049's whole runs read 313.8 to 374.8 ps in the
+base, 61.0 ps against the 60 ps limit, and 326.8 to 376.6 ps (49.8 ps) in the
 final revision. The base's earliest sink is the core reset's second flop,
 clocked a leaf buffer early (see Placement and routing); the next one is at
 322.0 ps, 52.8 ps from the latest. On the ECO stage's extraction, by which
@@ -963,6 +964,15 @@ branches off the tap's own matching stages as far as they go, and has at
 least one stage of its own at the tap, which drives the wire to the gate. A
 memory far from its tap can then leave the chain early, where hanging from
 the tap would clock it up to 50 ps after the registers' mean.
+
+In the final revision two groups move within their taps (``flow/final.mk``).
+The scheduler's queue head launches paths to its sequencer from the
+earliest tap to the tap that holds the latest register, so no whole matching
+stage can move them. The sequencer's registers in that tap take their clock
+from BUFx2 (LVT) cells of their own, one for about seven registers, on their
+leaf buffers' input nets (``CLOCK_LATE_FLOPS``), about 10 ps after the leaf.
+The queue head's five gate copies hang from a BUFx12f of their own on their
+tap's output (``CLOCK_EARLY_GATES``), about 10 ps ahead of the mid buffers.
 
 The stations, matching stages and taps are held on M6 and M7 at the default
 width, and every cell and net of the distribution is kept from the tree

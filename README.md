@@ -11,7 +11,9 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 048's base layout, by make picture STAGE=6_final)](doc/layout_final.png)
+![base revision, final layout, cell density (run 048's base layout, which run 049 rebuilds byte for byte; by make picture STAGE=6_final)](doc/layout_final.png)
+
+![final revision, final layout, cell density (run 049's second final layout, by make picture STAGE=6_final on its trial build)](doc/layout_final_drop.png)
 
 ## Status
 
@@ -35,43 +37,46 @@ Two directed benches (`make directed`, in CI and in sign-off's coverage and
 mutant checks) fail on the two RTL faults and pass on the mended RTL.
 
 Run 048 (`runs/048-power-setup-timers.rst`) laid both revisions out again and
-brought the standard-cell power back under its goal (66.4 mW base, 68.9 mW
-final revision, against 70 mW) with LVT copies of lightly loaded clock gates,
-BUFx2 matching stages and LVT leaf buffers. The core reset's synchronizer has
-a region by the ports it gates and an early clock, the ECO stage repairs setup
-on routed wires, the matching stages also answer the worst setup paths, and
-the flow's routed timing runs in OpenROAD's timer, which reads output budgets
-as sign-off does. The whole sign-off of both revisions (`make signoff
-REVISIONS="final base"` from a fresh clone of `5ac3fa9` with the locked limits
-beside it) gives the base SIGNOFF PASS (29 groups) and the final revision
-SIGNOFF OPEN: of its groups only slack fails, with setup at SS 8.2 ps short
-on 8 endpoints from the scheduler's queue to its sequencer. The
-project's own clock report on sign-off's SPEF then reads the base's skew over
-all sinks at 61.0 ps against 60 ps; its earliest sink is the core reset's
-early-clocked flop (52.8 ps without it). Both misses stand in
-`signoff/pending`. No release has been made from it; `signoff run --release`,
-the views and a new release were not run.
+brought the standard-cell power back under its goal with LVT copies of
+lightly loaded clock gates, BUFx2 matching stages and LVT leaf buffers. The
+core reset's synchronizer has a region by the ports it gates and an early
+clock, the ECO stage repairs setup on routed wires, the matching stages also
+answer the worst setup paths, and the flow's routed timing runs in
+OpenROAD's timer, which reads output budgets as sign-off does.
+
+Run 049 (`runs/049-final-setup-clock-moves.rst`) closes the final revision's
+setup at SS, which missed by 8.2 ps from the scheduler's queue head to its
+sequencer, with moves of single registers and gates within their clock taps
+(`flow/final.mk`): the sequencer's registers take their clock from BUFx2
+cells of their own about 10 ps after their leaves, and the queue head's gate
+copies hang from a buffer of their own on the tap, the busiest as an
+ICGx4DC. The base is unchanged; its layout is run 048's, byte for byte.
+Its whole sign-off gives SIGNOFF PASS (29 groups; setup at SS +5.0 ps, standard cells 68.46 mW), and the base's first whole run of run 049 SIGNOFF PASS (29 groups), as does `signoff run --release` on that base build (30 groups). The base's skew over all sinks, 61.0 ps on sign-off's SPEF
+against 60 ps (its earliest sink is the core reset's early-clocked flop;
+52.8 ps without it), stands in `signoff/pending`. No release has been made
+since 1.3: `signoff run --release` on the final revision, the views and a new release were not run.
 
 ## Targets against results
 
-The figures come from run 048's whole runs (`make signoff` from a fresh
-clone of `5ac3fa9`, the locked limits beside it), whose layouts the later
-commits rebuild byte for byte (they change the flow's own routed timing,
-records and documents only); the flow's routed timing of the final
-revision is `make routed-timing` at `86fd4af` on the same layout.
+The base's figures come from run 049's first whole run (`make signoff
+REVISIONS="final base"` from a fresh clone of `37f3942`, the locked limits
+beside it), whose base layout is run 048's byte for byte and which later
+commits leave as it is. The final revision's come from the whole sign-off of
+run 049's second layout (`make signoff REVISIONS=final` from a fresh clone
+of `59866da`, the locked limits beside it; its sign-off step was run again alone on the same build at `171e05d`, which removes the met setup row from `signoff/pending`, after the first attempt had been stopped for want of memory).
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS (29 groups) | SIGNOFF OPEN (28 groups passed; slack open) |
-| standard-cell power at SS (workload power less the memories') | <= 70 mW | 66.43 mW (workload 202.02 mW) | 68.94 mW (workload 204.70 mW) |
-| setup, func, SS / TT / FF (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | **-8.2** (8 endpoints, open) / +87.1 / +110.9 ps |
-| hold, worst of both modes and corners (sign-off, at FF) | >= 0 | +8.6 ps | +6.3 ps |
-| shift, setup at SS (sign-off, scan_en included) | >= 0 | +1,032.5 ps | +1,197.0 ps |
-| setup at SS, the flow's routed timing (slack gate) | >= 0 | -0.94 ps (listed; CI rehearsal) | -5.98 ps (listed) |
-| clk insertion delay at SS, all sinks (clock report on sign-off's SPEF) | <= 380 ps | 313.8 to 374.8 ps | 325.6 to 377.3 ps |
-| clk skew at SS over all sinks (registers and memories) | <= 60 ps | **61.0 ps** (open; 52.8 ps without the core reset's flop) | 51.7 ps |
-| port registers against the mean clock arrival | <= 30 ps | -10.0 to +20.0 ps | -16.8 to +12.3 ps |
-| sign-off's clocks group (every corner, registers on port paths within 30 ps) | pass | pass (16 of 16) | pass (16 of 16) |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS (29 groups) | SIGNOFF PASS (29 groups) |
+| standard-cell power at SS (workload power less the memories') | <= 70 mW | 66.43 mW (workload 202.02 mW) | 68.46 mW (workload 204.26 mW) |
+| setup, func, SS / TT / FF (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | +5.0 / +97.5 / +140.0 ps |
+| hold, worst of both modes and corners (sign-off, at FF) | >= 0 | +8.6 ps | +8.0 ps |
+| shift, setup at SS (sign-off, scan_en included) | >= 0 | +1,032.5 ps | +1,297.8 ps |
+| setup at SS, the flow's routed timing (slack gate) | >= 0 | -0.94 ps (listed; CI rehearsal) | +5.52 ps (CI rehearsal) |
+| clk insertion delay at SS, all sinks (clock report on sign-off's SPEF) | <= 380 ps | 313.8 to 374.8 ps | 326.8 to 376.6 ps |
+| clk skew at SS over all sinks (registers and memories) | <= 60 ps | **61.0 ps** (open; 52.8 ps without the core reset's flop) | 49.8 ps |
+| registers joined to a port through buffers and inverters alone, against the mean clock arrival (clock report, SS) | <= 30 ps | -10.0 to +20.0 ps | -18.2 to +12.2 ps |
+| every register on a port path against the mean, the core reset's second flop and the registers behind the gated valid and ready outputs included (sign-off's clocks group, every corner) | <= 35.46 ps | 30.5 ps (`u_core_rst.stage2` at SS; 16 of 16 items pass) | 22.6 ps (`u_core_rst.stage2` at SS; 16 of 16 items pass) |
 | bench, coverage, mutants, directed benches, faults | pass | passed in the whole run | passed in the whole run (no fault cases are listed for it) |
 
 Release 1.3's figures (run 046) are in `doc/releases.rst` and
@@ -100,13 +105,13 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `311ffaa` (the flow of run 048; the
-later commits change records, documents and the open items' wording only),
-with the locked limits beside it, an empty HOME and `CI=true`, passed in
-2,206 s (37 min) at its defaults (six jobs, four sign-off cores), run after
-the whole sign-off had ended; the routed slack gate passed the misses at SS
-by the row `rse_routed_wns_func_SS` (base -0.94 ps, final revision -5.98
-ps). Its build folder came to 13 GB, so CI
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `59866da` (the flow of run 049's
+final revision; the later commits change records, documents and open items
+only), with the locked limits beside it, an empty HOME and `CI=true`, passed
+in 2,671 s (45 min) at its defaults (six jobs, four sign-off cores), with a
+whole sign-off run beside it for most of that time; the routed slack gate
+read setup at SS at +5.52 ps in the final revision and passed the base's
+-0.94 ps by the row `rse_routed_wns_func_SS`. Its build folder came to 13 GB, so CI
 needs at least that much free disk (a full disk stops it with
 "No space left on device", and `.ci/run` prints the free space before and
 after). CI goes
