@@ -11,14 +11,14 @@ and nowhere else. What the block does at its ports is given in
 needs to place, clock, power and time it.
 
 The clock figures, the ``clk`` tree in the Liberty models, the abstract
-timing, the static drop and the workload power come from run 046 (release
-1.3, power recovery: ``make signoff`` of both revisions from a fresh clone
-of commit 836b074): its views were built with ``make views`` from each
-revision's routed database in that clone and read back with ``make
-views-check``, which passed (``runs/signoff-046/views_base.txt`` and
-``views_final.txt``, written by ``runs/view_figures.py``). The scan chain
-table keeps run 038's figures (release 1.0), as its title says; run 046's
-sign-off figures are in the README.
+timing, the static drop and the workload power come from run 050 (release
+1.4: ``make signoff`` of both revisions from a fresh clone of commit
+6e00516): its views were built with ``make views`` from each revision's
+routed database in that clone and read back with ``make views-check``,
+which passed (``runs/signoff-050/views_base.txt`` and ``views_final.txt``,
+written by ``runs/view_figures.py``). The scan chain table keeps run 038's
+figures (release 1.0), as its title says; run 050's sign-off figures are in
+the README.
 Where the revisions differ, both are given: the base and the final revision
 (the final drop, *Row-synchronization engine: the final drop*). The final
 revision keeps the base's outline, pins, memories and grid, so the pin map and
@@ -142,9 +142,9 @@ The port budgets of the specification count from the mean clock arrival at our
 registers, so the encoder core should see its own clock edge at the same time
 as our mean. That is the insertion delay to balance against. By the project's
 clock report with sign-off's parasitics (``make clock-report
-CLOCK_STAGE=6_final``, run 046):
+CLOCK_STAGE=6_final``, run 050):
 
-.. list-table:: ``clk`` insertion delay at SS, run 046 (clock report)
+.. list-table:: ``clk`` insertion delay at SS, run 050 (clock report)
    :header-rows: 1
 
    * - revision and sinks
@@ -152,39 +152,40 @@ CLOCK_STAGE=6_final``, run 046):
      - mean
      - latest
    * - base, 30,826 register clock pins
-     - 315.6 ps
-     - 342.3 ps
-     - 355.9 ps
+     - 313.8 ps
+     - 347.5 ps
+     - 374.8 ps
    * - base, 25 memories
-     - 304.0 ps
+     - 331.6 ps
      -
-     - 355.0 ps
+     - 366.2 ps
    * - final, 31,101 register clock pins
-     - 316.2 ps
-     - 338.1 ps
-     - 357.8 ps
+     - 326.8 ps
+     - 353.1 ps
+     - 376.6 ps
    * - final, 25 memories
-     - 294.8 ps
+     - 342.9 ps
      -
-     - 369.9 ps
+     - 357.6 ps
 
 These are late arrivals with the constraints' 5% derate, within the
-specification's 380 ps. Skew over the registers is 40.3 ps and 41.6 ps
-against 60 ps. ``dec_clk`` reaches its 2,477 registers at 110.5 to
-127.6 ps (base) and 110.7 to 126.9 ps (final), about 15 ps later than in
-release 1.2 because the crossing FIFOs' storage now sits behind clock
-gates.
+specification's 380 ps. Skew over every sink, registers and memories, is
+61.0 ps in the base, 1.0 ps over the specification's 60 ps and listed as
+open, and 49.8 ps in the final revision. The base's earliest sink is the
+core reset's second flop, clocked a leaf buffer early; without it the base
+reads 52.8 ps. ``dec_clk`` reaches its 2,477 registers at 111.8 to 121.3 ps
+(base) and 112.1 to 125.6 ps (final).
 
 The Liberty models carry the tree as clock tree path tables on the clock pin.
 At the smallest input slew they give the following. The tables carry no
-derate, which is why the latest path at SS (329.6 ps for the base) sits about
-7% under the clock report's 355.9 ps: 5% is the derate, and the other 9 ps
+derate, which is why the latest path at SS (343.3 ps for the base) sits about
+8% under the clock report's 374.8 ps: 5% is the derate, and the other 14 ps
 lie between the views' extraction and sign-off's, which the clock report
 reads, and the input slew; the two were not separated here. Only
 ``minimum_period`` includes the constraints' derates. The figures
-were read from the models of run 046 that ``make views`` wrote.
+were read from the models of run 050 that ``make views`` wrote.
 
-.. list-table:: ``clk`` tree in the Liberty models of run 046 (rise, smallest input slew)
+.. list-table:: ``clk`` tree in the Liberty models of run 050 (rise, smallest input slew)
    :header-rows: 1
 
    * - revision, corner
@@ -192,35 +193,35 @@ were read from the models of run 046 that ``make views`` wrote.
      - max_clock_tree_path
      - minimum_period
    * - base, SS
-     - 268.5 ps
-     - 329.6 ps
-     - 690.1 ps
+     - 275.3 ps
+     - 343.3 ps
+     - 710.9 ps
    * - base, TT
-     - 213.8 ps
-     - 271.0 ps
-     - 609.8 ps
+     - 223.8 ps
+     - 279.6 ps
+     - 614.3 ps
    * - base, FF
-     - 184.8 ps
-     - 244.0 ps
-     - 586.8 ps
+     - 188.1 ps
+     - 247.2 ps
+     - 584.4 ps
    * - final, SS
-     - 261.7 ps
-     - 341.8 ps
-     - 683.9 ps
+     - 283.9 ps
+     - 351.6 ps
+     - 706.0 ps
    * - final, TT
-     - 208.3 ps
-     - 278.4 ps
-     - 580.3 ps
+     - 227.9 ps
+     - 279.9 ps
+     - 600.9 ps
    * - final, FF
-     - 180.7 ps
-     - 246.6 ps
-     - 552.1 ps
+     - 195.0 ps
+     - 246.4 ps
+     - 574.9 ps
 
 A parent flow that balances its own tree against the model will therefore aim
 at these values and apply its own derates on top. We suggest balancing the
-encoder core's registers to our mean arrival at SS: 342.3 ps for the base and
-338.1 ps for the final revision with the 5% derate (about 326 ps and 322 ps
-without it). The final revision's clock arrives about 4 ps earlier on
+encoder core's registers to our mean arrival at SS: 347.5 ps for the base and
+353.1 ps for the final revision with the 5% derate (about 331 ps and 336 ps
+without it). The final revision's clock arrives about 6 ps later on
 average, so a parent that takes it in place of the base should balance
 against its own figure.
 
@@ -317,7 +318,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The scan flops have
 only an inverted output, so a chain with an odd number of inversions delivers
 the complement of what was shifted in, and the pattern generator must know
 which chains do. The shift simulation of all 32 chains passes on the final
-netlist of each revision (``make scan-shift``, run 046, and in CI). The 6 flops of the three reset
+netlist of each revision (``make scan-shift``, run 050, and in CI). The 6 flops of the three reset
 synchronizers are left out of the chains.
 
 Power
@@ -336,32 +337,33 @@ The requirements allow a static drop of 3% per rail, and in a hierarchy the
 levels' drops add. The block's own drop, measured by sign-off with its M8 pins
 as ideal sources and the specification's memory powers, is:
 
-.. list-table:: Static drop at SS, run 046 (sign-off)
+.. list-table:: Static drop at SS, run 050 (sign-off)
    :header-rows: 1
 
    * - revision and rail
      - block's own drop
      - left for the parent's grid within 3% (18.9 mV)
    * - base, ``VDD``
-     - 1.72% (10.8 mV)
-     - 1.28% (8.1 mV)
+     - 2.00% (12.6 mV)
+     - 1.00% (6.3 mV)
    * - base, ``VSS``
-     - 1.51% (9.5 mV)
-     - 1.49% (9.4 mV)
+     - 1.85% (11.7 mV)
+     - 1.15% (7.2 mV)
    * - final, ``VDD``
-     - 1.69% (10.7 mV)
-     - 1.31% (8.2 mV)
+     - 1.69% (10.6 mV)
+     - 1.31% (8.3 mV)
    * - final, ``VSS``
-     - 1.49% (9.4 mV)
-     - 1.51% (9.5 mV)
+     - 1.50% (9.5 mV)
+     - 1.50% (9.4 mV)
 
-The worst drop lies at the reference bank near the middle of the north half
-(148.4, 295.6 um) in both. Sign-off's workload power at SS is 204.2 mW for
-the base and 204.4 mW for the final revision, about 324 and 325 mA at
-0.63 V; release 1.2 drew 289.0 and 292.9 mW and dropped 2.39% and 2.38%
-on ``VDD``. Of the 204 mW, 106 mW is the specification's fixed memory power
-and 68.6 and 68.5 mW are the standard cells. If the chip's budget for this block is
-divided differently, the parent must hold its own grid to what is left after
+In the base the worst drop on both rails lies at the clock tap
+``clk_tap_16`` in the east of the south half (221.9, 106.1 um); in the
+final revision it lies at the reference banks near the middle of the north
+half (148.4, 295.6 um on ``VDD``, 241.7, 295.2 um on ``VSS``). Sign-off's
+workload power at SS is 202.0 mW for the base and 204.3 mW for the final
+revision, about 321 and 324 mA at 0.63 V. Of these, 106 mW is the
+specification's fixed memory power, and 66.4 and 68.5 mW are the standard
+cells. If the chip's budget for this block is divided differently, the parent must hold its own grid to what is left after
 these figures.
 
 Timing at the boundary
@@ -371,7 +373,7 @@ The abstract was timed in a top that holds only the block, with both clocks
 ideal at the block's pins and no outside delay (``make views-check``). The
 figures are the block's own part of each port path:
 
-.. list-table:: Abstract timing of run 046's views
+.. list-table:: Abstract timing of run 050's views
    :header-rows: 1
 
    * - revision, corner
@@ -380,58 +382,60 @@ figures are the block's own part of each port path:
      - input hold after the ``clk`` edge, largest
      - ``dec_clk`` to output, latest
    * - base, SS
-     - 616.0 ps (``enc_win_data``)
-     - 398.0 ps
-     - 251.0 ps (``fs_req_ready``)
-     - 352.1 ps (``luma_tready``)
+     - 656.1 ps (``enc_win_data``)
+     - 416.1 ps
+     - 242.3 ps (``enc_src_ready``)
+     - 364.6 ps (``luma_tready``)
    * - base, TT
-     - 462.5 ps
-     - 315.1 ps
-     - 211.9 ps
-     - 251.0 ps
+     - 517.5 ps (``enc_req_ready``)
+     - 323.9 ps
+     - 206.0 ps (``fs_req_ready``)
+     - 261.3 ps
    * - base, FF
-     - 391.1 ps (``enc_done_ready``)
-     - 265.8 ps
-     - 190.2 ps
-     - 194.8 ps
+     - 446.4 ps (``enc_req_ready``)
+     - 269.1 ps
+     - 187.8 ps (``fs_req_ready``)
+     - 204.4 ps
    * - final, SS
-     - 610.9 ps (``enc_win_data``)
-     - 400.8 ps
-     - 244.3 ps (``fs_req_ready``)
-     - 361.8 ps (``luma_tready``)
+     - 675.2 ps (``enc_src_data``)
+     - 410.6 ps
+     - 264.9 ps (``enc_src_ready``)
+     - 351.2 ps (``luma_tready``)
    * - final, TT
-     - 462.1 ps (``enc_done_ready``)
-     - 318.1 ps
-     - 205.3 ps
-     - 256.1 ps
+     - 520.9 ps (``enc_win_data``)
+     - 320.1 ps
+     - 211.5 ps (``enc_src_ready``)
+     - 250.0 ps
    * - final, FF
-     - 385.7 ps (``enc_win_data``)
-     - 263.7 ps
-     - 184.7 ps
-     - 197.9 ps
+     - 441.2 ps (``enc_win_data``)
+     - 271.0 ps
+     - 185.1 ps (``fs_req_ready``)
+     - 193.9 ps
 
 All of these include the block's clock tree and carry no derate. For example,
-with the encoder core clocked at our mean arrival (about 326 ps at SS without
-derate for the base, 322 ps for the final revision), the latest output
-reaches our pin about 290 ps (base) and 289 ps (final) after the core's edge,
+with the encoder core clocked at our mean arrival (about 331 ps at SS without
+derate for the base, 336 ps for the final revision), the latest output
+reaches our pin about 325 ps (base) and 339 ps (final) after the core's edge,
 within the 403.2 ps that the 285 ps budget leaves us, and an input must hold
-only until about 75 ps and 78 ps before the core's edge, which any register in
+only until about 89 ps and 71 ps before the core's edge, which any register in
 the core does. The parent applies its own derates to these arcs, as for any
 cell.
 
 Flat timing of the views' netlist, SPEF and SDC in OpenROAD (``make
-views-check``, run 046) reads a setup slack of 19.0 ps and a hold slack of
-25.7 ps at SS in ``func`` for the base, and 24.6 ps and 24.2 ps for the
-final revision, against sign-off's 30.3 ps and 25.8 ps, and 28.5 ps
-and 23.9 ps. The views' SPEF comes from the flow's extraction with the
-kit's rules, which reads setup 11.3 ps (base) and 3.9 ps (final) below
-sign-off's extraction; on run 028 the same session with sign-off's SPEF in
+views-check``, run 050) reads a setup slack of -0.9 ps and a hold slack of
+25.6 ps at SS in ``func`` for the base, and 5.5 ps and 22.9 ps for the
+final revision, against sign-off's 2.2 ps and 25.3 ps, and 5.0 ps and
+22.9 ps. The views' SPEF comes from the flow's extraction with the kit's
+rules, which reads the base's setup 3.1 ps below sign-off's extraction and
+the final revision's 0.5 ps above it; the base's miss on it is the open
+item ``rse_routed_wns_func_SS`` of the README; on run 028 the same session with sign-off's SPEF in
 its place came within 0.1 ps of sign-off.
 
 The thinnest margin at the boundary is hold at FF on the input
-``fs_req_ready`` into the refill logic's output head: +2.0 ps in the base
-and +6.4 ps in the final revision (sign-off, run 046), against the
-specification's minimum input delay for that port. A block timed flat in
+``fs_req_ready`` into the refill logic's output head: +9.2 ps in the base,
+the third worst hold path of the block, and at least +11.5 ps in the final
+revision, where it is not among the ten worst (sign-off, run 050), against
+the specification's minimum input delay for that port. A block timed flat in
 its parent can read hold a few picoseconds worse than alone, so the parent
 should hold ``fs_req_ready`` at or above its budget's minimum delay with
 some margin of its own; the block keeps no more than these figures.
@@ -446,8 +450,8 @@ that view and are estimates:
 - every arc through a memory in the TT and FF Liberty models, and the memory
   paths in their ``minimum_period``;
 - hold at FF on every path that starts or ends at a memory (each memory
-  input needs 50 ps after its clock edge in the view), where run 046's worst
-  hold slack over all paths is 2.0 ps (base) and 6.4 ps (final);
+  input needs 50 ps after its clock edge in the view), where run 050's worst
+  hold slack over all paths is 8.6 ps (base) and 8.0 ps (final);
 - the memory clock pins' arrivals above, whose pin loads come from the same
   view.
 
@@ -511,7 +515,7 @@ between the two clocks, which lie inside the block and reach no port.
 - the netlist with the SS parasitics and each mode's constraints must time,
   with parasitics on every net that has a load.
 
-On run 046's views of both revisions every check passes (``make views
+On run 050's views of both revisions every check passes (``make views
 BUILD=build/flow`` and ``make views BUILD=build/final REVISION=final``, then
 ``make views-check`` on each). The GDS holds one top cell ``rse`` within the
 die, and the three memories as cells without shapes; the abstract has 2,010

@@ -942,7 +942,7 @@ scheduler's queue (``clk_tap_7``) to its sequencer (``clk_tap_24``) went from
 -42.8 to -5.9 ps in OpenROAD's timer.
 
 Skew is taken over every sink of ``clk``, registers and memory clock pins.
-On sign-off's SPEF at SS, run 049's whole runs read 313.8 to 374.8 ps in the
+On sign-off's SPEF at SS, run 050's whole run reads 313.8 to 374.8 ps in the
 base, 61.0 ps against the 60 ps limit, and 326.8 to 376.6 ps (49.8 ps) in the
 final revision. The base's earliest sink is the core reset's second flop,
 clocked a leaf buffer early (see Placement and routing); the next one is at
@@ -1071,10 +1071,10 @@ scan flops.
 With all four, run 046 read 204.24 mW (base) and 204.44 mW (final revision)
 at SS, of which 68.55 and 68.50 mW were the standard cells. On the present
 RTL, with the LVT gate copies, BUFx2 matching stages and LVT leaves, run
-048's whole runs read 202.02 mW and 204.70 mW, of which 66.43 and 68.94 mW
-are the standard cells: clock 22.01 and 22.51 mW, sequential 23.29 and
-24.28 mW, combinational 21.13 and 22.15 mW, and the macros 135.60 and 135.76
-mW, leakage 4.87 and 5.37 mW of the whole.
+050's whole run reads 202.02 mW and 204.26 mW, of which 66.43 and 68.46 mW
+are the standard cells: clock 22.01 and 22.56 mW, sequential 23.29 and
+24.25 mW, combinational 21.13 and 21.64 mW, and the macros 135.60 and 135.81
+mW, leakage 4.87 and 5.20 mW of the whole.
 
 Scan
 ----
@@ -1573,7 +1573,11 @@ each change citing the price of run 043: a clock gate for each memory in its
 wrapper, register groups behind 58 clock gates, and packed arrays for the
 gated storage; ``make signoff`` of both revisions (run 046) signs them off
 at 204.2 mW (base) and 204.4 mW (final revision) of workload power, with
-68.6 and 68.5 mW of standard cells. Other figures on this page are arithmetic on the planned sizes and the
+68.6 and 68.5 mW of standard cells. Release 1.4 mends four faults of the
+ports' reset gating, the refill order, the timing of ``scan_en`` and the
+clock's skew over every sink; ``make signoff`` of both revisions (run 050)
+signs them off, with the base's skew over all sinks (61.0 ps against
+60 ps) open. Other figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.
