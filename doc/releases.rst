@@ -7,7 +7,7 @@ with the run; later commits up to the release change only records, documents
 and the list of open items. From release 1.3 on, ``runs/signoff.csv`` holds
 the figures of the whole runs of the run that the release names. Each release
 commit also carries a tag (``release-1.0``, ``release-1.1``, ``release-1.2``,
-``release-1.3``), which a fresh clone of the repository may not hold, so the
+``release-1.3``, ``release-1.4``), which a fresh clone of the repository may not hold, so the
 commit is the reference.
 
 .. list-table::
@@ -75,28 +75,23 @@ commit is the reference.
      - none in ``signoff/pending``; base hold at FF +2.0 ps on the input
        ``fs_req_ready``; matching stages tied to the placement; the
        stations' tree above the leaves still about 11 mW
-
-After release 1.3, commit b5310cf mends four faults (run 047): the ports'
-reset gating, the refill order of resident columns, the timing of
-``scan_en`` in shift and the clock's skew over every sink. Run 048 laid both
-revisions out again with cheaper clock cells, the core reset's region and
-early clock, a routed repair in the ECO stage and matching stages that
-answer the setup paths, and ran ``make signoff REVISIONS="final base"`` from
-a fresh clone of ``5ac3fa9`` with the locked limits beside it: the base
-SIGNOFF PASS (29 groups, 66.43 mW of standard cells), the final revision
-SIGNOFF OPEN (setup at SS -8.2 ps on 8 endpoints; 68.94 mW), and the base's
-own clock report 61.0 ps of skew over all sinks on sign-off's SPEF against
-60 ps. They are not a release: the final revision is not signed off, the
-base's skew is open (``signoff/pending``), and no ``signoff run --release``
-has run.
-
-Run 049 closes the final revision's setup with moves of single registers and
-gates within their clock taps. ``make signoff REVISIONS="final base"`` from
-a fresh clone of ``37f3942`` gave the base SIGNOFF PASS (29 groups; its
-layout is run 048's) and ``signoff run --release`` on that build SIGNOFF
-PASS (30 groups); the final revision of ``59866da`` (``make signoff
-REVISIONS=final`` from a fresh clone, its sign-off step run again alone at
-``171e05d``) SIGNOFF PASS (29 groups, setup at SS +5.0 ps, 68.46 mW of
-standard cells). They are not a release: the final revision's release run
-and the views were not run, and the base's skew over all sinks (61.0 ps) is
-open.
+   * - 1.4
+     - this commit
+     - run 050, ``make signoff`` of both revisions from a fresh clone of
+       ``6e00516`` with the locked limits beside it, in one go (both
+       SIGNOFF PASS; every own step passing but the base's clock report,
+       on its listed skew); ``signoff run --release`` on each of its
+       builds; its whole runs' figures stand in ``runs/signoff.csv``
+     - four faults mended (run 047): the ports of the ``clk`` domain gated
+       by the core reset itself, resident columns refilled first,
+       ``scan_en`` timed in shift, skew over every sink of ``clk``; both
+       revisions laid out again with cheaper clock cells, the core reset's
+       region and early clock, a routed setup repair in the ECO stage and
+       matching stages that answer setup paths (run 048); the final
+       revision's setup closed by clock moves within its taps (run 049);
+       workload power 202.0 mW (base) and 204.3 mW (final revision), with
+       66.4 and 68.5 mW of standard cells
+     - ``clk_skew_all_sinks``: the base's skew over all sinks 61.0 ps
+       against 60 ps; ``rse_routed_wns_func_SS``: the base at -0.94 ps in
+       the flow's routed timing (sign-off +2.2 ps); the final revision's
+       insertion delay 376.6 ps, 3.4 ps under the limit

@@ -104,11 +104,16 @@ reports.
 Continuous integration
 ----------------------
 
-A first rehearsal of continuous integration, from a fresh clone of
-``6e00516`` with an empty home folder and ``CI=true``, was started beside
-the whole run's final sign-off and stopped after about 15 minutes, when the
-free memory fell to 4 GB: two sign-off processes side by side had exhausted
-the 47 GB once before (run 049).
+``.ci/run`` from a fresh clone of ``6e00516`` with the lock beside it, an
+empty home folder and ``CI=true``, once both release runs had ended and
+nothing else ran: exit 0 after 2,759 s, a 13 GB build folder. Its layouts
+of both revisions are DEFs byte-identical to the whole run's. The routed
+slack gate read setup at SS at +5.52 ps in the final revision and -0.94 ps
+in the base, the latter listed under ``rse_routed_wns_func_SS``; the gate
+cases failed as they must. A first rehearsal, started beside the whole
+run's final sign-off, was stopped after about 15 minutes when the free
+memory fell to 4 GB, since two sign-off processes side by side had
+exhausted the 47 GB once before (run 049).
 
 Open, and not run
 -----------------

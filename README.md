@@ -11,17 +11,17 @@ The target is ASAP7 at 1.41 GHz in one flat level, `rse`, in two revisions:
 the base, with up to six hints a block, and the final drop, which adds up to
 two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
-![base revision, final layout, cell density (run 048's base layout, which run 049 rebuilds byte for byte; by make picture STAGE=6_final)](doc/layout_final.png)
+![base revision, final layout, cell density (made by make picture STAGE=6_final from run 048's base layout, to which run 050's is byte-identical)](doc/layout_final.png)
 
-![final revision, final layout, cell density (run 049's second final layout, by make picture STAGE=6_final on its trial build)](doc/layout_final_drop.png)
+![final revision, final layout, cell density (made by make picture STAGE=6_final from run 049's second final layout, to which run 050's is byte-identical)](doc/layout_final_drop.png)
 
 ## Status
 
-Release 1.3, power recovery, is commit `353f33a` (tag `release-1.3`), signed
-off in run 046; every release with its commit, results and open items is
-listed in `doc/releases.rst`.
+Release 1.4 is this commit (tag `release-1.4`), signed off in run 050
+(`runs/050-release-1.4.rst`); every release with its commit, results and
+open items is listed in `doc/releases.rst`.
 
-The commits after it mend four faults (run 047,
+Since release 1.3 it mends four faults (run 047,
 `runs/047-reset-refill-clock.rst`):
 
 - The ports of the `clk` domain are gated by the core reset itself. Copies
@@ -36,51 +36,51 @@ The commits after it mend four faults (run 047,
 Two directed benches (`make directed`, in CI and in sign-off's coverage and
 mutant checks) fail on the two RTL faults and pass on the mended RTL.
 
-Run 048 (`runs/048-power-setup-timers.rst`) laid both revisions out again and
-brought the standard-cell power back under its goal with LVT copies of
-lightly loaded clock gates, BUFx2 matching stages and LVT leaf buffers. The
-core reset's synchronizer has a region by the ports it gates and an early
-clock, the ECO stage repairs setup on routed wires, the matching stages also
-answer the worst setup paths, and the flow's routed timing runs in
-OpenROAD's timer, which reads output budgets as sign-off does.
+Both revisions are laid out anew (run 048, `runs/048-power-setup-timers.rst`)
+with LVT copies of lightly loaded clock gates, BUFx2 matching stages and LVT
+leaf buffers, which keep the standard-cell power under its goal. The core
+reset's synchronizer has a region by the ports it gates and an early clock,
+the ECO stage repairs setup on routed wires, the matching stages also answer
+the worst setup paths, and the flow's routed timing runs in OpenROAD's timer,
+which reads output budgets as sign-off does. In the final revision, moves of
+single registers and gates within their clock taps (run 049,
+`runs/049-final-setup-clock-moves.rst`, set in `flow/final.mk`) close setup
+at SS from the scheduler's queue head to its sequencer: the sequencer's
+registers take their clock from BUFx2 cells of their own about 10 ps after
+their leaves, and the queue head's gate copies hang from a buffer of their
+own on the tap, the busiest as an ICGx4DC. No ECO or metal-change script was
+retired: both revisions are laid out by the flow from the RTL, and the ECO
+stage runs in every layout.
 
-Run 049 (`runs/049-final-setup-clock-moves.rst`) closes the final revision's
-setup at SS, which missed by 8.2 ps from the scheduler's queue head to its
-sequencer, with moves of single registers and gates within their clock taps
-(`flow/final.mk`): the sequencer's registers take their clock from BUFx2
-cells of their own about 10 ps after their leaves, and the queue head's gate
-copies hang from a buffer of their own on the tap, the busiest as an
-ICGx4DC. The base is unchanged; its layout is run 048's, byte for byte.
-Its whole sign-off gives SIGNOFF PASS (29 groups; setup at SS +5.0 ps, standard cells 68.46 mW), and the base's first whole run of run 049 SIGNOFF PASS (29 groups), as does `signoff run --release` on that base build (30 groups). The base's skew over all sinks, 61.0 ps on sign-off's SPEF
-against 60 ps (its earliest sink is the core reset's early-clocked flop;
-52.8 ps without it), stands in `signoff/pending`. No release has been made
-since 1.3: `signoff run --release` on the final revision, the views and a new release were not run.
+Two items stay open in `signoff/pending`: the base's skew over all sinks,
+61.0 ps against 60 ps (its earliest sink is the core reset's early-clocked
+second flop; 52.8 ps without it), and the flow's routed timing of the base
+at SS, -0.94 ps where sign-off reads +2.2 ps.
 
 ## Targets against results
 
-The base's figures come from run 049's first whole run (`make signoff
-REVISIONS="final base"` from a fresh clone of `37f3942`, the locked limits
-beside it), whose base layout is run 048's byte for byte and which later
-commits leave as it is. The final revision's come from the whole sign-off of
-run 049's second layout (`make signoff REVISIONS=final` from a fresh clone
-of `59866da`, the locked limits beside it; its sign-off step was run again alone on the same build at `171e05d`, which removes the met setup row from `signoff/pending`, after the first attempt had been stopped for want of memory).
+Both revisions' figures come from run 050: `make signoff REVISIONS="final
+base"` from a fresh clone of `6e00516` with the locked limits beside it, and
+`signoff run --release` on each of its builds. The clock figures
+are the project's clock report on sign-off's SPEF; the slack gate's are from
+the CI rehearsal of run 050.
 
 | target (specification) | limit | base revision | final revision |
 |---|---|---|---|
-| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS (29 groups) | SIGNOFF PASS (29 groups) |
+| whole sign-off, both modes, SS, TT, FF | SIGNOFF PASS | SIGNOFF PASS (29 groups; `signoff run --release` SIGNOFF PASS, 30 groups) | SIGNOFF PASS (29 groups; `signoff run --release` SIGNOFF PASS, 30 groups) |
 | standard-cell power at SS (workload power less the memories') | <= 70 mW | 66.43 mW (workload 202.02 mW) | 68.46 mW (workload 204.26 mW) |
-| setup, func, SS / TT / FF (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | +5.0 / +97.5 / +140.0 ps |
+| setup, func, SS / TT / FF, register and output paths (sign-off) | >= 0 | +2.2 / +84.2 / +115.8 ps | +5.0 / +97.5 / +139.2 ps |
 | hold, worst of both modes and corners (sign-off, at FF) | >= 0 | +8.6 ps | +8.0 ps |
 | shift, setup at SS (sign-off, scan_en included) | >= 0 | +1,032.5 ps | +1,297.8 ps |
-| setup at SS, the flow's routed timing (slack gate) | >= 0 | -0.94 ps (listed; CI rehearsal) | +5.52 ps (CI rehearsal) |
+| setup at SS, the flow's routed timing (slack gate) | >= 0 | -0.94 ps (listed) | +5.52 ps |
 | clk insertion delay at SS, all sinks (clock report on sign-off's SPEF) | <= 380 ps | 313.8 to 374.8 ps | 326.8 to 376.6 ps |
 | clk skew at SS over all sinks (registers and memories) | <= 60 ps | **61.0 ps** (open; 52.8 ps without the core reset's flop) | 49.8 ps |
 | registers joined to a port through buffers and inverters alone, against the mean clock arrival (clock report, SS) | <= 30 ps | -10.0 to +20.0 ps | -18.2 to +12.2 ps |
 | every register on a port path against the mean, the core reset's second flop and the registers behind the gated valid and ready outputs included (sign-off's clocks group, every corner) | <= 35.46 ps | 30.5 ps (`u_core_rst.stage2` at SS; 16 of 16 items pass) | 22.6 ps (`u_core_rst.stage2` at SS; 16 of 16 items pass) |
-| bench, coverage, mutants, directed benches, faults | pass | passed in the whole run | passed in the whole run (no fault cases are listed for it) |
+| bench, coverage, mutants, directed benches, faults | pass | passed in the whole run (mutants 27 of 30 and 18 of 20 caught; the survivors are listed in run 050's record) | passed in the whole run (mutants 28 of 30 and 18 of 20; no fault cases are listed for it) |
 
-Release 1.3's figures (run 046) are in `doc/releases.rst` and
-`runs/045-046-acceptance.rst`.
+Earlier releases' figures are in `doc/releases.rst` and the run records it
+names.
 
 ## Using it
 
@@ -105,13 +105,12 @@ and DEF, and the equivalence of the final netlist with the synthesized one.
 Beside them it applies the final drop's patches and runs its synthesis and
 equivalence, its bench with the second-list runs, the hint unit's directed
 test and mutants, and its layout in the base's floorplan with the frozen
-comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `59866da` (the flow of run 049's
-final revision; the later commits change records, documents and open items
-only), with the locked limits beside it, an empty HOME and `CI=true`, passed
-in 2,671 s (45 min) at its defaults (six jobs, four sign-off cores), with a
-whole sign-off run beside it for most of that time; the routed slack gate
-read setup at SS at +5.52 ps in the final revision and passed the base's
--0.94 ps by the row `rse_routed_wns_func_SS`. Its build folder came to 13 GB, so CI
+comparison and the router and slack gates. `.ci/run` from a fresh clone of commit `6e00516` (the flow of release
+1.4; the later commits change records, documents and open items only),
+with the locked limits beside it, an empty HOME and `CI=true`, passed in
+2,759 s (46 min) at its defaults (six jobs, four sign-off cores) in run 050;
+the routed slack gate read setup at SS at +5.52 ps in the final revision
+and passed the base's -0.94 ps by the row `rse_routed_wns_func_SS`. Its build folder came to 13 GB, so CI
 needs at least that much free disk (a full disk stops it with
 "No space left on device", and `.ci/run` prints the free space before and
 after). CI goes
