@@ -76,7 +76,7 @@ commit is the reference.
        ``fs_req_ready``; matching stages tied to the placement; the
        stations' tree above the leaves still about 11 mW
    * - 1.4
-     - this commit
+     - ``62f57e9``
      - run 050, ``make signoff`` of both revisions from a fresh clone of
        ``6e00516`` with the locked limits beside it, in one go (both
        SIGNOFF PASS; every own step passing but the base's clock report,

@@ -56,4 +56,4 @@ pw-all,1208f14,placement,118952,,15.9,0.0,25.1,,,"as pw-head with run 024's grid
 047,b5310cf,detailed route,,,11.4/-47.6,0.0,8.9/6.8,,0,reset ports gated by core_rst (after a crossings FAIL of copies fed from the first flop in the final revision's whole run at d0e6c84 and a bench FAIL of third-stage copies); refill order; scan_en timed in shift and bounded to 2.5 ns in the flow; skew over all sinks with memory matching stages: base skew 44.7 ps and setup +11.4 ps at SS; final revision 55.5 ps and -47.6 ps (flow; open); standard-cell power about 71.0 and 70.7 mW in trials at d0e6c84 (open)
 048,b5310cf,sign-off,85912/86896,21118/21331,2.2/-8.2,0.0/-42.6,8.6/6.3,,0,LVT copies of lightly loaded clock gates and BUFx2 matching stages and LVT leaves; core reset region and early clock; routed repair in the ECO stage; routed timing in the OpenROAD timer; matching with setup paths: make signoff of both revisions (final first) from a fresh clone of 5ac3fa9 with the lock beside it in one go: base SIGNOFF PASS (29 groups) and final revision SIGNOFF OPEN (slack listed); standard cells 66.43 and 68.94 mW (goal 70); base clock report FAIL on skew over all sinks 61.0 ps (listed); 128 min
 049,b5310cf,sign-off,85912/86896,21118/21262,2.2/5.0,0.0/0.0,8.6/8.0,,0,"final revision only: sequencer registers clocked late by BUFx2 groups, queue head gates early on their tap, the busiest an ICGx4DC; make signoff REVISIONS=""final base"" from a fresh clone of 37f3942: base SIGNOFF PASS (29 groups; run 048 layout) and --release SIGNOFF PASS (30); final -1.7 ps (OPEN); make signoff REVISIONS=final from a fresh clone of 59866da, its sign-off rerun alone at 171e05d: final SIGNOFF PASS (29 groups; 68.46 mW; clk 326.8-376.6 ps, skew 49.8 ps); base skew over all sinks 61.0 ps (listed)"
-050,b5310cf,sign-off,85912/86896,21118/21262,2.2/5.0,0.0/0.0,8.6/8.0,,0,"acceptance of release 1.4: make signoff REVISIONS=""final base"" from a fresh clone of 6e00516 with the lock beside it in one go (158 min): base SIGNOFF PASS (29 groups) and final revision SIGNOFF PASS (29 groups), layouts byte-identical to runs 048 and 049; every own step passes but the base's clock report (skew over all sinks 61.0 ps, listed); signoff run --release SIGNOFF PASS on the final revision (30 groups) and SIGNOFF PASS (30 groups) on the base; views of both pass; standard cells 66.43 and 68.46 mW; CI rehearsal of 6e00516 exit 0 after 2,759 s"
+050,b5310cf,sign-off,85912/86896,21118/21262,2.2/5.0,0.0/0.0,8.6/8.0,,0,"acceptance of release 1.4: make signoff REVISIONS=""final base"" from a fresh clone of 6e00516 with the lock beside it in one go (158 min): base SIGNOFF PASS (29 groups) and final revision SIGNOFF PASS (29 groups), layouts byte-identical to runs 048 and 049; every own step passes but the base's clock report (skew over all sinks 61.0 ps, listed); signoff run --release SIGNOFF PASS on the final revision (30 groups) and SIGNOFF PASS (30 groups) on the base; views of both pass; standard cells 66.43 and 68.46 mW; CI rehearsal of 6e00516 exit 0 after 2,759 s; release 1.4 is commit 62f57e9 (tag release-1.4)"

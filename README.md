@@ -17,7 +17,7 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.4 is this commit (tag `release-1.4`), signed off in run 050
+Release 1.4 is commit `62f57e9` (tag `release-1.4`), signed off in run 050
 (`runs/050-release-1.4.rst`); every release with its commit, results and
 open items is listed in `doc/releases.rst`.
 
