@@ -1576,8 +1576,9 @@ at 204.2 mW (base) and 204.4 mW (final revision) of workload power, with
 68.6 and 68.5 mW of standard cells. Release 1.4 mends four faults of the
 ports' reset gating, the refill order, the timing of ``scan_en`` and the
 clock's skew over every sink; ``make signoff`` of both revisions (run 050)
-signs them off, with the base's skew over all sinks (61.0 ps against
-60 ps) open. Other figures on this page are arithmetic on the planned sizes and the
+signs off the final revision. The base is not signed off, because its clk
+skew over all sinks is 61.0 ps against 60 ps (listed as open). Other
+figures on this page are arithmetic on the planned sizes and the
 kit's views, and those that rest on the typical-only SRAM models or on an
 assumed wire delay are marked as estimates. Measured figures are in the run
 records.

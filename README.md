@@ -17,9 +17,11 @@ two second-list hints (`doc/final_drop.rst`) in the same outline and pinout.
 
 ## Status
 
-Release 1.4 is commit `62f57e9` (tag `release-1.4`), signed off in run 050
-(`runs/050-release-1.4.rst`); every release with its commit, results and
-open items is listed in `doc/releases.rst`.
+Release 1.4 is commit `62f57e9` (tag `release-1.4`), from run 050
+(`runs/050-release-1.4.rst`). The final revision is signed off; the base is
+not, because its clk skew over all sinks is 61.0 ps against 60 ps. Every
+release with its commit, results and open items is listed in
+`doc/releases.rst`.
 
 Since release 1.3 it mends four faults (run 047,
 `runs/047-reset-refill-clock.rst`):
